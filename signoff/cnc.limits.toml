@@ -92,3 +92,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_residual_msps"
 min = 245.0
+
+# Frozen outline: die 231.552 x 144.720 um, 1.6:1, sized for 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33510.3
