@@ -183,12 +183,14 @@ handoff: finish $(LAYOUT_DIR)/8_final_ss.spef $(LAYOUT_DIR)/8_final_ff.spef
 	@ls -l $(HANDOFF_DIR)
 
 # Sign-off
+# Cores the sign-off command may use, pinned so that runs repeat.
+SIGNOFF_JOBS ?= 8
 # Everything is rebuilt from nothing, then the sign-off command and the project's own checks run.
 # Every part runs even when an earlier one fails, and the target fails if any did.
 signoff: clean
 	$(MAKE) finish handoff
 	status=0; \
-	$(SIGNOFF_CMD) run signoff/cnc.toml || status=1; \
+	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) signoff/cnc.toml || status=1; \
 	for check in check-final check-slvt check-core-clock check-lanes equivalence-final scan-sim-final xcheck; do \
 		$(MAKE) $$check || status=1; \
 	done; \
