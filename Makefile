@@ -70,11 +70,15 @@ cts: place
 	$(call run_stage,$(LAYOUT_DIR)/6_cts,$(LAYOUT_DIR)/5_place.odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl,CTS_MAX_SKEW=$(CTS_MAX_SKEW) $(LAYOUT_CMD) flow/cts.tcl)
 	$(call run_stage,$(LAYOUT_DIR)/6_cts_report,$(LAYOUT_DIR)/6_cts.odb $(SDC_FILES) flow/setup.tcl flow/report.tcl,REPORT_STAGE=6_cts $(LAYOUT_CMD) flow/report.tcl)
 	@cat $(LAYOUT_DIR)/6_cts_report.txt
+	$(call run_stage,$(LAYOUT_DIR)/6_cts_clock_slew,$(LAYOUT_DIR)/6_cts.odb $(SDC_FILES) flow/setup.tcl flow/clock_slew.tcl,CLOCK_SLEW_STAGE=6_cts LAYOUT_CORNERS=tt $(LAYOUT_CMD) flow/clock_slew.tcl)
+	@head -n 4 $(LAYOUT_DIR)/6_cts_clock_slew.txt
 
 route: cts
 	$(call run_stage,$(LAYOUT_DIR)/7_route,$(LAYOUT_DIR)/6_cts.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl,$(LAYOUT_CMD) flow/route.tcl)
 	$(call run_stage,$(LAYOUT_DIR)/7_route_report,$(LAYOUT_DIR)/7_route.odb $(SDC_FILES) flow/setup.tcl flow/report.tcl,REPORT_STAGE=7_route $(LAYOUT_CMD) flow/report.tcl)
 	@cat $(LAYOUT_DIR)/7_route_report.txt
+	$(call run_stage,$(LAYOUT_DIR)/7_route_clock_slew,$(LAYOUT_DIR)/7_route.odb $(SDC_FILES) flow/setup.tcl flow/clock_slew.tcl,CLOCK_SLEW_STAGE=7_route LAYOUT_CORNERS=tt $(LAYOUT_CMD) flow/clock_slew.tcl)
+	@head -n 4 $(LAYOUT_DIR)/7_route_clock_slew.txt
 
 finish: route
 	$(call run_stage,$(LAYOUT_DIR)/8_final,$(LAYOUT_DIR)/7_route.odb flow/setup.tcl flow/finish.tcl,$(LAYOUT_CMD) flow/finish.tcl)

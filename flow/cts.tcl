@@ -111,28 +111,38 @@ foreach lane {0 1 2 3} {
 }
 
 # Leaf buffers into their flops' regions
-# The placer keeps a region closed to cells outside its group, and the tree's buffers join no group,
-# so the leaves of the lane trees stood east of their regions, up to 20 um from their flops, with
-# over 60 ps of slew at TT. A buffer that drives only clock pins of one region's cells joins that
-# region's group, and the legalization after repair brings it to its flops.
+# The tree builder keeps its buffers out of the regions, so each leaf of a region's flops stood on the
+# region's edge. Joining the group alone let the legalizer take it to the nearest row inside, which for
+# the south_logic region was its top row: 179 leaf buffers in one row, leaf wires of up to 100 um
+# reaching 30 um down to their flops, 70 ps of clock-pin slew at TT and the worst VSS drop of the grid
+# there. A buffer that drives only clock pins of one region's cells now joins that region's group and
+# moves to the centre of its flops before legalization.
 set joined 0
 foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     set groups {}
+    set x 0
+    set y 0
+    set sinks 0
     foreach iterm [[$output getNet] getITerms] {
         if {$iterm eq $output} continue
         if {[[$iterm getMTerm] getSigType] ne "CLOCK"} { set groups {}; break }
         set group [[$iterm getInst] getGroup]
         lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+        incr sinks
     }
     set groups [lsort -unique $groups]
     if {[llength $groups] != 1 || [lindex $groups 0] eq ""} continue
     [$block findGroup [lindex $groups 0]] addInst $inst
+    $inst setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
     incr joined
 }
-puts "cts: $joined leaf buffers joined their flops' regions"
+puts "cts: $joined leaf buffers joined their flops' regions, each at the centre of its flops"
 
 # Constraints after the tree
 # The port budgets count from the registers' mean clock arrival, which only exists now.
