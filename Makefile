@@ -39,7 +39,7 @@ fi
 endef
 
 .PHONY: synth floorplan pins pdn scan place cts route finish check-floor check-final check-slvt \
-        check-core-clock check-lanes checks ir-estimate handoff signoff picture clean \
+        check-core-clock check-lanes checks spef clock-tables ir-estimate handoff signoff picture clean \
         equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci
 
 synth:
@@ -97,20 +97,19 @@ check-slvt: finish
 	$(LAYOUT_CMD) flow/check_slvt.tcl
 
 # Parasitics and clock arrivals of the final layout at SS and FF, one session a corner
-$(LAYOUT_DIR)/8_final_%.spef: $(LAYOUT_DIR)/8_final.odb flow/extract.tcl
-	LAYOUT_CORNERS=$* $(LAYOUT_CMD) flow/extract.tcl > $(LAYOUT_DIR)/8_final_$*_spef.log 2>&1 \
-		|| { tail -n 20 $(LAYOUT_DIR)/8_final_$*_spef.log; exit 1; }
+# Both follow their inputs' contents through the stage runner, like the layout stages.
+spef: finish
+	$(call run_stage,$(LAYOUT_DIR)/8_final_ss_spef,$(LAYOUT_DIR)/8_final.odb flow/setup.tcl flow/extract.tcl,LAYOUT_CORNERS=ss $(LAYOUT_CMD) flow/extract.tcl)
+	$(call run_stage,$(LAYOUT_DIR)/8_final_ff_spef,$(LAYOUT_DIR)/8_final.odb flow/setup.tcl flow/extract.tcl,LAYOUT_CORNERS=ff $(LAYOUT_CMD) flow/extract.tcl)
 
-CLOCK_TABLES := $(LAYOUT_DIR)/clock_8_final_ss.tsv $(LAYOUT_DIR)/clock_8_final_ff.tsv
+clock-tables: spef
+	$(call run_stage,$(LAYOUT_DIR)/clock_8_final_ss,$(LAYOUT_DIR)/8_final_ss.spef $(SDC_FILES) flow/setup.tcl flow/clock_report.tcl,LAYOUT_CORNERS=ss CLOCK_STAGE=8_final $(LAYOUT_CMD) flow/clock_report.tcl)
+	$(call run_stage,$(LAYOUT_DIR)/clock_8_final_ff,$(LAYOUT_DIR)/8_final_ff.spef $(SDC_FILES) flow/setup.tcl flow/clock_report.tcl,LAYOUT_CORNERS=ff CLOCK_STAGE=8_final $(LAYOUT_CMD) flow/clock_report.tcl)
 
-$(LAYOUT_DIR)/clock_8_final_%.tsv: $(LAYOUT_DIR)/8_final_%.spef flow/clock_report.tcl $(SDC_FILES)
-	LAYOUT_CORNERS=$* CLOCK_STAGE=8_final $(LAYOUT_CMD) flow/clock_report.tcl > $(LAYOUT_DIR)/clock_8_final_$*.log 2>&1 \
-		|| { tail -n 20 $(LAYOUT_DIR)/clock_8_final_$*.log; exit 1; }
-
-check-core-clock: finish $(CLOCK_TABLES)
+check-core-clock: clock-tables
 	python3 scripts/clock_check.py --build $(LAYOUT_DIR) --only core
 
-check-lanes: finish $(CLOCK_TABLES)
+check-lanes: clock-tables
 	python3 scripts/clock_check.py --build $(LAYOUT_DIR) --only lanes --lanes $(LAYOUT_DIR)/lane_report.txt
 
 checks: check-final check-slvt check-core-clock check-lanes
@@ -157,7 +156,7 @@ ci:
 
 # Static drop of the grid at SS with the timer's default activity, an estimate until the testbench's
 # workload gives the power
-ir-estimate: $(LAYOUT_DIR)/8_final_ss.spef
+ir-estimate: spef
 	LAYOUT_CORNERS=ss $(LAYOUT_CMD) flow/ir.tcl > $(LAYOUT_DIR)/ir.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/ir.log; exit 1; }
 	@grep -E "^Net|Total power|Worstcase IR drop|Percentage drop" $(LAYOUT_DIR)/ir.log
 
@@ -167,7 +166,7 @@ ir-estimate: $(LAYOUT_DIR)/8_final_ss.spef
 HANDOFF_DIR := $(BUILD)/handoff
 VIEW_SDC_DIR := $(HANDOFF_DIR)/view_constraints
 
-handoff: finish $(LAYOUT_DIR)/8_final_ss.spef $(LAYOUT_DIR)/8_final_ff.spef
+handoff: spef
 	@mkdir -p $(VIEW_SDC_DIR)
 	cp constraints/*.sdc constraints/*.tcl $(VIEW_SDC_DIR)/
 	sed -i '/set_driving_cell/d' $(VIEW_SDC_DIR)/ports.tcl
