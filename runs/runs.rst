@@ -144,6 +144,16 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 11,129 (sign-off)
+   * - r24
+     - dff2acc
+     - whole sign-off from a clean checkout: OPEN, 26 pass; clocks (TT slew), mutants and record open
+     - +24.0 (sign-off)
+     - 0
+     - +4.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 11,129 (sign-off)
+
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
 after detailed routing (0 in every layout run), and for r17 and r18 the sign-off deck's count of rules that stock blocks do not break, on 69 of
@@ -157,3 +167,6 @@ r23 (commit 4d0bf2a) is a run of the mutant check alone after two new bench chec
 core reset, a full-scale power window): 24 of 30 caught in the first draw (was 23), 85% of the control draw.
 
 r21 is a run of the crossings check alone on the r19 layout; it passed every crossing item.
+
+r24 (commit dff2acc) is the whole ``make signoff`` from a clean checkout that starts the closure work; its
+layout equals r22's. The record is r24_baseline.
