@@ -38,7 +38,7 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan pins pdn scan place cts route finish check-floor check-final check-slvt \
+.PHONY: synth floorplan pins pdn scan place cts route eco finish check-floor check-final check-slvt \
         check-core-clock check-lanes checks spef clock-tables ir-estimate handoff signoff picture clean \
         equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci
 
@@ -80,8 +80,15 @@ route: cts
 	$(call run_stage,$(LAYOUT_DIR)/7_route_clock_slew,$(LAYOUT_DIR)/7_route.odb $(SDC_FILES) flow/setup.tcl flow/clock_slew.tcl,CLOCK_SLEW_STAGE=7_route LAYOUT_CORNERS=tt $(LAYOUT_CMD) flow/clock_slew.tcl)
 	@head -n 4 $(LAYOUT_DIR)/7_route_clock_slew.txt
 
-finish: route
-	$(call run_stage,$(LAYOUT_DIR)/8_final,$(LAYOUT_DIR)/7_route.odb flow/setup.tcl flow/finish.tcl,$(LAYOUT_CMD) flow/finish.tcl)
+# Hold margin of the ECO after routing (ps). Left empty, the script's own applies.
+ECO_HOLD_MARGIN ?=
+
+eco: route
+	$(call run_stage,$(LAYOUT_DIR)/7_eco,$(LAYOUT_DIR)/7_route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl,$(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) )$(LAYOUT_CMD) flow/eco.tcl)
+	@cat $(LAYOUT_DIR)/7_eco_report.txt
+
+finish: eco
+	$(call run_stage,$(LAYOUT_DIR)/8_final,$(LAYOUT_DIR)/7_eco.odb flow/setup.tcl flow/finish.tcl,$(LAYOUT_CMD) flow/finish.tcl)
 	$(call run_stage,$(LAYOUT_DIR)/cnc_gds,$(LAYOUT_DIR)/8_final.def flow/stream.py,$(STREAM_CMD) flow/stream.py -rd def=$(LAYOUT_DIR)/8_final.def -rd gds=$(LAYOUT_DIR)/cnc.gds -rd platform=$(PLATFORM_DIR))
 	@tail -n 1 $(LAYOUT_DIR)/cnc_gds.log
 
@@ -200,8 +207,8 @@ signoff: clean
 	exit $$status
 
 # Layout picture of the routed design, small enough to keep beside the run records
-picture: route
-	PICTURE_DEF=$(LAYOUT_DIR)/7_route.def PICTURE_PNG=$(LAYOUT_DIR)/cnc_layout.png PICTURE_WIDTH=420 \
+picture: finish
+	PICTURE_DEF=$(LAYOUT_DIR)/8_final.def PICTURE_PNG=$(LAYOUT_DIR)/cnc_layout.png PICTURE_WIDTH=420 \
 		$(PICTURE_CMD) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	@echo "wrote $(LAYOUT_DIR)/cnc_layout.png"
 

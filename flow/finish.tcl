@@ -1,7 +1,7 @@
 # Finish: fill, supplies and the final database
 
 source flow/setup.tcl
-load_stage 7_route
+load_stage 7_eco
 
 set block [ord::get_db_block]
 
