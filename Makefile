@@ -168,28 +168,55 @@ ir-estimate: spef
 	@grep -E "^Net|Total power|Worstcase IR drop|Percentage drop" $(LAYOUT_DIR)/ir.log
 
 # Hand-off views
-# Liberty and SPEF come from one session a corner. The timing views read a copy of the constraints
-# without set_driving_cell.
-HANDOFF_DIR := $(BUILD)/handoff
-VIEW_SDC_DIR := $(HANDOFF_DIR)/view_constraints
+# Liberty comes from one session a corner, written from a copy of the constraints without
+# set_driving_cell. The slow session also writes the abstracts and both netlists. Every view is read
+# back before the target ends, and a read-back that fails stops it.
+HANDOFF_DIR     := $(BUILD)/handoff
+VIEW_SDC_DIR    := $(HANDOFF_DIR)/view_constraints
+HANDOFF_CORNERS := ss ff tt
+HANDOFF_THREADS ?= 4
+# Die width and height, then the width and height of the south-west keep-out (um), as frozen
+HANDOFF_OUTLINE := 231.552 144.720 46.656 43.740
+HANDOFF_ENV      = HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_THREADS=$(HANDOFF_THREADS)
 
-handoff: spef
-	@mkdir -p $(VIEW_SDC_DIR)
+handoff: clock-tables
+	$(call run_stage,$(LAYOUT_DIR)/8_final_tt_spef,$(LAYOUT_DIR)/8_final.odb flow/setup.tcl flow/extract.tcl,LAYOUT_CORNERS=tt $(LAYOUT_CMD) flow/extract.tcl)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(VIEW_SDC_DIR)
 	cp constraints/*.sdc constraints/*.tcl $(VIEW_SDC_DIR)/
 	sed -i '/set_driving_cell/d' $(VIEW_SDC_DIR)/ports.tcl
-	for corner in ss ff; do \
-		LAYOUT_CORNERS=$$corner HANDOFF_DIR=$(HANDOFF_DIR) VIEW_SDC_DIR=$(VIEW_SDC_DIR) \
+	! grep -l set_driving_cell $(VIEW_SDC_DIR)/*
+	for corner in $(HANDOFF_CORNERS); do \
+		LAYOUT_CORNERS=$$corner VIEW_SDC_DIR=$(VIEW_SDC_DIR) $(HANDOFF_ENV) \
 			$(LAYOUT_CMD) flow/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
 			|| { tail -n 20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
 		cp $(LAYOUT_DIR)/8_final_$$corner.spef $(HANDOFF_DIR)/cnc_$$corner.spef; \
 	done
 	for mode in func shift; do \
-		SDC_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT_CMD) flow/write_sdc.tcl > $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 \
+		LAYOUT_CORNERS="$(HANDOFF_CORNERS)" SDC_MODE=$$mode $(HANDOFF_ENV) \
+			$(LAYOUT_CMD) flow/write_sdc.tcl > $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 \
 			|| { tail -n 20 $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
 	done
 	cp $(LAYOUT_DIR)/cnc.gds $(LAYOUT_DIR)/8_final.def $(HANDOFF_DIR)/
-	cp $(LAYOUT_DIR)/8_final_netlist.v $(HANDOFF_DIR)/cnc.v
+	python3 scripts/clock_check.py --build $(LAYOUT_DIR) --only lanes --lanes $(HANDOFF_DIR)/lane_report.txt \
+		> $(HANDOFF_DIR)/lane_check.log || { cat $(HANDOFF_DIR)/lane_check.log; exit 1; }
 	python3 scripts/pin_table.py $(LAYOUT_DIR)/8_final.def doc/lane_pins.rst
+	for corner in $(HANDOFF_CORNERS); do \
+		LAYOUT_CORNERS=$$corner HANDOFF_OUTLINE="$(HANDOFF_OUTLINE)" $(HANDOFF_ENV) \
+			$(LAYOUT_CMD) flow/readback_block.tcl > $(HANDOFF_DIR)/readback_block_$$corner.log 2>&1 \
+			|| { grep -E '^(readback|FAIL|Error)' $(HANDOFF_DIR)/readback_block_$$corner.log; exit 1; }; \
+	done
+	HANDOFF_OUTLINE="$(HANDOFF_OUTLINE)" $(HANDOFF_ENV) $(LAYOUT_CMD) flow/readback_keepout.tcl \
+		> $(HANDOFF_DIR)/readback_keepout.log 2>&1 \
+		|| { grep -E '^(readback|FAIL|Error)' $(HANDOFF_DIR)/readback_keepout.log; exit 1; }
+	for mode in func shift; do \
+		for corner in $(HANDOFF_CORNERS); do \
+			LAYOUT_CORNERS=$$corner SDC_MODE=$$mode $(HANDOFF_ENV) \
+				$(LAYOUT_CMD) flow/readback_timing.tcl > $(HANDOFF_DIR)/readback_$${mode}_$$corner.log 2>&1 \
+				|| { grep -E '^(readback|FAIL|Error)' $(HANDOFF_DIR)/readback_$${mode}_$$corner.log; exit 1; }; \
+		done; \
+	done
+	@grep -h -E '^readback: .*(read back|worst|keep-out taken)' $(HANDOFF_DIR)/readback_*.log
 	@ls -l $(HANDOFF_DIR)
 
 # Sign-off

@@ -1,18 +1,21 @@
 Clipping-noise canceller: integration notes
 ============================================
 
-``cnc`` is delivered as one hard block on ASAP7. Its outline is 228.960 x 144.720 um, less a keep-out of
-45.792 x 43.740 um at the south-west corner that holds no cell, wire, via or pin and is left for the converter's
-sampling-clock PLL. Signals use M2 to M7 and enter on M4 (west and east edges) or M5 (north and south edges). The
-supplies use M8 and M9, and the block's VDD and VSS pins are its M9 straps. The floorplan and the clock trees are
-described in the floorplan notes, and the ports in the interface description.
+``cnc`` is delivered as one hard block on ASAP7. Its outline is 231.552 x 144.720 um, less a keep-out from (0, 0)
+to (46.656, 43.740) um at the south-west corner that holds no cell, wire, via or pin and is left for the
+converter's sampling-clock PLL. Signals use M2 to M7 and enter on M4 (west and east edges) or M5 (north and south
+edges). The supplies use M8 and M9, and the block's VDD and VSS pins are its M9 straps. The floorplan and the clock
+trees are described in the floorplan notes, and the ports and registers in the interface description.
+
+Unless a figure names another run, it comes from the layout of run r22 and from the hand-off views written from it,
+as read back in the run record "Hand-off views of r22: read-back".
 
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff`` from the final database. Timing views and parasitics come
-from one session a corner, because a session that holds both corners gives the fast view the slow corner's
-clock-to-output delays.
+``make handoff`` writes every view into ``build/handoff`` from the final database and then reads each one back.
+Timing views come from one session a corner, because a session that holds several corners gives the fast view the
+slow corner's clock-to-output delays.
 
 .. list-table::
    :header-rows: 1
@@ -20,109 +23,349 @@ clock-to-output delays.
    * - file
      - contents
    * - ``cnc.gds``
-     - layout, standard cells as instances of the platform's cells, the 16 SRAMs as an empty cell
-       ``fakeram7_256x32`` whose layout the top must supply
+     - filled and merged layout, standard cells as instances of the platform's cells, the 16 SRAMs as an empty cell
+       ``fakeram7_256x32`` whose layout the parent must supply
    * - ``cnc.lef``
-     - abstract with every signal pin, the M9 supply pins and each used layer blocked over the die
-   * - ``cnc_ss.lib``, ``cnc_ff.lib``
-     - timing views at SS (0.63 V, 100 C) and FF, functional mode with ``scan_en`` low
+     - abstract: every signal pin on its edge and layer, the M9 supply pins, obstructions on M1 to M7 and the
+       implant layers over the die less the keep-out, and the real M8 shapes (SRAM straps and via-stack pads)
+   * - ``cnc_overlap.lef``
+     - the same abstract with the outline on an OVERLAP layer, for a parent that places into the keep-out
+   * - ``cnc_ss.lib``, ``cnc_ff.lib``, ``cnc_tt.lib``
+     - timing views, functional mode with ``scan_en`` low
    * - ``cnc.v``
-     - scan-inserted netlist, without fill, decap and tap cells
-   * - ``cnc_ss.spef``, ``cnc_ff.spef``
-     - extracted parasitics (ASAP7 has one set of rules, so both hold the same figures)
+     - scan-inserted netlist without supply pins, and without fill, decap and tap cells, which have no timing view
+   * - ``cnc_pg.v``
+     - scan-inserted netlist with VDD and VSS on every instance, physical cells included, for the parent's LVS
+   * - ``cnc_ss.spef``, ``cnc_ff.spef``, ``cnc_tt.spef``
+     - extracted parasitics (ASAP7 has one set of rules, so all three hold the same figures)
    * - ``cnc_func.sdc``, ``cnc_shift.sdc``
-     - constraints of both modes, written flat after the tree, with port delays counted from the mean clock arrival
+     - constraints of both modes, written flat after the tree, readable without any other file
+   * - ``lane_report.txt``
+     - insertion of each lane clock, and clock minus data at every capture flop, at SS and FF
    * - ``8_final.def``
-     - final DEF, for a top that places the block from DEF
+     - final DEF, for a parent that places the block from DEF
 
 The timing views are written from a copy of the constraints without ``set_driving_cell``. With the slow corner's
-driver in the view, every input arc would carry its delay, and the top would count it a second time behind its own
-driver. The writer leaves out path exceptions given with ``-to``, which include the bounds on the clock-domain
-crossings, so the views time those paths as ordinary paths and are tighter than the block. Every figure that
-involves an SRAM is an estimate, since the SRAM has a typical view only (derated by 10% at both corners).
+driver in the view, every input arc would carry its delay, and the parent would count it a second time behind its
+own driver. The writer leaves out path exceptions given with ``-through`` or ``-to``, which include the bounds on
+the clock-domain crossings. These lie inside the block, except for the 2.8 ns bound from ``hresetn`` into the
+core's reset synchronizer, so the views check ``hresetn`` against core_clk as an ordinary input, which is tighter
+than the block.
+
+The flat SDC gives each port delay against a register near its clock's mean arrival (``-reference_pin``), which is
+how the port budgets count from the mean. Its ``set_driving_cell`` lines name only the cell (``BUFx4_ASAP7_75t_R``),
+so they read at any corner. The netlist, the SDC and the SPEF of one corner, read into a timer without the layout
+database, give the same worst slack in every path group as the layout session at SS, TT and FF, in both modes.
+
+Using the keep-out
+~~~~~~~~~~~~~~~~~~
+
+A LEF macro has a rectangular size, so a parent's placer takes the whole 231.552 x 144.720 um rectangle as the
+block's footprint even though ``cnc.lef`` blocks no layer in the keep-out. A macro placed in the keep-out is then
+reported as overlapping the block. ``cnc_overlap.lef`` also gives the outline on the OVERLAP layer, which the kit's
+technology LEF holds commented out. A parent that enables that layer and reads this abstract can place into the
+keep-out. In the read-back, an SRAM of the kit standing in for the PLL passed the placement check 1 um from the
+block inside the keep-out with ``cnc_overlap.lef``, and was refused with ``cnc.lef``. A parent that keeps the
+kit's technology file as shipped reads ``cnc.lef``, and ``cnc_overlap.lef`` only with a warning on the unknown
+layer.
 
 Clocks at the boundary
 ----------------------
 
-The top balances its core clock tree to the block's mean arrival. The figures below are the late arrivals with
-5% derate on the extracted layout of run r17, from ``make check-core-clock`` and ``make check-lanes``.
+The parent balances its core clock tree to the block's mean arrival, so that the DFE's transmit registers and the
+uplink's residual registers meet the block's port registers, which lie within 9.2 ps of that mean at both corners.
+The figures below are late arrivals of the active edge at every register and SRAM clock pin, with the constraints'
+5% derate, from the extracted layout of r22, one corner a session (``make check-core-clock`` and
+``make check-lanes``). The port budgets count from the register nearest each clock's mean arrival, midway between
+its early and late arrival, and the hand-off SDC names that register.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - corner
-     - registers
-     - mean arrival (ps)
-     - latest arrival (ps)
-     - spread (ps)
+     - registers and SRAMs
+     - mean (ps)
+     - earliest to latest (ps)
+     - timing view, min and max tree path (ps)
    * - core_clk
      - SS
-     - 12,761
-     - 245.2
-     - 282.5
-     - 56.2
+     - 13,347
+     - 238.2
+     - 222.7 to 271.7
+     - 180.5, 239.3
    * - core_clk
      - FF
-     - 12,761
-     - 144.0
-     - 171.9
-     - 44.7
-   * - rx_fclk0 to 3
-     - SS
-     - 602 each
-     - 124 to 125
-     - 130 to 132
-     - 73 to 75 (two branches)
-   * - rx_fclk0 to 3
-     - FF
-     - 602 each
-     - 75 to 76
-     - 80 to 81
-     - 51 to 53 (two branches)
+     - 13,347
+     - 137.6
+     - 123.7 to 153.9
+     - 107.9, 141.1
+   * - core_clk
+     - TT
+     -
+     -
+     -
+     - 135.8, 176.8
    * - hclk
      - SS
      - 660
-     - 112.4
-     - 119.5
-     - 12.4
+     - 112.8
+     - 107.0 to 119.4
+     - 80.2, 98.7
+   * - hclk
+     - FF
+     - 660
+     - 65.5
+     - 59.4 to 73.0
+     - 49.6, 65.5
+   * - rx_fclk0 to 3
+     - SS
+     - 602 each
+     - 123.0 to 127.7
+     - 56.5 to 134.4 (two branches)
+     - 30.0 to 30.3, 100.7 to 103.1
+   * - rx_fclk0 to 3
+     - FF
+     - 602 each
+     - 74.3 to 76.8
+     - 28.6 to 82.2 (two branches)
+     - 18.5 to 18.7, 68.3 to 70.5
 
-The sign-off counts the port budgets from the mean arrival without derate. Its last timing run (on r16, whose
-tree differs from r17's only by the legalization around the SRAM read registers) gave 216.5 ps at SS, 158.2 ps at
-TT and 126.3 ps at FF for core_clk.
+The timing view's tree paths are the delays from the clock pin to the registers at a 20 ps clock transition,
+without the block's driving cell. A parent that times with the views gets the insertion from them, and one that
+balances by hand uses the mean.
 
 Each lane clock drives two branches from its pin. The capture branch is one buffer in front of the 34 capture flops
-and reaches them 57 to 61 ps after the pin at SS (29 to 30 ps at FF). The FIFO branch is the lane's tree and
-reaches the rest 124 to 132 ps after the pin at SS. The capture flops are timed against the forwarded clock at the
-pin, so the converter only has to hold its pins to the window of the specification (data valid 300 ps either side
-of each edge).
+and reaches them 56.5 to 61.2 ps after the pin at SS (28.6 to 30.1 ps at FF). The FIFO branch is the lane's tree and
+reaches the rest 124.1 to 134.4 ps after the pin at SS (73.8 to 82.2 ps at FF), against the 350 ps that the
+specification allows.
 
 Receive lanes
 -------------
 
 The lanes take the west edge above the keep-out, lane 0 lowest, each in a band of its own. Each lane's forwarded
 clock sits in the middle of its pins, with data bits 0 to 7 below it and bits 8 to 15 and the frame bit above. The
-table below is generated from the final DEF by ``scripts/pin_table.py`` when ``make handoff`` runs, and gives the
-exact order and place of every pin on both the converter's and the DFE's edges.
+table at the end of these notes is generated from the final DEF by ``scripts/pin_table.py`` when ``make handoff``
+runs, and gives the edge, layer, place and order of every receive, transmit and residual pin.
 
-At the capture flops, the clock arrival minus the data arrival stays between -39.3 and +7.7 ps at SS and between
--24.4 and +0.9 ps at FF on every bit of every lane, inside the +/-120 ps that the specification allows. The full
-table per lane and bit is ``build/layout/lane_report.txt`` (``make check-lanes``).
+The capture flops are timed against the forwarded clock at the pin. The converter holds its data to the window of
+the specification (valid 300 ps either side of each edge of ``rx_fclkN``), which the constraints give as input
+delays of 1734.5 ps (max) and 300 ps (min) on both edges. Inside the block, the clock arrival at each capture flop
+minus its data arrival stays within the +/-120 ps of the specification on every bit, both edges and every lane
+(r22):
 
-Transmit copies
----------------
+.. list-table::
+   :header-rows: 1
 
-``tx_pre_*`` takes the north edge west of the core clock pin and ``tx_post_*`` the north edge east of it, each
-stream in the order of the table below, antenna index first, then data and valid. Both are timed with 400 ps of
-input delay from the block's mean core clock arrival, and their first registers lie within 19 ps of that mean at
-both corners.
+   * - corner
+     - clock minus data, worst bit of any lane (ps)
+     - setup at the pin, worst bit (ps)
+     - hold at the pin, worst bit (ps)
+   * - SS
+     - -42.1 to +3.6
+     - 80.3
+     - 16.8
+   * - FF
+     - -25.4 to -1.4
+     - 45.4
+     - 9.6
+   * - TT
+     -
+     - 56.8
+     - 9.5
 
-Supplies
---------
+Setup and hold are the timing views' checks against the forwarded clock's edge at the pin, at 20 ps transitions on
+clock and data. Of the 300 ps either side, they leave at least 219.7 ps of setup and 283.2 ps of hold at SS, before
+the parent's own uncertainty. The full table per lane, bit and edge is ``lane_report.txt`` in the hand-off, and
+``make check-lanes`` writes the same table for the layout.
 
-VDD and VSS each have an M9 strap every 8.64 um, 0.8 um wide, over the whole core. The top connects to those
-straps from its own grid. With the supplies entering at these straps and the testbench's workload (91.9 mW at TT,
-0.8 mW per SRAM), the block's own static drop is 1.21% on VDD and 2.91% on VSS, against 3% per rail. The top's own
-drop adds to this, so its share of the rail must be budgeted at the top.
+Port budgets as built
+---------------------
+
+Each budget is counted from the mean arrival of the port's clock, except on the lanes. The slack is the worst of
+the interface's ports in the functional mode, from the hand-off netlist, constraints and parasitics of r22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - budget outside the block
+     - setup slack SS / FF (ps)
+     - hold slack SS / FF (ps)
+   * - ``tx_pre_*``, ``tx_post_*`` (70)
+     - core_clk
+     - input delay 400 ps max, 0 min
+     - 305.1 / 440.7
+     - 35.7 / 11.4
+   * - ``res_*`` (35)
+     - core_clk
+     - output delay 450 ps max, 0 min
+     - 138.9 / 319.4
+     - 166.0 / 75.9
+   * - AHB inputs (53)
+     - hclk
+     - input delay 1.8 ns max, 0 min
+     - 776.1 / 888.8
+     - 48.2 / 15.1
+   * - AHB outputs (34)
+     - hclk
+     - output delay 1.8 ns max, 0 min
+     - 1834.1 / 1975.7
+     - 150.7 / 63.7
+   * - ``rx_data*``, ``rx_frame*`` (68)
+     - rx_fclkN at the pin
+     - input delay 1734.5 ps max, 300 ps min, both edges
+     - 137.0 / 175.7
+     - 270.4 / 281.5
+   * - ``core_rst_n``, ``rx_rst_n``
+     - none
+     - 1 ns from the pin to the first synchronizer stage
+     - 480.5 / 718.4
+     - not checked
+   * - ``scan_in*`` (13)
+     - chain's clock
+     - input delay 20% of the period max, 0 min
+     - 407.9 / 599.7
+     - 23.7 / 12.3
+   * - ``scan_out*`` (13)
+     - chain's clock
+     - output delay 20% of the period max, 0 min
+     - 365.8 / 563.5
+     - 195.4 / 85.9
+
+The AHB inputs include ``hresetn``, whose worst setup is its 2.8 ns bound into the core's reset synchronizer. In
+the shift mode (every clock at 10 ns) the functional ports keep their budgets, and the lane pins count from the
+lane clock's mean arrival like every other port. The worst slack inside the block is +15.2 ps of setup at SS and
++5.5 ps of hold at FF, both in the core_clk domain.
+
+The timing views describe the same ports as the parent sees them. Read into a parent whose clocks come from its own
+ports without a tree, a transmit input launched by a parent register missed hold by 31.6 ps at SS and 50.0 ps at
+FF, because the block's registers sit one insertion delay behind the pin. A parent that balances its tree to the
+block's mean arrival does not see this.
+
+Resets
+------
+
+The three reset ports are active low. ``core_rst_n`` and ``rx_rst_n`` may switch at any time, and the fabric
+releases ``hresetn`` on an hclk edge. Each is synchronized into every domain that it clears by two flops of that
+domain, so entry into reset and release are both synchronous there. The minimum length of each
+reset, with every clock running, is given in the Resets section of the interface description. Each may be asserted
+alone, with the other domains running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clears
+     - what the rest of the block does
+   * - ``core_rst_n``
+     - the core_clk domain, the write side of the four lane FIFOs, and the bus side of both handshakes
+     - The bus keeps its registers and answers transfers, and sends the whole configuration again once the core
+       leaves reset. ``res_valid`` stays low until the core is configured and aligned again. LOAD, BASE and POWER
+       read zero.
+   * - ``hresetn``
+     - the hclk domain (registers to their reset values, sticky status to zero), ``configured`` and the core side
+       of both handshakes
+     - With ``configured`` low the aligner returns to DISCARD and ``res_valid`` stays low. The bus sends its
+       configuration, now the reset values, once it leaves reset, and the histories start again when
+       ``configured`` rises.
+   * - ``rx_rst_n``
+     - the four lane domains (capture and FIFO write side) and the read side of the four FIFOs
+     - The aligner drops alignment and sets LANE_RESET, and ``res_valid`` stays low. The core aligns again at the
+       next common frame after the release.
+
+The behaviour in and after reset is given in full under Resets in the specification. In the constraints,
+``core_rst_n`` and ``rx_rst_n`` are bounded to 1 ns from the pin to the first synchronizer stage, with no hold
+check, and ``hresetn`` is timed as an ordinary bus input, since the fabric releases it on an hclk edge.
+
+Scan
+----
+
+Scan flops replace the plain flops after the floorplan and are stitched by location after the first global
+placement. Each chain stays inside one clock domain and one clock edge. Synchronizers and reset synchronizers stay
+off the chains, and clock gates take ``scan_en`` on their test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out`` relative to ``scan_in``
+   * - 0 to 6
+     - core_clk
+     - 1,661
+     - inverted
+   * - 7
+     - core_clk
+     - 1,654
+     - not inverted
+   * - 8
+     - hclk
+     - 652
+     - not inverted
+   * - 9 to 12
+     - rx_fclk0 to rx_fclk3
+     - 588 (17 falling-edge, then 571 rising-edge flops)
+     - not inverted
+
+ASAP7's scan flops have only an inverted output, so whether a chain inverts depends on its length and on the
+inverters that layout put between flops. The table is traced from the hand-off netlist of r22 by
+``tests/scan/scan_chains.py`` and changes with the layout.
+
+To shift, the tester holds ``scan_en`` high for the whole shift mode and drives every clock port at 100 MHz. As
+the shift constraints give it, the tester changes each ``scan_in`` within 2 ns (20% of the period) after the rising
+edge of the chain's clock, and samples each ``scan_out`` in the last 2 ns before the next rising edge. The lane
+chains start with their falling-edge flops, which take ``scan_in`` at the falling edge. A bit sent into a chain
+leaves it after exactly as many edges of the head flop's clock as the chain has flops. In functional use
+``scan_en`` is low, and the timing views are written that way.
+
+Supplies, IR drop and power
+---------------------------
+
+VDD and VSS each have an M9 strap every 8.64 um, 0.8 um wide, over the whole block outside the keep-out. VSS lies
+4.32 um from VDD. The abstract gives 27 VDD and 26 VSS straps as pins. M8 straps join the SRAMs' own grid to the
+M9 straps and are no pins. The parent connects to the M9 straps from its own grid.
+
+The block has one supply pair, so the same current flows in both rails. With the supplies entering at every M9
+strap and the testbench's workload at TT, the figures of the sign-off's power and drop checks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static drop on VDD
+     - 1.235% (limit 3%)
+     - r22
+   * - static drop on VSS
+     - 2.75% (limit 3%)
+     - r22
+   * - power at TT
+     - 92.3 mW
+     - r20
+   * - of it in the 16 SRAMs
+     - 58.0 mW of 91.9 mW
+     - r17
+
+The parent's own drop comes on top, so its share of each rail must be budgeted at the parent. The worst VSS drop
+lies under the leakage filter's clock leaves just south of the SRAM block, near (188, 45) um.
+
+What rests on the SRAM model
+----------------------------
+
+The SRAM has a typical view only. The constraints derate it by 10% at both corners, and the power checks take
+0.8 mW for each SRAM. The following are therefore estimates:
+
+- the SRAM read path (access 218 ps typical, taken as 240 ps at SS) and every slack inside the block that passes
+  through an SRAM;
+- the SRAMs' power (58.0 of 91.9 mW in r17), taken from the SRAM's Liberty and the 0.8 mW for each SRAM that
+  the limits give, and through it the IR drop;
+- hold into the SRAM inputs at FF.
+
+No port arc of the timing views passes through an SRAM, since every port meets a register first. The clock
+figures include the SRAM clock pins, whose arrivals depend on the SRAM model only through its pin capacitance.
 
 .. include:: lane_pins.rst

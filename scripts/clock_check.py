@@ -51,9 +51,11 @@ def main():
     failures = []
 
     def verdict(ok, text):
-        print(("pass  " if ok else "FAIL  ") + text)
+        line = ("pass  " if ok else "FAIL  ") + text
+        print(line)
         if not ok:
             failures.append(text)
+        return line
 
     # Trees by clock
     print(f"Clock arrivals after {arguments.stage}, late arrivals with the constraints' derates (ps)")
@@ -85,71 +87,95 @@ def main():
                     f"{min(offsets):+.1f} to {max(offsets):+.1f} ps ({PORT_OFFSET_PS:.0f})")
 
     # Lanes
+    # Every lane has 34 capture flops, a rising and a falling one for each data bit and the frame bit.
+    # A flop that is missing at either corner counts as a miss.
+    lane_keys = [(bit, edge) for bit in [str(bit) for bit in range(16)] + ["frame"] for edge in ("rise", "fall")]
     lane_lines = []
     for lane in range(4) if arguments.only != "core" else ():
         clock = f"rx_fclk{lane}"
+        lane_lines.append(f"Lane {lane} ({clock})")
+        lane_lines.append("")
+
+        # Insertion of both branches
         for corner in CORNERS:
-            late = [entry[4] for entry in corners[corner][0] if entry[0] == clock]
             capture = [entry[4] for entry in corners[corner][0] if entry[0] == clock and entry[1] == "capture"]
             rest = [entry[4] for entry in corners[corner][0] if entry[0] == clock and entry[1] != "capture"]
-            verdict(max(late) < LANE_INSERTION_PS,
-                    f"lane {lane} insertion at {corner.upper()} {max(late):.1f} ps (capture branch "
-                    f"{min(capture):.1f} to {max(capture):.1f}, FIFO branch {min(rest):.1f} to {max(rest):.1f}; "
-                    f"under {LANE_INSERTION_PS:.0f})")
+            if not capture or not rest:
+                lane_lines.append(verdict(False, f"lane {lane} at {corner.upper()}: {len(capture)} capture and "
+                                                 f"{len(rest)} FIFO registers in the clock table"))
+                continue
+            latest = max(capture + rest)
+            lane_lines.append(verdict(
+                latest < LANE_INSERTION_PS,
+                f"lane {lane} insertion at {corner.upper()} {latest:.1f} ps (capture branch {min(capture):.1f} to "
+                f"{max(capture):.1f}, FIFO branch {min(rest):.1f} to {max(rest):.1f}; under {LANE_INSERTION_PS:.0f})"))
+        lane_lines.append("")
 
         # Clock minus data at each capture flop: the earliest clock against the latest data and the
         # latest clock against the earliest data.
-        lane_lines.append(f"Lane {lane} ({clock}): clock arrival at the capture flop minus data arrival, "
-                          f"from the pins (ps)")
-        lane_lines.append("")
-        header = f"{'bit':>5} {'edge':>4}"
-        for corner in CORNERS:
-            header += f" | {corner.upper() + ' clock':>13} {'data':>13} {'clock - data':>15}"
-        lane_lines.append(header)
-        lane_lines.append("-" * len(header))
-        rows = []
+        found = {corner: {} for corner in CORNERS}
         for corner in CORNERS:
             registers, data = corners[corner]
             clocks = {entry[5]: (entry[3], entry[4]) for entry in registers if entry[0] == clock}
             for name, (data_clock, bit, edge, shortest, longest) in data.items():
-                if data_clock != clock:
+                if data_clock != clock or name not in clocks:
                     continue
                 early, late = clocks[name]
-                rows.append((corner, bit, edge, early, late, shortest, longest))
-        keys = sorted({(row[1], row[2]) for row in rows},
-                      key=lambda key: (key[0] == "frame", int(key[0]) if key[0].isdigit() else 0, key[1] == "fall"))
+                found[corner].setdefault((bit, edge), []).append((early, late, shortest, longest))
+
+        header = f"{'bit':>5} {'edge':>4}"
+        for corner in CORNERS:
+            header += f" | {corner.upper() + ' clock':>13} {'data':>13} {'clock - data':>15}"
+        header += f" | +/-{LANE_WINDOW_PS:.0f}"
+        lane_lines.append("Clock arrival at the capture flop minus data arrival, from the pins (ps)")
+        lane_lines.append("")
+        lane_lines.append(header)
+        lane_lines.append("-" * len(header))
         lane_low = {corner: float("inf") for corner in CORNERS}
         lane_high = {corner: float("-inf") for corner in CORNERS}
-        for bit, edge in keys:
-            line = f"{bit:>5} {edge:>4}"
+        misses = {corner: 0 for corner in CORNERS}
+        for key in lane_keys:
+            line = f"{key[0]:>5} {key[1]:>4}"
+            row_ok = True
             for corner in CORNERS:
-                match = [row for row in rows if row[0] == corner and row[1] == bit and row[2] == edge]
+                match = found[corner].get(key, [])
                 if len(match) != 1:
-                    line += f" | {'missing':>43}"
-                    lane_low[corner] = float("-inf")
+                    line += f" | {('missing' if not match else f'{len(match)} flops'):>43}"
+                    misses[corner] += 1
+                    row_ok = False
                     continue
-                _, _, _, early, late, shortest, longest = match[0]
+                early, late, shortest, longest = match[0]
                 low = early - longest
                 high = late - shortest
                 lane_low[corner] = min(lane_low[corner], low)
                 lane_high[corner] = max(lane_high[corner], high)
+                if low < -LANE_WINDOW_PS or high > LANE_WINDOW_PS:
+                    misses[corner] += 1
+                    row_ok = False
                 line += (f" | {early:6.1f}-{late:6.1f} {shortest:6.1f}-{longest:6.1f} "
                          f"{low:+7.1f}..{high:+6.1f}")
-            lane_lines.append(line)
+            lane_lines.append(line + (" | ok" if row_ok else " | MISS"))
+        extra = {corner: sorted(set(found[corner]) - set(lane_keys)) for corner in CORNERS}
         lane_lines.append("")
         for corner in CORNERS:
-            verdict(len(keys) == 34 and lane_low[corner] >= -LANE_WINDOW_PS and lane_high[corner] <= LANE_WINDOW_PS,
-                    f"lane {lane} clock minus data at {corner.upper()} {lane_low[corner]:+.1f} to "
-                    f"{lane_high[corner]:+.1f} ps on {len(keys)} capture flops (+/-{LANE_WINDOW_PS:.0f})")
+            span = (f"{lane_low[corner]:+.1f} to {lane_high[corner]:+.1f} ps" if lane_low[corner] != float("inf")
+                    else "nothing measured")
+            lane_lines.append(verdict(
+                misses[corner] == 0 and not extra[corner],
+                f"lane {lane} clock minus data at {corner.upper()} {span} on {len(lane_keys)} capture flops, "
+                f"{misses[corner]} missing or outside +/-{LANE_WINDOW_PS:.0f}"
+                + (f", {len(extra[corner])} unexpected" if extra[corner] else "")))
+        lane_lines.append("")
 
     if lane_lines:
         print()
         print("\n".join(lane_lines))
     if arguments.lanes:
         with open(arguments.lanes, "w") as output:
-            output.write(f"Receive lanes after {arguments.stage}: clock arrival minus data arrival at every "
-                         f"capture flop, SS and FF\n\n")
+            output.write(f"Receive lanes after {arguments.stage}: insertion of each lane clock, and clock arrival "
+                         f"minus data arrival at every capture flop, SS and FF, with the constraints' derates\n\n")
             output.write("\n".join(lane_lines) + "\n")
+            output.write(f"clock_check: {'lanes pass' if not failures else f'{len(failures)} checks failed'}\n")
 
     if failures:
         print(f"clock_check: {len(failures)} checks failed")
