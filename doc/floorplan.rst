@@ -151,10 +151,22 @@ Power grid
      - 0.8 um, 4.32 um
 
 The M9 pitch of 8.64 um is below the 12.81 um of rows in each channel, so every channel's rails meet at least one
-strap of each net. M8 stays off the standard-cell rows, where it would cut the rails' stacks to M9. Signals use M2
-to M7 only. With the testbench's workload the static drop is 1.21% on VDD and 2.91% on VSS, the worst point just
-below the SRAM block in the southern strip. The stacks' M6 and M7 pads are as wide as the 0.8 um straps, which
-breaks the DRC deck's 640 nm maximum width on those layers. That is still open.
+strap of each net. Signals use M2 to M7 only. Each via stack from the rails to M9 is six cuts wide on every level,
+V5 included, and its M5 to M7 pads stay under the DRC deck's 640 nm maximum width of M6 and M7.
+
+M8 carries supply over the SRAMs only. In the standard-cell rows M8 runs in the same direction as the rails, so an
+M8 strap of one net would cover the stacks that the rails of the other net need to reach M9, and it would sit in
+parallel with M9, which is already fed along its whole length as the block's supply pins. The drop is made in the
+M1 and M2 rails and the lower cuts between two stacks, which M8 cannot shorten. The measured drop (below) leaves
+two thirds of the limit unused, so the core keeps M9 alone.
+
+With the testbench's workload the static drop is 0.94% on VDD and 1.11% on VSS in r25, against the 3% limit. In
+r22 and r24 it was 1.235% and 2.75%, with both worst points in the rows at y = 44.5 to 44.8 um, where 179 of the
+clock tree's leaf buffers stood in one row along the top edge of the south_logic region (see Clock trees). Away
+from that row the two supplies dropped alike, by 6 mV at most. With the buffers spread over their flops the worst
+VSS point is at (153.3, 45.4) um and the worst VDD point at (109.1, 74.8) um. VSS keeps a slightly higher figure
+because the core has 26 VSS straps against 27 of VDD: the pair pitch of 8.64 um fits 26.5 times into the core's
+width, so the east edge's last 6.9 um has a VDD strap only.
 
 Clock trees
 -----------
@@ -170,10 +182,16 @@ on one BUFx6f that the clock pin drives directly, so that the clock reaches them
 their D pins through the port buffer. The rest of the lane tree is the FIFO branch. The hclk tree is local to the bus slave, with
 12.4 ps of spread at SS.
 
-The regions are closed to cells outside their groups, and the tree's buffers join no group, so legalization had
-pushed the leaf buffers out of the regions, up to 20 um from their flops, and the lane trees' leaves had over
-60 ps of slew at TT (the sign-off's limit). Every leaf buffer that drives clock pins of one region's cells alone
-now joins that region's group before legalization.
+The tree builder keeps its buffers out of the regions, whose groups they do not belong to, so every leaf buffer of
+a region's flops is first placed on the region's edge. Every leaf buffer that drives clock pins of one region's
+cells alone therefore joins that region's group and is moved to the centre of its flops before legalization.
+Joining alone is not enough: the legalizer then takes the buffer to the nearest row inside the region, which for
+the south_logic region was its top row. In r22 and r24, 179 leaf buffers stood in the rows between y = 44.0 and
+45.5 um, with leaf wires of up to 100 um reaching 30 um down to the leakage filter's coefficient banks. That gave
+70.1 ps of clock-pin slew at TT against the sign-off's 60 ps, and the worst drop of both supplies in that row.
+With the buffers at their flops the worst clock-pin slew at TT is 43.4 ps after routing on the same placement.
+The flow reports this slew after the tree and after routing (the files ``6_cts_clock_slew.txt`` and
+``7_route_clock_slew.txt`` of the layout folder).
 
 .. list-table::
    :header-rows: 1

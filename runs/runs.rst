@@ -153,6 +153,15 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 11,129 (sign-off)
+   * - r25
+     - 0e373ad
+     - whole sign-off from a clean checkout: 26 pass; clocks failed only on its stale pending rows; mutants and record open
+     - +19.9 (sign-off)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 11,072 (sign-off)
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -170,3 +179,6 @@ r21 is a run of the crossings check alone on the r19 layout; it passed every cro
 
 r24 (commit dff2acc) is the whole ``make signoff`` from a clean checkout that starts the closure work; its
 layout equals r22's. The record is r24_baseline.
+
+r25 (commit 0e373ad) moved the clock tree's leaf buffers to their flops: clock-pin slew at TT 36.0 ps, static drop
+0.94% on VDD and 1.11% on VSS. The record is r25_clock_leaves.
