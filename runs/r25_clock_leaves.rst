@@ -11,8 +11,8 @@ regions, so each leaf of a region's flops is placed on the region's edge. The tr
 leaf buffer into its flops' group, and the legalizer took it to the nearest row inside the region, the top row
 of south_logic: 179 of the 623 clock buffers stood in the rows between y = 44.0 and 45.5 um. The same row held
 the worst point of both supplies (VSS 19.3 mV at (188.1, 44.8) um, VDD 8.6 mV at (146.2, 44.6) um), while
-elsewhere neither rail dropped more than 6 mV. r16 had passed with the same script because its leaves of those
-banks happened to stand closer to their flops. The first check of the clock slew in the flow itself showed that
+elsewhere neither rail dropped more than 6 mV. r16 had passed with the same tree script; its database was not kept,
+so how its leaves stood was not checked. The first check of the clock slew in the flow itself showed that
 the flow's own figure after routing matched the sign-off's (69.2 against 70.1 ps) once the extracted wires were
 read into the timer.
 
@@ -65,7 +65,7 @@ The clocks check failed only on its two pending rows, which no longer fail and a
 
 Setup lost 4.1 ps: the leaves now stand among their flops, the trunk nets to them are longer, and the tree's
 balance moved by a few ps (the sign-off's own skew figure went from 70.7 to 77.2 ps, which is not judged; the
-project's own core_clk skew is 52.0 ps against 80). Hold gained 1.8 ps at FF, and the repair after the tree added
-882 fewer cells. Every own check of the target passed: floorplan, SLVT, core clock, lanes (every bit at SS and FF),
+project's own core_clk skew is 52.0 ps against 80). Hold gained 1.8 ps at FF, and the layout has 882 fewer
+instances. Every own check of the target passed: floorplan, SLVT, core clock, lanes (every bit at SS and FF),
 final equivalence, scan shift through 13 chains, four-state check on 925 residuals. The mutants and record checks
 stay open as before.
