@@ -12,35 +12,35 @@ slave and scan. The specification, interface, floorplan and review table are in 
 
 ## Targets and results
 
-Figures of the sign-off command come from the whole run r20 on the layout r19 (commit 34281e8), and those of the
-project's own scripts from the same layout. Records are in runs/; the picture above is of r17, whose placement r19
-repeats with a changed power grid.
+Every figure below comes from the whole run r25: `make signoff` from a clean checkout of commit 0e373ad, with the
+sign-off command's figures and the project's own scripts on the same layout. Records are in runs/.
 
-| target | specification | measured | run, commit | state |
+| target | specification | measured | source | state |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, both modes | slack >= 0 at 1.00 GHz | +23.2 ps (func, SS); slack check passes again on r22 | r20, 34281e8; r22, dbf3bae | met |
-| hold at SS and FF | slack >= 0 | +4.6 ps (FF) | r20, 34281e8 | met |
-| residual rate | at least 245.0 Msps | 245.82 Msps | r20, 34281e8 | met |
-| synthesized cells | about 48,000 planned, at most 100,000 | 56,682 at TAPS = 8 | r20, 34281e8 | reported, 18% over plan |
-| placed instances | about 50,000 | 66,286 | r20, 34281e8 | reported, TAPS at its lowest value |
-| core_clk skew at SS / FF | at most 80 ps | 54.7 / 35.5 ps (own script) | r19, 34281e8 | met |
-| core_clk insertion at SS / FF | at most 350 ps | 277.0 / 158.2 ps (own script) | r19, 34281e8 | met |
-| transmit and residual port registers | within 40 ps of the mean | -8.4 to +5.9 ps (own script) | r19, 34281e8 | met |
-| lane clock minus data, every bit, SS and FF | within +/-120 ps | -42.9 to +1.1 ps (own script) | r19, 34281e8 | met |
-| lane insertion | under 350 ps | 134.5 ps at SS (own script) | r19, 34281e8 | met |
-| clock-pin slew at TT | at most 60 ps (sign-off) | 70.1 ps on 138 pins | r22, dbf3bae | open |
-| SLVT share | under 25% of instances | 7.8% (own script) | r19, 34281e8 | met |
-| utilization over core less keep-out | 54% at the first synthesis | 54.9% final (own script) | r19, 34281e8 | met |
-| outline | 1.6:1 with a 20% x 30% south-west keep-out | die 231.55 x 144.72 um, core 229.39 x 142.56 um | r20, 34281e8 | frozen |
-| static IR drop per rail | under 3% | VDD 1.235%, VSS 2.75% | r22, dbf3bae | met (VSS was 3.227% in r20) |
-| DRC, LVS | no marker beyond a stock block's | pass | r20, 34281e8 | met |
-| coverage | 90% of lines and branches | 97.9% / 96.8% | r20, 34281e8 | met |
-| mutants | 85% of 30, 70% of 20 | 80.0% / 85.0% | r23, 4d0bf2a | open (all draw) |
-| crossings | every crossing listed with its scheme | 9 of 9 items pass (check alone, r21) | r21, r19 layout | met |
-| sign-off | SIGNOFF PASS | FAIL: mutants, crossings, ir, clocks, record | r20, 34281e8 | open |
+| setup at SS, 5% OCV, both modes | slack >= 0 at 1.00 GHz | +19.9 ps (func, SS) | sign-off | met |
+| hold at SS and FF | slack >= 0 | +6.2 ps (func, FF) | sign-off | met |
+| residual rate | at least 245.0 Msps | 245.82 Msps | sign-off bench | met |
+| synthesized cells | about 48,000 planned, at most 100,000 | 56,682 at TAPS = 8 | sign-off | reported, 18% over plan |
+| placed instances | about 50,000 | 65,403 | sign-off | reported, TAPS at its lowest value |
+| die area | at most 33,510.3 um2 | 33,510.2 um2 (231.552 x 144.720 um) | sign-off goal | met |
+| core_clk skew at SS / FF | at most 80 ps | 52.0 / 31.6 ps | own script | met |
+| core_clk insertion at SS / FF | at most 350 ps | 274.2 / 154.2 ps | own script | met |
+| transmit and residual port registers | within 40 ps of the mean | -12.6 to +9.9 ps | own script | met |
+| lane clock minus data, every bit, SS and FF | within +/-120 ps | -34.1 to +7.3 ps | own script | met |
+| lane insertion | under 350 ps | 141.8 ps at SS (worst lane) | own script | met |
+| clock-pin slew at TT | at most 60 ps (sign-off) | 36.0 ps | sign-off | met (70.1 ps in r24) |
+| SLVT share | under 25% of instances | 8.2% | own script | met |
+| static IR drop per rail | under 3% | VDD 0.94%, VSS 1.11% | sign-off | met (VSS 2.75% in r24) |
+| power at TT with the testbench's workload | reported | 92.2 mW (58.0 mW in the SRAM estimate) | sign-off | reported |
+| DRC, LVS | no marker beyond a stock block's | pass | sign-off | met |
+| coverage | 90% of lines and branches | 98.1% / 97.1% | sign-off | met |
+| mutants | 85% of 30, 70% of 20 | 80.0% / 85.0% | sign-off | open (all draw) |
+| scan shift | every chain | 13 chains, 16,285 flops | own script | met |
+| sign-off | SIGNOFF PASS | FAIL: clocks (stale pending rows, since removed); open: mutants, record | sign-off | open |
 
 The design is flat, so flat timing across a hierarchy does not apply. The SRAM model has a typical view only, so
-SRAM timing and power are estimates (10% derate, 0.8 mW per SRAM).
+SRAM timing and power are estimates (10% derate, 0.8 mW per SRAM). The picture above is of r17 and is replaced by
+the released layout's.
 
 ## RTL freeze and outline
 
@@ -52,7 +52,6 @@ keep-out from (0, 0) to (46.656, 43.740) um.
 
 - Mutants: 24 of 30 caught in the first draw (85% needed). The survivors left change only a fixed latency, a
   reset value that nothing reads, or states that the specification makes unreachable; they stay listed.
-- Clock-pin slew at TT: 138 gated leaf pins in the leakage filter's banks at up to 70.1 ps against 60 ps (r22).
 - The sign-off's record file is not written yet.
 
 ## Building and testing
