@@ -4,8 +4,8 @@ Clipping-noise canceller: floorplan and clocking as built
 The block is one flat level on ASAP7. Data enters from the north (transmit copies) and the west (receive lanes)
 and leaves at the east (residual), so the SRAM histories sit against the north-east corner, the lanes and
 decimators fill the west and the leakage filter the south. The scripts in ``flow/`` find every SRAM, pin and unit
-by query, so the figures below follow from the netlist and change with it. They are those of the final layout in
-the run records (r17).
+by query, so the figures below follow from the netlist and change with it. Unless a figure names another run, it
+is that of the final layout of r25.
 
 Outline
 -------
@@ -82,37 +82,37 @@ each region is sized for its cone at 50%, which repair brings to about 55 to 60%
 
    * - region
      - box (um)
-     - cells at floorplan
+     - cells in the group, final
      - density after placement
-     - density, final
+     - density, after routing
    * - lane0 to lane3
-     - x 1.1 to 22.7, bands of 24.975 um from y 44.0
-     - about 1,550 each
-     - 59.0 to 59.1%
-     - 60.9 to 62.1%
-   * - west_logic (aligner, receive decimator)
-     - x 22.7 to 57.2, y 44.0 to 143.6
-     - 9,774
-     - 57.5%
-     - 59.4%
-   * - noise_dec
-     - x 63.5 to 95.9, y 45.4 to 143.6
-     - 8,802
-     - 57.4%
-     - 61.6%
-   * - ahb
-     - x 45.8 to 73.4, y 1.1 to 44.0
-     - 4,007
-     - 58.4%
+     - x 1.1 to 22.7, bands of 24.9 um from y 44.0
+     - 1,657 to 1,680 each
      - 59.1%
-   * - south_logic (leakage filter, power meter)
-     - x 109.1 to 227.9, y 1.1 to 44.8
-     - 17,282
+     - 60.6 to 60.9%
+   * - west_logic (aligner, receive decimator)
+     - x 22.7 to 58.5, y 44.0 to 143.6
+     - 11,551
      - 56.8%
-     - 61.2%
+     - 58.6%
+   * - noise_dec
+     - x 64.8 to 98.5, y 45.4 to 143.6
+     - 11,047
+     - 56.9%
+     - 60.3%
+   * - ahb
+     - x 46.7 to 74.7, y 1.1 to 44.0
+     - 4,316
+     - 57.7%
+     - 58.3%
+   * - south_logic (leakage filter, power meter)
+     - x 104.8 to 230.5, y 1.1 to 44.8
+     - 19,519
+     - 56.9%
+     - 58.2%
 
-Over the whole west region (above the keep-out, west of the SRAMs) the density is 55.7% after placement and 58.5%
-at the end, and over the southern strip 49.2% and 52.3%. No two regions overlap. The bus slave's region stops
+Over the whole west region (above the keep-out, west of the SRAMs) the density is 55.3% after placement and 57.8%
+after routing, and over the southern strip 50.9% and 52.0%. No two regions overlap. The bus slave's region stops
 at the bottom of the west region (y = 44.0 um), since a cell in the rows that two regions share breaks the fence
 of the one whose group it is not in. The floorplan check judges the regions against 60% after
 placement and only prints them later, since the tree and hold repair add two to four points.
@@ -202,24 +202,24 @@ The flow reports this slew after the tree and after routing (the files ``6_cts_c
      - FF
    * - core_clk skew at the registers and SRAMs
      - 80 ps
-     - 56.2 ps
-     - 44.7 ps
+     - 52.0 ps
+     - 31.6 ps
    * - core_clk insertion
      - 350 ps
-     - 282.5 ps
-     - 171.9 ps
+     - 274.2 ps
+     - 154.2 ps
    * - transmit and residual registers from the mean arrival
      - 40 ps
-     - -18.9 to +1.6 ps
-     - -14.6 to +1.9 ps
+     - -12.6 to +9.9 ps
+     - -8.8 to +3.7 ps
    * - lane insertion (worst lane)
      - under 350 ps
-     - 131.7 ps
-     - 81.2 ps
+     - 141.8 ps
+     - 86.3 ps
    * - lane clock minus data at the capture flops (worst bit)
      - +/-120 ps
-     - -39.3 to +7.7 ps
-     - -24.4 to +0.9 ps
+     - -34.1 to +7.3 ps
+     - -21.1 to -0.1 ps
 
 These are late arrivals with the 5% derate on the extracted final layout, one corner a session, as
 ``make check-core-clock`` and ``make check-lanes`` measure them. A clock gate's own clock pin is not counted as a
