@@ -36,7 +36,7 @@ of the height, rounded up to the site and row grids). The free core is then 30,4
 
 These figures are those of the first floorplans (r03 to r17). The outline frozen at RTL freeze is the one of the
 layouts from r19 on, read from their DEF: a die of 231.552 x 144.720 um (33,510 um2, 1.6:1) with the keep-out from
-(0, 0) to (46.656, 43.740) um.
+(0, 0) to (46.656, 43.740) um. On it the final layout of r25 stands at 54.7% over the core less the keep-out.
 
 SRAM block
 ----------
