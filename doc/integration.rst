@@ -7,8 +7,9 @@ converter's sampling-clock PLL. Signals use M2 to M7 and enter on M4 (west and e
 edges). The supplies use M8 and M9, and the block's VDD and VSS pins are its M9 straps. The floorplan and the clock
 trees are described in the floorplan notes, and the ports and registers in the interface description.
 
-Unless a figure names another run, it comes from the layout of run r22 and from the hand-off views written from it,
-as read back in the run record "Hand-off views of r22: read-back".
+Unless a figure names another run, it comes from the layout of run r25, which the committed flow rebuilds
+unchanged, and from the hand-off views written from it, as read back in the run record "Hand-off views: read-back"
+under Views of r25.
 
 Views
 -----
@@ -65,17 +66,17 @@ block's footprint even though ``cnc.lef`` blocks no layer in the keep-out. A mac
 reported as overlapping the block. ``cnc_overlap.lef`` also gives the outline on the OVERLAP layer, which the kit's
 technology LEF holds commented out. A parent that enables that layer and reads this abstract can place into the
 keep-out. In the read-back, an SRAM of the kit standing in for the PLL passed the placement check 1 um from the
-block inside the keep-out with ``cnc_overlap.lef``, and was refused with ``cnc.lef``. A parent that keeps the
-kit's technology file as shipped reads ``cnc.lef``, and ``cnc_overlap.lef`` only with a warning on the unknown
-layer.
+block inside the keep-out with ``cnc_overlap.lef``, and was refused with ``cnc.lef`` when tried on the views of
+r22. A parent that keeps the kit's technology file as shipped reads ``cnc.lef``, and ``cnc_overlap.lef`` only with
+a warning on the unknown layer.
 
 Clocks at the boundary
 ----------------------
 
 The parent balances its core clock tree to the block's mean arrival, so that the DFE's transmit registers and the
-uplink's residual registers meet the block's port registers, which lie within 9.2 ps of that mean at both corners.
+uplink's residual registers meet the block's port registers, which lie within 12.6 ps of that mean at both corners.
 The figures below are late arrivals of the active edge at every register and SRAM clock pin, with the constraints'
-5% derate, from the extracted layout of r22, one corner a session (``make check-core-clock`` and
+5% derate, from the extracted layout of r25, one corner a session (``make check-core-clock`` and
 ``make check-lanes``). The port budgets count from the register nearest each clock's mean arrival, midway between
 its early and late arrival, and the hand-off SDC names that register.
 
@@ -91,53 +92,53 @@ its early and late arrival, and the hand-off SDC names that register.
    * - core_clk
      - SS
      - 13,347
-     - 238.2
-     - 222.7 to 271.7
-     - 180.5, 239.3
+     - 239.3
+     - 222.2 to 274.2
+     - 182.7, 242.3
    * - core_clk
      - FF
      - 13,347
-     - 137.6
-     - 123.7 to 153.9
-     - 107.9, 141.1
+     - 136.6
+     - 122.6 to 154.2
+     - 107.1, 141.6
    * - core_clk
      - TT
      -
      -
      -
-     - 135.8, 176.8
+     - 134.8, 178.6
    * - hclk
      - SS
      - 660
-     - 112.8
-     - 107.0 to 119.4
-     - 80.2, 98.7
+     - 118.1
+     - 114.9 to 120.7
+     - 88.2, 100.1
    * - hclk
      - FF
      - 660
-     - 65.5
-     - 59.4 to 73.0
-     - 49.6, 65.5
+     - 67.5
+     - 63.9 to 70.4
+     - 53.8, 63.1
    * - rx_fclk0 to 3
      - SS
      - 602 each
-     - 123.0 to 127.7
-     - 56.5 to 134.4 (two branches)
-     - 30.0 to 30.3, 100.7 to 103.1
+     - 129.8 to 135.6
+     - 56.8 to 141.8 (two branches)
+     - 29.9 to 30.3, 107.1 to 109.4
    * - rx_fclk0 to 3
      - FF
      - 602 each
-     - 74.3 to 76.8
-     - 28.6 to 82.2 (two branches)
-     - 18.5 to 18.7, 68.3 to 70.5
+     - 78.4 to 81.7
+     - 28.7 to 86.3 (two branches)
+     - 18.4 to 18.8, 72.2 to 74.2
 
 The timing view's tree paths are the delays from the clock pin to the registers at a 20 ps clock transition,
 without the block's driving cell. A parent that times with the views gets the insertion from them, and one that
 balances by hand uses the mean.
 
 Each lane clock drives two branches from its pin. The capture branch is one buffer in front of the 34 capture flops
-and reaches them 56.5 to 61.2 ps after the pin at SS (28.6 to 30.1 ps at FF). The FIFO branch is the lane's tree and
-reaches the rest 124.1 to 134.4 ps after the pin at SS (73.8 to 82.2 ps at FF), against the 350 ps that the
+and reaches them 56.8 to 62.3 ps after the pin at SS (28.7 to 30.6 ps at FF). The FIFO branch is the lane's tree and
+reaches the rest 131.9 to 141.8 ps after the pin at SS (79.1 to 86.3 ps at FF), against the 350 ps that the
 specification allows.
 
 Receive lanes
@@ -151,31 +152,53 @@ runs, and gives the edge, layer, place and order of every receive, transmit and 
 The capture flops are timed against the forwarded clock at the pin. The converter holds its data to the window of
 the specification (valid 300 ps either side of each edge of ``rx_fclkN``), which the constraints give as input
 delays of 1734.5 ps (max) and 300 ps (min) on both edges. Inside the block, the clock arrival at each capture flop
-minus its data arrival stays within the +/-120 ps of the specification on every bit, both edges and every lane
-(r22):
+minus its data arrival stays within the +/-120 ps of the specification on every bit and both edges, and every lane
+clock reaches its last register within the 350 ps that the specification allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - clock minus data at SS, every bit (ps)
+     - clock minus data at FF, every bit (ps)
+     - insertion at SS / FF (ps)
+   * - 0
+     - -28.7 to +5.9
+     - -18.4 to -0.1
+     - 136.2 / 83.1
+   * - 1
+     - -34.1 to +6.6
+     - -21.1 to -1.0
+     - 141.8 / 86.3
+   * - 2
+     - -25.5 to +5.9
+     - -17.2 to -0.7
+     - 138.9 / 84.9
+   * - 3
+     - -27.2 to +7.3
+     - -18.1 to -0.5
+     - 139.3 / 84.3
+
+The timing views give each lane pin a setup and a hold check:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - clock minus data, worst bit of any lane (ps)
      - setup at the pin, worst bit (ps)
      - hold at the pin, worst bit (ps)
    * - SS
-     - -42.1 to +3.6
-     - 80.3
-     - 16.8
+     - 71.5
+     - 24.7
    * - FF
-     - -25.4 to -1.4
-     - 45.4
-     - 9.6
+     - 40.3
+     - 12.0
    * - TT
-     -
-     - 56.8
-     - 9.5
+     - 50.6
+     - 14.6
 
 Setup and hold are the timing views' checks against the forwarded clock's edge at the pin, at 20 ps transitions on
-clock and data. Of the 300 ps either side, they leave at least 219.7 ps of setup and 283.2 ps of hold at SS, before
+clock and data. Of the 300 ps either side, they leave at least 228.5 ps of setup and 275.3 ps of hold at SS, before
 the parent's own uncertainty. The full table per lane, bit and edge is ``lane_report.txt`` in the hand-off, and
 ``make check-lanes`` writes the same table for the layout.
 
@@ -183,7 +206,7 @@ Port budgets as built
 ---------------------
 
 Each budget is counted from the mean arrival of the port's clock, except on the lanes. The slack is the worst of
-the interface's ports in the functional mode, from the hand-off netlist, constraints and parasitics of r22.
+the interface's ports in the functional mode, from the hand-off netlist, constraints and parasitics of r25.
 
 .. list-table::
    :header-rows: 1
@@ -196,51 +219,51 @@ the interface's ports in the functional mode, from the hand-off netlist, constra
    * - ``tx_pre_*``, ``tx_post_*`` (70)
      - core_clk
      - input delay 400 ps max, 0 min
-     - 305.1 / 440.7
-     - 35.7 / 11.4
+     - 296.9 / 437.8
+     - 39.6 / 13.0
    * - ``res_*`` (35)
      - core_clk
      - output delay 450 ps max, 0 min
-     - 138.9 / 319.4
-     - 166.0 / 75.9
+     - 137.6 / 326.6
+     - 173.9 / 78.4
    * - AHB inputs (53)
      - hclk
      - input delay 1.8 ns max, 0 min
-     - 776.1 / 888.8
-     - 48.2 / 15.1
+     - 772.6 / 886.2
+     - 49.1 / 14.4
    * - AHB outputs (34)
      - hclk
      - output delay 1.8 ns max, 0 min
-     - 1834.1 / 1975.7
-     - 150.7 / 63.7
+     - 1848.5 / 1984.9
+     - 146.8 / 61.2
    * - ``rx_data*``, ``rx_frame*`` (68)
      - rx_fclkN at the pin
      - input delay 1734.5 ps max, 300 ps min, both edges
-     - 137.0 / 175.7
-     - 270.4 / 281.5
+     - 152.7 / 181.9
+     - 264.7 / 279.7
    * - ``core_rst_n``, ``rx_rst_n``
      - none
      - 1 ns from the pin to the first synchronizer stage
-     - 480.5 / 718.4
+     - 469.7 / 717.0
      - not checked
    * - ``scan_in*`` (13)
      - chain's clock
      - input delay 20% of the period max, 0 min
-     - 407.9 / 599.7
-     - 23.7 / 12.3
+     - 402.3 / 599.3
+     - 35.0 / 11.5
    * - ``scan_out*`` (13)
      - chain's clock
      - output delay 20% of the period max, 0 min
-     - 365.8 / 563.5
-     - 195.4 / 85.9
+     - 346.0 / 561.1
+     - 192.8 / 85.5
 
 The AHB inputs include ``hresetn``, whose worst setup is its 2.8 ns bound into the core's reset synchronizer. In
 the shift mode (every clock at 10 ns) the functional ports keep their budgets, and the lane pins count from the
-lane clock's mean arrival like every other port. The worst slack inside the block is +15.2 ps of setup at SS and
-+5.5 ps of hold at FF, both in the core_clk domain.
+lane clock's mean arrival like every other port. The worst slack inside the block is +14.3 ps of setup at SS and
++6.8 ps of hold at FF, both in the core_clk domain.
 
 The timing views describe the same ports as the parent sees them. Read into a parent whose clocks come from its own
-ports without a tree, a transmit input launched by a parent register missed hold by 31.6 ps at SS and 50.0 ps at
+ports without a tree, a transmit input launched by a parent register missed hold by 20.5 ps at SS and 43.9 ps at
 FF, because the block's registers sit one insertion delay behind the pin. A parent that balances its tree to the
 block's mean arrival does not see this.
 
@@ -249,9 +272,9 @@ Resets
 
 The three reset ports are active low. ``core_rst_n`` and ``rx_rst_n`` may switch at any time, and the fabric
 releases ``hresetn`` on an hclk edge. Each is synchronized into every domain that it clears by two flops of that
-domain, so entry into reset and release are both synchronous there. The minimum length of each
-reset, with every clock running, is given in the Resets section of the interface description. Each may be asserted
-alone, with the other domains running:
+domain, so entry into reset and release are both synchronous there. The minimum length of each reset, with every
+clock running, is given under Resets and first transfers in the interface description. Each may be asserted alone,
+with the other domains running:
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +334,7 @@ off the chains, and clock gates take ``scan_en`` on their test enable.
      - not inverted
 
 ASAP7's scan flops have only an inverted output, so whether a chain inverts depends on its length and on the
-inverters that layout put between flops. The table is traced from the hand-off netlist of r22 by
+inverters that layout put between flops. The table is traced from the hand-off netlist of r25 by
 ``tests/scan/scan_chains.py`` and changes with the layout.
 
 To shift, the tester holds ``scan_en`` high for the whole shift mode and drives every clock port at 100 MHz. As
@@ -338,20 +361,32 @@ strap and the testbench's workload at TT, the figures of the sign-off's power an
      - value
      - run
    * - static drop on VDD
-     - 1.235% (limit 3%)
-     - r22
+     - 0.94%, 6.6 mV (limit 3%)
+     - r25
    * - static drop on VSS
-     - 2.75% (limit 3%)
-     - r22
+     - 1.11%, 7.8 mV (limit 3%)
+     - r25
    * - power at TT
-     - 92.3 mW
-     - r20
+     - 92.2 mW, 132 mA in each rail at 0.70 V
+     - r25
    * - of it in the 16 SRAMs
-     - 58.0 mW of 91.9 mW
-     - r17
+     - 58.0 mW
+     - r25
+   * - in sequential cells
+     - 17.0 mW
+     - r25
+   * - in combinational cells
+     - 12.0 mW
+     - r25
+   * - in the clock network
+     - 5.2 mW
+     - r25
 
-The parent's own drop comes on top, so its share of each rail must be budgeted at the parent. The worst VSS drop
-lies under the leakage filter's clock leaves just south of the SRAM block, near (188, 45) um.
+By kind, 64.6 mW is internal, 12.7 mW switching and 2.1 mW leakage power. The remaining 12.8 mW is the 0.8 mW
+taken for each SRAM, which the power check does not split by kind. The parent's own drop comes on top, so its
+share of each rail must be budgeted at the parent. The worst point of each rail lies at a buffer of the core_clk
+tree in an SRAM channel: VSS at (153.3, 45.4) um, at the south end of antenna 1's channel, and VDD at
+(109.1, 74.8) um in antenna 0's channel.
 
 What rests on the SRAM model
 ----------------------------
@@ -361,7 +396,7 @@ The SRAM has a typical view only. The constraints derate it by 10% at both corne
 
 - the SRAM read path (access 218 ps typical, taken as 240 ps at SS) and every slack inside the block that passes
   through an SRAM;
-- the SRAMs' power (58.0 of 91.9 mW in r17), taken from the SRAM's Liberty and the 0.8 mW for each SRAM that
+- the SRAMs' power (58.0 of 92.2 mW), taken from the SRAM's Liberty and the 0.8 mW for each SRAM that
   the limits give, and through it the IR drop;
 - hold into the SRAM inputs at FF.
 
