@@ -180,7 +180,7 @@ read registers' leaf buffer. Tapping the leaf net directly left the SRAMs up to 
 Each lane has two branches from its pin. After the tree is built, the 34 capture flops leave the lane tree and hang
 on one BUFx6f that the clock pin drives directly, so that the clock reaches them about as fast as the data reaches
 their D pins through the port buffer. The rest of the lane tree is the FIFO branch. The hclk tree is local to the bus slave, with
-12.4 ps of spread at SS.
+5.8 ps of spread at SS in r25.
 
 The tree builder keeps its buffers out of the regions, whose groups they do not belong to, so every leaf buffer of
 a region's flops is first placed on the region's edge. Every leaf buffer that drives clock pins of one region's
@@ -228,6 +228,6 @@ register, while the flops behind it are.
 Scan
 ----
 
-The 15,699 scan flops form 13 chains, stitched by location after the first global placement: chains 0 to 7 hold
-1,586 or 1,587 core_clk flops each, chain 8 the 652 hclk flops and chains 9 to 12 the 588 flops of one lane each,
+The 16,285 scan flops form 13 chains, stitched by location after the first global placement: chains 0 to 6 hold
+1,661 core_clk flops each and chain 7 holds 1,654, chain 8 the 652 hclk flops and chains 9 to 12 the 588 flops of one lane each,
 falling-edge flops first.
