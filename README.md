@@ -39,8 +39,7 @@ sign-off command's figures and the project's own scripts on the same layout. Rec
 | sign-off | SIGNOFF PASS | FAIL: clocks (stale pending rows, since removed); open: mutants, record | sign-off | open |
 
 The design is flat, so flat timing across a hierarchy does not apply. The SRAM model has a typical view only, so
-SRAM timing and power are estimates (10% derate, 0.8 mW per SRAM). The picture above is of r17 and is replaced by
-the released layout's.
+SRAM timing and power are estimates (10% derate, 0.8 mW per SRAM). The picture above is of the r25 layout.
 
 ## RTL freeze and outline
 
@@ -52,7 +51,7 @@ keep-out from (0, 0) to (46.656, 43.740) um.
 
 - Mutants: 24 of 30 caught in the first draw (85% needed). The survivors left change only a fixed latency, a
   reset value that nothing reads, or states that the specification makes unreachable; they stay listed.
-- The sign-off's record file is not written yet.
+- The sign-off's record file runs/signoff.csv was written by r26 on the r25 layout; the record check passes.
 
 ## Building and testing
 
