@@ -125,6 +125,21 @@ Ports
      - south
      - chains 0 to 7 on core_clk, 8 on hclk, 9 to 12 on lanes 0 to 3
 
+Residual latency
+----------------
+
+The residual of antenna ``a`` for decimated index ``m``, formed at set ``4m + 3``, is released by set
+``4m + 6 + a``, so the four antennas of one index leave on four consecutive sets. We count its latency from the
+set's arrival edge, the first core_clk rising edge after the rx_fclk edge that writes the last of the set's four
+lane samples into its FIFO. ``res_valid`` is high in the cycle that starts at the 12th core_clk rising edge after
+the arrival edge. Three of the 12 edges bring the write through the pointer synchronizer and the aligner, and
+nine take the released pair through the filter (Schedule and adaptation loop in the specification).
+
+For example, if lane 2 writes the last sample of set 10 at an rx_fclk2 edge at 100.30 ns and core_clk rises at
+100.90 ns, antenna 0's residual for index 1 is valid in the core cycle from 112.90 ns. The count assumes that
+the synchronizer's first flop takes the write at the first core edge after it. A write close to a core edge can
+take one cycle more in silicon, which delays the set and every residual it releases by one cycle.
+
 Bus transfers
 -------------
 
@@ -139,6 +154,39 @@ The slave answers AHB-Lite with zero wait states. A transfer is taken when ``hse
   register (saturated, or with the written ones cleared for STATUS). The write data is forwarded into the read path.
 - In the first cycles after ``hresetn`` rises, a captured transfer waits with ``hreadyout`` low until the slave has
   left reset, then completes (Resets in the specification).
+- A transfer whose address phase is taken while ``hresetn`` is low gets OKAY with no wait state, has no effect,
+  and a read returns zero.
+
+Resets and first transfers
+--------------------------
+
+Every reset is at least 50 ns long (Resets in the specification). Its release reaches each domain through two
+flip-flops, so the first transfer that a port accepts is fixed in that port's own clock. The table counts rising
+edges of that clock after the reset port rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - reset
+     - last transfer dropped
+     - first transfer accepted
+   * - tx_pre, tx_post
+     - core_rst_n
+     - the sample taken at the second core_clk edge
+     - the sample taken at the third core_clk edge, the first one counted in the free counts
+   * - rx_dataN, rx_frameN
+     - rx_rst_n, or core_rst_n if it rises later
+     - the sample that rises at the first rx_fclkN edge
+     - the sample that rises at the second rx_fclkN edge, written at the third
+   * - AHB-Lite
+     - hresetn
+     - a transfer whose address phase sees ``hresetn`` low
+     - a transfer whose address phase is in the first hclk cycle after ``hresetn`` rises
+
+A synchronizer flop that resolves late adds one cycle of its clock to these counts. A core reset leaves the bus
+registers alone, so the bus takes transfers throughout it, and a write during or just after it reaches the core
+with the configuration that is sent again.
 
 Registers
 ---------
@@ -246,10 +294,12 @@ STATUS:
      - RO
      - a configuration write is pending or a transfer is in flight
 
-The sticky bits are cleared by ``hresetn`` and by writing ones. An event that arrives in the same cycle as a write
-that clears its bit leaves the bit set. ALIGNED and CONFIGURED are a few tens of nanoseconds old when read. They return through the status handshake,
-while BUSY is the bus side's own, so for about 20 ns after a transfer lands BUSY can read 0 before CONFIGURED
-reads 1.
+The sticky bits are cleared by ``hresetn`` and by writing ones. Events reach STATUS through the status
+handshake, each in one hclk cycle. If an event arrives in the cycle in which a write that clears its bit
+completes, the bit stays set, and a read whose address phase is in that cycle already shows it. An event that
+arrived in an earlier cycle is cleared by the write. ALIGNED and CONFIGURED are a few tens of nanoseconds old when
+read. They return through the status handshake, while BUSY is the bus side's own, so for about 20 ns after a
+transfer lands BUSY can read 0 before CONFIGURED reads 1.
 
 Where requests meet
 -------------------
@@ -263,6 +313,8 @@ Where requests meet
      - the read returns the new value
    * - several writes while a configuration transfer is in flight
      - the core ends on the last value written to every register; intermediate values may or may not reach it
+   * - a write while the transfer of an earlier write to the same register is in flight
+     - the transfer in flight lands unchanged, and the later value follows in the next transfer
    * - configuration transfer changes only offsets, STEP or FREEZE
      - applied from the next set; no restart
    * - configuration transfer changes CFR_DELAY
@@ -274,8 +326,19 @@ Where requests meet
    * - read index runs outside the written window (transmit stalled, or bursts beyond the allowance)
      - noise zero for that read, OVERRUN[a] set, index loaded again once the post history is written again
    * - sticky event and a clearing write in the same cycle
-     - the bit stays set
+     - the bit stays set, and a read in that cycle shows it (STATUS above)
    * - lane frame flags arrive further apart than the allowed skew
      - the earlier flagged samples are dropped, SKEW is set, and alignment is taken at the next common frame
    * - any reset during traffic
      - see Resets in the specification; the domain's ports accept nothing until its synchronized reset ends
+   * - a transfer on a port whose logic is in reset
+     - not accepted (Resets and first transfers above)
+   * - core or bus reset during a configuration transfer
+     - the transfer lands or is lost; the whole configuration is sent again after the reset, so the core ends on
+       the bus registers, which hresetn has returned to their reset values
+   * - core or bus reset during a status transfer
+     - an event raised in the last round trip before the reset can be lost, and none arrives twice; the next
+       transfer brings ALIGNED, CONFIGURED, LOAD, BASE and POWER again
+   * - two resets that overlap
+     - either may start or end first; each domain stays in reset until the last reset that clears it has ended,
+       and the configuration is sent again once both have

@@ -47,14 +47,18 @@ edge at or before ``T + s`` lane periods. Every frame of a run then has the same
 lanes, so a later frame while aligned gives a set whose flags agree, and a skew of 2 keeps all flagged edges
 within 2 lane periods at the pins, as the specification allows. For example, with skews 0, 2, 1 and 0, lane 1
 flags an edge between 1 and 2 periods after lane 0. The frames after a lane reset are the exception: each lane
-flags its fourth edge after the release, which is within one period on every lane.
+flags the sample of its second edge after the release, the first one it writes (Resets and first transfers in
+the interface description), which is within one period on every lane.
 
 Everything that depends on the phase between clocks is taken from the registers:
 
 - BASE gives the free index of history sample 0 of each stream. The bench counts the samples of each antenna
-  from the end of the core reset, and ``pre_hist[k]`` is the pre sample with free index ``PRE_BASE + k``. Around
-  the release of core_rst_n both transmit streams stay idle for the five edges in which the synchronized reset
-  may end, so free index 0 is the first sample sent after that.
+  from the end of the core reset, and ``pre_hist[k]`` is the pre sample with free index ``PRE_BASE + k``. In the
+  core resets of ``core_reset`` and of the sweep in ``all_resets`` the streams keep sending, and the bench counts
+  from the sample taken at the third core edge after the release, as the interface description gives it. In
+  ``core_reset`` both streams are made to carry a sample at the second and at the third edge, so a count that
+  starts one edge early or late pairs the wrong samples. Around the other core resets both streams stay idle for
+  the five edges in which the synchronized reset may end.
 - LOAD gives the set at which each read index was loaded and the post count it took, so
   ``R = LOAD_COUNT - 16 + (j - LOAD_SET)``. The model checks that the count lies within the post counts that the
   history can have seen in that set, and reports a set in which a load was certainly due but none was read.
@@ -91,6 +95,8 @@ Checks
 
 - Every residual of each antenna, in order, against the model, and the count of residuals against the sets that
   were processed. A residual outside an alignment fails, and so does one while the core is in reset.
+- Every residual leaves in exactly the cycle that Residual latency in the interface description gives, 12 core
+  edges after the arrival edge of set ``4m + 6 + a``, which the bench takes from the lane edges it drove.
 - Residuals leave antenna 0, 1, 2, 3 in turn for each decimated index, at least four cycles apart (R8).
   res_data and res_ant are zero while res_valid is low.
 - The post sample at POST_BASE is the pre sample at PRE_BASE after the crest-factor model, whenever CFR_DELAY
@@ -106,7 +112,20 @@ Checks
 - OVERRUN[a] is set after every out-of-window read of the model and clear when there was none. The other sticky
   bits and the live bits are checked where each run expects them.
 - Every read of a writable register returns the value the write left (saturated to 480 for offsets). Unmapped
-  reads return zero, hrdata is zero outside read data phases, and hreadyout is high while hresetn is low.
+  reads return zero, hrdata is zero outside read data phases, and hreadyout is high while hresetn is low. A
+  transfer whose address phase sees hresetn low must complete at once with OKAY and read data zero, and the
+  registers read afterwards must hold their reset values.
+- First transfers after a reset, as the interface description lists them. The transmit counts start at the third
+  core edge (through BASE, above). After a lane reset the frame on the sample of the second lane edge must align,
+  and a frame on the sample of the first edge must not. After a core reset, a frame on lane 2 alone sets SKEW
+  when it is on the sample of the second edge and leaves it clear on the first.
+- After each reset of the sweeps, CONFIGURED is set, BUSY is clear, no sticky bit is set, and BASE pairs the two
+  streams of the new history start. The bench cannot see the handshakes' states. A probe outside the bench,
+  run once, found the status handshake in each of its eight states at some core reset of ``all_resets`` and at
+  some bus reset of ``bus_reset``, and the configuration handshake in each step of a transfer.
+- A read whose address phase falls in the cycle in which a clearing write completes shows an event arriving in
+  that cycle. In ``bus`` reads and clearing writes of STATUS alternate every cycle through eight lane resets, so
+  only such a read can show LANE_RESET, and at least two of the eight must.
 
 Runs
 ----
@@ -125,24 +144,33 @@ Every run has a watchdog at 400 us of simulated time and ends with ``BENCH PASS`
      - R1, R8
    * - ``+test=convergence``
      - stronger leakage, STEP 4, 16 us; the model's residual power must fall by a factor of three or more
-       between the start of adaptation and the end, and the design must match the model
+       between the start of adaptation and the end, and the design must match the model. Before the alignment,
+       antenna 0 takes every transmit slot for 65 us, so its history counts pass the 16-bit wrap about 2 us into
+       the alignment, where only the saturated fill count keeps the reads filled
      - R3
    * - ``+test=core_reset``
-     - four core resets of 50 ns at different fractions of a cycle and slots of the transmit sequence, a bus
-       read and write in the first cycle after each, realignment
+     - four core resets of 50 ns at different fractions of a cycle and slots of the transmit sequence, with
+       transmit samples in the last cycle of each reset and the first after it. After reset ``k`` a write in hclk
+       cycle ``k`` with a new value, then a read. Lane 2 alone flags the last sample dropped in the first reset
+       and the first one written after the second. Realignment after each
      - R2, R3, R5
    * - ``+test=bus_reset``
-     - three bus resets of 50 ns in mid-traffic, a read and then writes in the first cycle after the release,
-       registers back at their reset values, realignment after the configuration is written again
+     - three bus resets of 50 ns in mid-traffic, the first with writes and a read while hresetn is low, a read
+       and then writes in the first cycle after the release, registers back at their reset values, realignment
+       after the configuration is written again. Then sixteen bus resets 1.1 ns apart from the data phase of a
+       write until past its transfer and a status round trip
      - R5, cases 2 and 3
    * - ``+test=lane_reset``
-     - three lane resets of 50 ns with the frame on the first sample after each lane leaves reset; in the last
-       one lane 2 loses its frame inside its reset, so SKEW must be set and alignment taken at the next frame
+     - three lane resets of 50 ns: the frame on the first sample written after the reset, then on the last sample
+       dropped in it, then lane 2 loses its frame inside its reset, so SKEW must be set and alignment taken at the
+       next frame. Then six lane resets 0.8 ns apart over one write of lane 0, each aligned on the first samples
+       after it
      - R5, case 5
    * - ``+test=all_resets +seed=7``
      - random start, all three resets together at 50 ns twice, then a bus or core reset in each of the first
        eight hclk cycles of a configuration transfer, each followed by a check that the core runs on the
-       right configuration
+       right configuration. Then 32 core resets one core cycle apart, from the data phase of a write until well
+       after its transfer, which meet every step of both handshakes and every cycle of each FIFO crossing
      - R5, R7, case 4
    * - ``+test=offsets``
      - offsets written while aligned and during bursts of antenna 1: 480, 481 and 511 (read back 480), 0, and
@@ -153,13 +181,18 @@ Every run has a watchdog at 400 us of simulated time and ends with ``BENCH PASS`
        OVERRUN and the reload when transmit resumes, then a core reset with cfr_delay 400
      - R1, case 1
    * - ``+test=bus``
-     - every register written and read back, a read right after each write, W1C of STATUS, read-only and
-       unmapped addresses, ERROR responses, IDLE, BUSY, unselected and held transfers, the eight offsets
-       twice back to back followed by a check through behaviour, a write in the first cycle after hresetn
+     - every register written and read back, a read right after each write, W1C of STATUS and the event in
+       the cycle of its clearing write, read-only and unmapped addresses, ERROR responses, IDLE, BUSY,
+       unselected and held transfers, the eight offsets twice back to back followed by a check through
+       behaviour, CFR_DELAY written twice with 0 to 5 cycles between and BASE checked after each pair, a write in
+       the first cycle after hresetn
      - R6, R7, case 3
    * - ``+test=lanes``
      - lane skew of 2 samples, a lost frame flag, skew of 9 samples in DISCARD, torn samples on either edge,
-       and a FIFO overflow from a lane clock stopped for 25 periods, with STATUS after each
+       and a FIFO overflow from a lane clock stopped for 25 periods, with STATUS after each. Then eight
+       overflows behind a lane 3 stopped for 32 periods, with lane 1 leading and its frame alone on the sample
+       it writes at a fill of 13, which must set SKEW; the passes put each residue of lane 1's read pointer
+       modulo 8 under that write
      - case 5
    * - ``+test=freeze``
      - FREEZE and STEP changes in flight, CFR_DELAY changed to a wrong value and back while aligned, then a core
@@ -170,8 +203,61 @@ Every run has a watchdog at 400 us of simulated time and ends with ``BENCH PASS`
 Known limits
 ------------
 
-The sticky-bit rule for an event that arrives in the cycle of a clearing write is not exercised. Back-to-back
-configuration writes are checked only through the configuration the core ends on, because the values in
-between may or may not reach it. For the same reason the bench cannot tell whether the transfer register is
-held while a transfer is in flight, because a later write that reached the core with that transfer would still
-apply inside its own window.
+Back-to-back configuration writes are checked only through the configuration the core ends on, because the
+values in between may or may not reach it.
+
+The sign-off's mutant check leaves the survivors below, in its own numbering. Each changes a state or an output
+that no input within the specification reaches, so no test can catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - why no input reaches it
+   * - 6
+     - bit 4 of lane 0's FIFO level stuck at 0
+     - Bit 4 is set only at a level of 16. The aligner leaves ALIGNED when a level reaches 12, and in DISCARD it
+       pops every unflagged head in each core cycle and a flagged one once its lane holds 7, four times faster
+       than a lane writes. The read side therefore never sees a level above 13, and no FIFO ever fills, which
+       is also why the write side's branch for a full FIFO is never taken.
+   * - 8
+     - clock of the release buffer's entry 5 inverted
+     - The entry then takes its pair at the falling edge inside the cycle in which it is written instead of at
+       the end of it. Only a read of the same entry at the end of that cycle could tell, and that needs all
+       eight entries in use. Pairs arrive in groups of four, one per antenna, and one leaves with every set, so
+       at most six are held: one group and two pairs of the group before it, when alignment is lost between
+       them.
+   * - 11, 91
+     - transfer registers of FREEZE and of the post offsets reloaded in every hclk cycle
+     - The core side takes the transfer register in the second or third core cycle after the request toggles,
+       at most 3 ns after the launching hclk edge, and the bus registers change only at hclk edges, 4 ns apart.
+       A register that reloads every cycle thus hands the core the same values. The core side also leaves every
+       reset first, because it passes each release through a clock four times faster, so it never misses a
+       launch. Only a core period above a third of the hclk period would show the difference. The second writes
+       of CFR_DELAY 0 to 5 cycles behind a transfer in ``bus`` check the outcome that the interface description
+       gives.
+   * - 102
+     - ``!start_set`` stuck at 1 in ``stream_free_q``
+     - This lets a set start in the cycle after another, which needs all four FIFOs to hold a sample after a
+       set has popped. The lane that completes a set holds only that set's sample: its next one is written a
+       lane period later and reaches the aligner four or five core cycles after the previous one, so no set
+       waits for the four-cycle spacing, and no two can start one cycle apart.
+   * - 107
+     - bit 3 of the release buffer's read pointer increment inverted
+     - Bit 3 then flips at every release, which changes the empty and full decisions only when the buffer
+       empties after an odd number of releases since its last flush. Pairs are written in groups of four, and
+       the flush at each gain of alignment sets the read pointer to the write pointer. Gaining alignment again
+       takes far longer than the 14 cycles in which the decimators write the last group of the old one, so no
+       pair is written in the cycle of a flush, and the buffer empties only after a multiple of four releases.
+
+A probe outside the bench, run once over all twelve runs, saw read-side fill levels of at most 12, write-side
+levels of at most 14, no full FIFO, at most six pairs in the release buffer, and no set start after which all
+four FIFOs still held a sample.
+
+The 50 ns minimum of every reset was checked against each path that a reset must clear. The longest is the write
+side of a lane FIFO, which a core or lane reset reaches in at most three rx_fclk edges (12.2 ns). A reset must
+last that long so that the read side, which leaves reset first, finds the write pointer already cleared. The
+handshakes need about the same, three hclk edges on their bus side, and every pipeline clears in one cycle, the
+coefficient rings in four. 50 ns covers all of them with margin, so the minimum stands.

@@ -219,6 +219,9 @@ module cnc_tb;
   delay_entry_t delay_line [2048];
   longint       gap_low [$];
   longint       gap_high [$];
+  longint       forced_edges [$];
+  bit           pump_on;
+  int           pump_ant;
 
   function automatic logic [31:0] crest_factor(logic [31:0] word);
     int i;
@@ -236,6 +239,11 @@ module cnc_tb;
     foreach (gap_low[g]) begin
       if (edge_index >= gap_low[g] && edge_index <= gap_high[g]) return 1;
     end
+    return 0;
+  endfunction
+
+  function automatic bit forced(longint edge_index);
+    foreach (forced_edges[f]) if (forced_edges[f] == edge_index) return 1;
     return 0;
   endfunction
 
@@ -272,18 +280,22 @@ module cnc_tb;
     else if (idle_chance > 0 && test_range(1, 1000) <= idle_chance) idle_left = test_range(1, 6);
 
     entry = '{valid: 0, ant: 0, data: 0, index: -1};
-    if (tx_enable && slots_sent < due && idle_left == 0 && !in_gap(capture)) begin
+    // A pump gives every slot to one antenna and leaves the others' schedule as it was.
+    if (pump_on) slots_sent = due;
+    if (tx_enable && (slots_sent < due || forced(capture) || pump_on) && idle_left == 0 && !in_gap(capture)) begin
       int a;
       tx_record_t record;
-      a = pick_antenna();
+      a = pump_on ? pump_ant : pick_antenna();
       entry.valid = 1;
       entry.ant = a[1:0];
       entry.data = {16'(data_range(-DRIVE_LEVEL, DRIVE_LEVEL)), 16'(data_range(-DRIVE_LEVEL, DRIVE_LEVEL))};
       entry.index = pre_log[a].size();
       record = '{edge_index: capture, i: upper_half(entry.data), q: lower_half(entry.data), source: -1};
       pre_log[a].push_back(record);
-      slots_sent++;
-      ant_sent[a]++;
+      if (!pump_on) begin
+        slots_sent++;
+        ant_sent[a]++;
+      end
     end
     delay_line[capture % 2048] = entry;
     tx_pre_valid <= entry.valid;
@@ -530,6 +542,8 @@ module cnc_tb;
     bus_request_t data_item;
     int           waits;
     bit           error_seen;
+    bit           moved;
+    bit           in_reset;
 
     responses.delete();
     next = 0;
@@ -538,6 +552,7 @@ module cnc_tb;
     hold_left = 0;
     waits = 0;
     error_seen = 0;
+    in_reset = 0;
     if (!already_aligned) begin
       @(posedge hclk);
       #0.3;
@@ -580,11 +595,18 @@ module cnc_tb;
             fail($sformatf("address %03h: unexpected ERROR response", data_item.addr));
           end
           if (!real_transfer && waits != 0) fail("IDLE, BUSY or unselected transfer was waited");
-          if (data_item.write && real_transfer && !expects_error(data_item)) begin
-            model_write(data_item.addr, data_item.data, $realtime);
-          end
-          if (!data_item.write && real_transfer && !expects_error(data_item)) begin
-            check_read(data_item.addr, response.data);
+          if (in_reset) begin
+            if (response.data !== 32'd0 || response.error || waits != 0) begin
+              fail($sformatf("address %03h: transfer taken while hresetn was low answered %h after %0d wait states",
+                             data_item.addr, response.data, waits));
+            end
+          end else begin
+            if (data_item.write && real_transfer && !expects_error(data_item)) begin
+              model_write(data_item.addr, data_item.data, $realtime);
+            end
+            if (!data_item.write && real_transfer && !expects_error(data_item)) begin
+              check_read(data_item.addr, response.data);
+            end
           end
           responses.push_back(response);
           data_busy = 0;
@@ -592,16 +614,20 @@ module cnc_tb;
       end else if (hreadyout !== 1'b1 && hresetn === 1'b1) begin
         fail("hreadyout low outside a data phase");
       end
+      moved = 0;
       if (address_busy && ready) begin
         data_item = address_item;
         data_busy = 1;
         address_busy = 0;
         waits = 0;
         error_seen = 0;
+        moved = 1;
       end else begin
         hold_left = 0;
       end
       @(posedge hclk);
+      // the slave takes the address phase under hresetn as it is at this edge
+      if (moved) in_reset = (hresetn !== 1'b1);
       #0.3;
     end
     hsel = 0;
@@ -899,23 +925,35 @@ module cnc_tb;
 
   bit lane_in_reset;
 
-  // Core reset in mid-traffic. The release falls a fraction of a cycle after a planned edge, and
-  // both transmit streams stay idle for the edges at which the synchronized reset may end, so the
-  // first accepted sample of each antenna is known.
-  task automatic core_reset(real fraction, int edges_ahead = -1);
+  // Core reset in mid-traffic. The release falls a fraction of a cycle after a planned edge, so the
+  // synchronizer passes it at the second edge after it, and the first sample accepted is the one
+  // captured at the third. Without exact, both transmit streams stay idle for the edges around the
+  // release instead. With force_first, both streams carry samples at the second and third edge.
+  task automatic core_reset(real fraction, int edges_ahead = -1, bit exact = 0, bit force_first = 0);
     longint assert_edge;
     longint release_edge;
+    longint first_edge;
     int     length_edges;
     real    assert_ns;
     real    release_ns;
     if (edges_ahead < 0) edges_ahead = stream_delay + 24;
+    if (exact && (fraction < 0.05 || fraction > 0.95)) fail($sformatf("core reset at fraction %0.3f of a cycle", fraction));
     length_edges = int'($ceil(RESET_NS / period_ns));
     assert_edge = core_edge + edges_ahead;
     release_edge = assert_edge + length_edges;
-    gap_low.push_back(release_edge - 1);
-    gap_high.push_back(release_edge + 3);
-    gap_low.push_back(release_edge - 1 - stream_delay);
-    gap_high.push_back(release_edge + 3 - stream_delay);
+    first_edge = exact ? release_edge + 3 : release_edge + 4;
+    if (!exact) begin
+      gap_low.push_back(release_edge - 1);
+      gap_high.push_back(release_edge + 3);
+      gap_low.push_back(release_edge - 1 - stream_delay);
+      gap_high.push_back(release_edge + 3 - stream_delay);
+    end
+    if (force_first) begin
+      for (longint e = release_edge + 2; e <= release_edge + 3; e++) begin
+        forced_edges.push_back(e);
+        forced_edges.push_back(e - stream_delay);
+      end
+    end
     wait (core_edge == assert_edge);
     #(fraction * period_ns);
     assert_ns = $realtime;
@@ -926,10 +964,20 @@ module cnc_tb;
     #(RESET_NS);
     release_ns = $realtime;
     quiet_to.push_back(release_ns + 2.0 * period_ns);
-    begin_epoch(release_edge + 4);
     core_release_ns.push_back($realtime);
     core_rst_n = 1;
+    epoch_due.push_back(first_edge);
   endtask
+
+  // A new epoch counts from its first accepted edge, once the driver has logged the samples before it.
+  longint epoch_due [$];
+
+  always @(posedge core_clk) begin
+    if (epoch_due.size() > 0 && core_edge >= epoch_due[0] - 1) begin
+      begin_epoch(epoch_due[0]);
+      void'(epoch_due.pop_front());
+    end
+  end
 
   function automatic void begin_epoch(longint first_edge);
     epoch_t epoch;
@@ -941,17 +989,29 @@ module cnc_tb;
     epochs.push_back(epoch);
   endfunction
 
-  // Bus reset for exactly RESET_NS: asserted 2.3 ns after an hclk edge and released 0.3 ns after
-  // one. The requests given run from the cycle in which hresetn rises.
-  task automatic bus_reset(input bus_request_t first [$], output bus_response_t answers [$]);
-    real assert_ns;
-    bus_acquire();
-    @(posedge hclk);
-    #2.3;
+  // Bus reset of at least RESET_NS: asserted 2.3 ns after an hclk edge, or at assert_at, and
+  // released 0.3 ns after an hclk edge. The requests in first run from the cycle in which hresetn
+  // rises, those in during from the cycle in which it falls.
+  task automatic bus_reset(input bus_request_t first [$], output bus_response_t answers [$],
+                           input bus_request_t during [$] = {}, input real assert_at = -1.0);
+    real           assert_ns;
+    bus_response_t ignored [$];
+    // a reset at a given time lets a transfer in progress run on into it
+    if (assert_at >= 0.0) begin
+      #(assert_at - $realtime);
+    end else begin
+      bus_acquire();
+      @(posedge hclk);
+      #2.3;
+    end
     assert_ns = $realtime;
     hresetn = 0;
+    if (assert_at >= 0.0) bus_acquire();
     close_segment(assert_ns + 10.0);
-    repeat (13) @(posedge hclk);
+    // The first of these is taken at the first edge with hresetn low, before the slave's
+    // synchronized reset has started.
+    if (during.size() > 0) bus_run(during, ignored, 1);
+    while ($realtime < assert_ns + RESET_NS - 0.3) @(posedge hclk);
     #0.3;
     hresetn = 1;
     hresetn_release_ns.push_back($realtime);
@@ -961,21 +1021,50 @@ module cnc_tb;
     bus_release();
   endtask
 
-  task automatic lane_reset(real offset_ns);
+  // Lane reset after offset_ns, moved off any clock edge at its release. With frame_edge set, the
+  // lanes in frame_mask flag the sample that rises at that edge after the release: the first
+  // rx_fclk edge after it passes the release into the first synchronizer flop, so the sample of the
+  // second edge is the first one written and the sample of the first edge is still dropped.
+  task automatic lane_reset(real offset_ns, int frame_edge = 0, logic [3:0] frame_mask = 4'b1111);
     real assert_ns;
+    while (near_edge($realtime + offset_ns + RESET_NS)) offset_ns += 0.013;
     #(offset_ns);
     assert_ns = $realtime;
     rx_rst_n = 0;
     lane_in_reset = 1;
     close_segment(assert_ns + 10.0);
     lane_reset_ns.push_back(assert_ns);
+    if (frame_edge > 0) begin
+      for (int a = 0; a < 4; a++) begin
+        if (!frame_mask[a]) continue;
+        frame_found[a] = -1;
+        frame_time[a] = lane_edge_after(a, assert_ns + RESET_NS, frame_edge) - 0.5;
+      end
+    end
     #(RESET_NS);
     rx_rst_n = 1;
     lane_in_reset = 0;
   endtask
 
-  // First rising edge of a lane at which its domain has certainly left reset after a release at
-  // release_ns: the fourth edge after it
+  // A reset released within 10 ps of a clock edge could be taken at that edge or the next one.
+  function automatic bit near_edge(real time_ns);
+    real phase;
+    for (int a = 0; a < 4; a++) begin
+      if (lane_log[a].size() == 0) continue;
+      phase = time_ns - lane_log[a][lane_log[a].size() - 1].rise_ns;
+      phase -= LANE_PERIOD * $floor(phase / LANE_PERIOD);
+      if (phase < 0.01 || phase > LANE_PERIOD - 0.01) return 1;
+    end
+    phase = time_ns - core_first_edge_ns;
+    phase -= period_ns * $floor(phase / period_ns);
+    return phase < 0.01 || phase > period_ns - 0.01;
+  endfunction
+
+  function automatic real hclk_edge_after(real time_ns);
+    return bus_start_ns + BUS_PERIOD_NS * $floor((time_ns - bus_start_ns) / BUS_PERIOD_NS + 1.0);
+  endfunction
+
+  // Rise time of a lane's count-th rising edge after release_ns
   function automatic real lane_edge_after(int a, real release_ns, int count);
     real first;
     real rise;
@@ -1058,6 +1147,26 @@ module cnc_tb;
       seg.events.push_back(ev);
     end
   endfunction
+
+  // Reads BASE once the start of a new history has crossed over, and checks that it pairs the two
+  // streams of the running core reset epoch.
+  task automatic check_base_now(string where);
+    logic [31:0] value;
+    #(real'(register_model[ADDR_CFR_DELAY]) * period_ns + 60.0);
+    for (int a = 0; a < 4; a++) begin
+      int pre_index;
+      int post_index;
+      bus_read(ADDR_BASE + 12'(4 * a), value);
+      pre_index = epochs[epochs.size() - 1].first_pre[a] + int'(value[15:0]);
+      post_index = epochs[epochs.size() - 1].first_post[a] + int'(value[31:16]);
+      if (value == 0 || post_index >= post_log[a].size() || pre_index >= pre_log[a].size()) begin
+        fail($sformatf("%s: BASE[%0d] reads %h", where, a, value));
+      end else if (post_log[a][post_index].source != pre_index) begin
+        fail($sformatf("%s: BASE[%0d] %h pairs post sample %0d (from pre %0d) with pre sample %0d", where, a, value,
+                       post_index, post_log[a][post_index].source, pre_index));
+      end
+    end
+  endtask
 
   function automatic logic [31:0] base_before(int a, real time_ns);
     logic [31:0] value;
@@ -1283,6 +1392,38 @@ module cnc_tb;
     end
   endfunction
 
+  // Residual latency: output m of antenna a is released by set 4m + 6 + a and leaves in the cycle
+  // that starts RESIDUAL_EDGES core edges after that set's arrival edge, the first core edge after
+  // the write of its last lane sample.
+  localparam int RELEASE_SETS = 6;
+  localparam int RESIDUAL_EDGES = 12;
+
+  function automatic void check_latency(segment seg);
+    int late;
+    late = 0;
+    for (int a = 0; a < 4; a++) begin
+      foreach (seg.observed_edge[a][m]) begin
+        int     j;
+        longint due;
+        j = RELEASE_SETS + 4 * m + a;
+        if (late >= 4) return;
+        if (j >= seg.set_limit) begin
+          fail($sformatf("ant %0d output %0d at %0.3f ns after the last set of its alignment", a, m,
+                         edge_time(seg.observed_edge[a][m])));
+          late++;
+          continue;
+        end
+        due = seg.arrival_edge[j] + RESIDUAL_EDGES;
+        if (seg.observed_edge[a][m] != due) begin
+          fail($sformatf("ant %0d output %0d at %0.3f ns, %0d core cycles after the arrival of set %0d instead of %0d",
+                         a, m, edge_time(seg.observed_edge[a][m]), seg.observed_edge[a][m] - seg.arrival_edge[j], j,
+                         RESIDUAL_EDGES));
+          late++;
+        end
+      end
+    end
+  endfunction
+
   function automatic void final_checks();
     segment chain [$];
     if ($test$plusargs("list_writes")) begin
@@ -1327,6 +1468,7 @@ module cnc_tb;
       attach_loads(seg);
       reference.prepare(seg);
       if (model_only) invent_registers(seg);
+      else check_latency(seg);
     end
 
     // the segments of one core reset epoch share their coefficients
@@ -1413,6 +1555,8 @@ module cnc_tb;
     idle_left = 0;
     idle_chance = 0;
     rotation = 0;
+    pump_on = 0;
+    pump_ant = 0;
     bus_owned = 0;
     read_phase = 0;
     check_bus_zero = 0;

@@ -58,6 +58,8 @@
   endtask
 
   // 2. convergence on a synthetic leakage path
+  localparam int WRAP_NEAR = 65536 - 600;
+
   bit check_convergence;
 
   task automatic test_convergence();
@@ -65,6 +67,14 @@
     uplink_level = 400;
     for (int a = 0; a < 4; a++) default_step[a] = 4;
     start_checked(50, 1);
+
+    // Antenna 0 takes every transmit slot until its histories are about 600 samples short of
+    // the wrap of their 16-bit counts, so its reads cross the wrap early in the alignment. Past
+    // it, only the saturated fill count keeps them filled.
+    pump_ant = 0;
+    pump_on = 1;
+    while (pre_log[0].size() - epochs[epochs.size() - 1].first_pre[0] < WRAP_NEAR) run_for(100.0);
+    pump_on = 0;
     align("convergence");
     run_for(16000.0);
     check_convergence = 1;
@@ -101,7 +111,11 @@
     return i * i + q * q;
   endfunction
 
-  // 3. core reset alone at several phases of the transmit streams
+  // 3. core reset alone at several phases of the transmit streams. Both streams carry samples in
+  // the last cycle of each reset and the first cycle after it, and the bench counts free indices
+  // from exactly that first cycle. Lane 2 flags the last sample dropped in the first reset and the
+  // first sample written after the second, which alone must set SKEW. A write follows in hclk cycle
+  // k after the release of reset k, with a value the core must end on.
   task automatic test_core_reset();
     real fractions [4];
     fractions = '{0.15, 0.4, 0.65, 0.9};
@@ -110,12 +124,25 @@
     run_for(1500.0);
     for (int k = 0; k < 4; k++) begin
       logic [31:0] value;
-      core_reset(fractions[k], stream_delay + 24 + k + test_range(0, 3));
-      // bus access in the first cycle after the reset
-      bus_read(ADDR_PRE_OFFSET, value);
+      int          ahead;
+      real         release_ns;
+      ahead = stream_delay + 24 + k + test_range(0, 3);
+      release_ns = edge_time(core_edge + ahead + longint'($ceil(RESET_NS / period_ns))) + fractions[k] * period_ns;
+      while (near_edge(release_ns)) begin
+        fractions[k] += 0.02;
+        release_ns += 0.02 * period_ns;
+      end
+      if (k < 2) begin
+        frame_found[2] = -1;
+        frame_time[2] = lane_edge_after(2, release_ns, k + 1) - 0.5;
+      end
+      core_reset(fractions[k], ahead, 1, 1);
+      repeat (k) @(posedge hclk);
+      default_post[1] = 3 + k;
       bus_write(ADDR_POST_OFFSET + 12'd4, default_post[1]);
+      bus_read(ADDR_PRE_OFFSET, value);
       wait_configured("core reset");
-      expect_status(4'b0000, 4'b1111, 3'b010, 3'b111, "core reset");
+      expect_status((k == 1) ? 4'b1000 : 4'b0000, 4'b1111, 3'b010, 3'b111, "core reset");
       align("core reset");
       run_for(1500.0);
     end
@@ -132,8 +159,13 @@
       logic [31:0]   value;
       run_for(real'(test_range(0, 40)));
       if (k == 0) begin
+        bus_request_t during [$];
+        during.push_back(request(1, ADDR_PRE_OFFSET, 32'd77));
+        during.push_back(request(0, ADDR_ADAPT));
+        during.push_back(request(1, ADDR_ADAPT + 12'd4, 32'h0000_0105));
+        during.push_back(request(1, ADDR_CFR_DELAY, 32'd12));
         first.push_back(request(0, ADDR_ADAPT + 12'd8));
-        bus_reset(first, answers);
+        bus_reset(first, answers, during);
         for (int a = 0; a < 4; a++) begin
           bus_read(ADDR_PRE_OFFSET + 12'(4 * a), value);
           bus_read(ADDR_POST_OFFSET + 12'(4 * a), value);
@@ -152,54 +184,104 @@
       align("bus reset");
       run_for(1500.0);
     end
+
+    // hresetn asserted every 1.1 ns from the data phase of a write until past its transfer and a
+    // round trip of the status handshake, with the core running on
+    poll_on = 0;
+    run_for(200.0);
+    for (int c = 0; c < 16; c++) begin
+      bus_request_t  none [$];
+      bus_response_t answers [$];
+      real           address_edge;
+      address_edge = hclk_edge_after($realtime + 20.0);
+      fork
+        bus_reset(none, answers, none, address_edge + 6.3 + 1.1 * real'(c));
+        begin
+          #(address_edge - 1.0 - $realtime);
+          write_adapt(c % 4, 4 + c % 5, 0);
+        end
+      join
+      restore_configuration();
+      wait_configured("bus reset in a transfer");
+      check_base_now("bus reset in a transfer");
+      expect_status(4'b0000, 4'b1111, 3'b010, 3'b111, "bus reset in a transfer");
+    end
+    poll_on = 1;
+    align("bus reset, after the sweep");
+    run_for(800.0);
   endtask
 
-  // 5. lane reset alone in mid-traffic; the frame sits on the first sample after each lane's
-  // reset ends. The last pass makes lane 2 lose its frame inside its reset.
+  // 5. lane reset alone in mid-traffic. The first pass flags the first sample that each lane
+  // writes after its reset, the second the last sample that it drops in it, and in the third lane 2
+  // loses its frame inside its reset. Then the reset is asserted in each core cycle of lane 0's
+  // write-to-read crossing, again with the frame on the first sample written after it.
   task automatic test_lane_reset();
     start_checked(50, 1);
     align("lane reset, first");
     run_for(1000.0);
     for (int k = 0; k < 3; k++) begin
       logic [31:0] value;
-      real         release_ns;
-      segment      seg;
-      bit          miss;
-      miss = (k == 2);
-      fork
-        lane_reset(real'(test_range(0, 4068)) / 1000.0);
-        begin
-          if (miss) begin
-            #(RESET_NS - 6.0);
-            frame_found[2] = -1;
-            frame_time[2] = $realtime + 1.2;
-          end
+      case (k)
+        0: lane_reset(real'(test_range(0, 4068)) / 1000.0, 2);
+        1: lane_reset(real'(test_range(0, 4068)) / 1000.0, 1);
+        default: begin
+          fork
+            lane_reset(real'(test_range(0, 4068)) / 1000.0, 2, 4'b1011);
+            begin
+              #(RESET_NS - 6.0);
+              frame_found[2] = -1;
+              frame_time[2] = $realtime + 1.2;
+            end
+          join
         end
-      join
-      release_ns = $realtime;
-      for (int a = 0; a < 4; a++) begin
-        if (!(miss && a == 2)) begin
-          frame_found[a] = -1;
-          frame_time[a] = lane_edge_after(a, release_ns, 4) - 0.5;
-        end
-      end
+      endcase
       bus_read(ADDR_STATUS, value);
       #(8 * LANE_PERIOD);
-      if (!miss) begin
-        seg = new();
-        for (int a = 0; a < 4; a++) seg.first_sample[a] = frame_found[a];
-        open_from_frame(seg);
-        repeat (40) @(posedge hclk);
-        expect_status(4'b0100, 4'b1111, 3'b011, 3'b011, "lane reset");
-      end else begin
-        repeat (40) @(posedge hclk);
-        expect_status(4'b1100, 4'b1111, 3'b010, 3'b011, "lane reset, lane 2 misses its frame");
-        run_for(200.0);
-        align("lane reset, next frame");
-      end
+      case (k)
+        0: begin
+          open_first_frames();
+          repeat (40) @(posedge hclk);
+          expect_status(4'b0100, 4'b1111, 3'b011, 3'b011, "lane reset");
+        end
+        1: begin
+          repeat (40) @(posedge hclk);
+          expect_status(4'b0100, 4'b1111, 3'b010, 3'b011, "lane reset, frames inside it");
+          align("lane reset, after frames inside it");
+        end
+        default: begin
+          repeat (40) @(posedge hclk);
+          expect_status(4'b1100, 4'b1111, 3'b010, 3'b011, "lane reset, lane 2 misses its frame");
+          run_for(200.0);
+          align("lane reset, next frame");
+        end
+      endcase
       run_for(1000.0);
     end
+
+    for (int c = 0; c < 6; c++) begin
+      real write_ns;
+      write_ns = lane_edge_after(0, $realtime + 10.0, 1);
+      lane_reset(write_ns - $realtime + 0.1 + 0.8 * real'(c), 2);
+      #(8 * LANE_PERIOD);
+      open_first_frames();
+      repeat (40) @(posedge hclk);
+      expect_status(4'b0100, 4'b1111, 3'b011, 3'b011, "lane reset in a FIFO crossing");
+      run_for(400.0);
+    end
   endtask
+
+  function automatic void open_first_frames();
+    segment seg;
+    for (int a = 0; a < 4; a++) begin
+      if (frame_found[a] < 0) begin
+        fail($sformatf("lane %0d never sent its frame", a));
+        return;
+      end
+    end
+    seg = new();
+    for (int a = 0; a < 4; a++) seg.first_sample[a] = frame_found[a];
+    open_from_frame(seg);
+  endfunction
 
   // 6. all resets together at minimum length from a random start, then resets in each cycle of a
   // configuration transfer
@@ -270,6 +352,38 @@
         run_for(400.0);
       end
     end
+
+    // A core reset in each core cycle from the data phase of a write until well after its transfer
+    // has landed. This also falls in every cycle of the status handshake, whose round trip is
+    // shorter, and of every lane FIFO's pointer crossing.
+    poll_on = 0;
+    run_for(200.0);
+    for (int c = 0; c < 32; c++) begin
+      real    address_edge;
+      real    target;
+      longint reset_edge;
+      real    fraction;
+      address_edge = hclk_edge_after($realtime + 20.0);
+      // the data phase ends at address_edge + 8; the reset starts from 2 ns before that
+      target = address_edge + 6.3 + real'(c) * period_ns;
+      reset_edge = edge_at(target);
+      fraction = (target - edge_time(reset_edge)) / period_ns;
+      if (fraction < 0.05) fraction = 0.05;
+      if (fraction > 0.95) fraction = 0.95;
+      fork
+        core_reset(fraction, int'(reset_edge - core_edge), 1);
+        begin
+          #(address_edge - 1.0 - $realtime);
+          bus_write(ADDR_ADAPT + 12'(4 * (c % 4)), {23'd0, 1'b0, 4'd0, 4'(4 + c % 5)});
+        end
+      join
+      wait_configured("core reset in a transfer");
+      check_base_now("core reset in a transfer");
+      expect_status(4'b0000, 4'b1111, 3'b010, 3'b111, "core reset in a transfer");
+    end
+    poll_on = 1;
+    align("all resets, after the core reset sweep");
+    run_for(800.0);
   endtask
 
   // 7. offsets and step changes in flight, at both ends of the range and beyond, during bursts
@@ -348,6 +462,7 @@
     logic [11:0]   writable [$];
     logic [11:0]   read_only [$];
     logic [11:0]   unmapped [$];
+    int            collisions;
 
     start_checked(50, 0);
     for (int a = 0; a < 4; a++) begin
@@ -401,6 +516,35 @@
     status_clear_ns = answers[0].done_ns;
     status_checks.push_back('{clear_ns: status_clear_ns, read_ns: answers[1].done_ns, value: answers[1].data});
 
+    // LANE_RESET arriving in a stream of clearing writes and reads that alternate every cycle. A
+    // read after a write takes STATUS in the cycle in which that write clears it, so it shows only
+    // an event that arrives in that cycle, and only if the event wins. An event that arrives in the
+    // other cycles is cleared by the next write, as it should be.
+    collisions = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      items.delete();
+      for (int k = 0; k < 28; k++) begin
+        if ((k + trial) % 2 == 0) items.push_back(request(1, ADDR_STATUS, 32'h0000_00FF));
+        else items.push_back(request(0, ADDR_STATUS));
+      end
+      fork
+        begin
+          bus_acquire();
+          bus_run(items, answers);
+          bus_release();
+        end
+        lane_reset(6.0 + 0.53 * real'(trial));
+      join
+      foreach (answers[r]) begin
+        if (r > 0 && !items[r].write && answers[r].data[BIT_LANE_RESET]) collisions++;
+      end
+      status_clear_ns = $realtime;
+      clear_status();
+    end
+    $display("LANE_RESET shown in the cycle of a clearing write in %0d of 8 trials", collisions);
+    if (collisions < 2) fail($sformatf("LANE_RESET shown by a read in the cycle of a clearing write in %0d of 8 trials",
+                                       collisions));
+
     // read-only and unmapped addresses
     foreach (read_only[k]) begin
       bus_read(read_only[k], previous_value);
@@ -449,6 +593,20 @@
       bus_acquire();
       bus_run(items, answers);
       bus_release();
+    end
+    // CFR_DELAY written again 0 to 5 cycles behind a first write, while the transfer of the first
+    // is in flight. The second value must follow in a transfer of its own, and only then does BASE
+    // pair the streams.
+    for (int gap = 0; gap < 6; gap++) begin
+      items.delete();
+      items.push_back(request(1, ADDR_CFR_DELAY, stream_delay + 7));
+      for (int w = 0; w < gap; w++) items.push_back('{write: 0, addr: ADDR_STATUS, data: 0, size: 3'b010, trans: 2'b00, select: 1, hold: 0});
+      items.push_back(request(1, ADDR_CFR_DELAY, stream_delay));
+      bus_acquire();
+      bus_run(items, answers);
+      bus_release();
+      wait_configured("CFR_DELAY written twice");
+      check_base_now($sformatf("CFR_DELAY written twice, %0d cycles apart", gap + 1));
     end
     for (int a = 0; a < 4; a++) begin
       write_adapt(a, 6, 0);
@@ -535,8 +693,44 @@
     lane_stopped[3] = 0;
     run_for(200.0);
     expect_status(4'b0010, 4'b1111, 3'b010, 3'b011, "FIFO overflow");
+
+    // From here lane 1 leads, and fills behind a stopped lane 3 until the overflow. Its write side
+    // then sees a read pointer two lane clocks old, so it holds 13 samples when it writes the 14th
+    // after the last set, which carries lane 1's frame alone and must set SKEW. Eight passes put
+    // every residue of the read pointer modulo 8 under that write.
+    lane_skew = '{2, 0, 2, 2};
     align("lanes, after overflow");
     run_for(1000.0);
+    for (int pass = 0; pass < 8; pass++) begin
+      int  last3;
+      int  stop_index;
+      int  last1;
+      real stop_rise;
+      int  sets;
+      run_for(150.0);
+      last3 = lane_log[3].size() - 1;
+      stop_index = last3 + 3;
+      last1 = open_segment.first_sample[1] + (stop_index - 1 - open_segment.first_sample[3]);
+      while (last1 % 8 != pass) begin
+        stop_index++;
+        last1++;
+      end
+      sets = stop_index - open_segment.first_sample[3];
+      stop_rise = lane_log[3][last3].rise_ns + real'(stop_index - last3) * LANE_PERIOD;
+      frame_found[1] = -1;
+      frame_time[1] = lane_log[1][lane_log[1].size() - 1].rise_ns
+                      + real'(last1 + 14 - (lane_log[1].size() - 1)) * LANE_PERIOD - 0.5;
+      #(stop_rise + 0.5 - $realtime);
+      lane_stopped[3] = 1;
+      close_segment($realtime + 10.0, sets);
+      #(32 * LANE_PERIOD);
+      lane_stopped[3] = 0;
+      run_for(100.0);
+      if (frame_found[1] != last1 + 14) fail($sformatf("lane 1 flagged sample %0d, not %0d", frame_found[1], last1 + 14));
+      expect_status(4'b1010, 4'b1111, 3'b010, 3'b011, $sformatf("FIFO overflow behind lane 1, pass %0d", pass));
+      align("lanes, lane 1 leads");
+    end
+    run_for(500.0);
   endtask
 
   // 11. freeze, step and cfr_delay changes in flight, and a half-filled history pair after a reset
