@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and a
+The plan was reviewed independently of its writing, with the requirements alone, before any design work, and a
 second time later by reading the plan and the requirements. Each finding below was worked as a concrete case, and
 the specification was changed as shown. The last column gives the test or run that covers it and its state at the
 commit that last changed this table. "passes" means the bench run passed in the sign-off's bench check of run
-r20. A bench run is named by its plusargs, as in the verification plan.
+r27. A bench run is named by its plusargs, as in the verification plan.
 
 .. list-table::
    :header-rows: 1

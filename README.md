@@ -4,16 +4,17 @@
 keeps a history of the transmit signal before and after crest-factor reduction in sixteen 256x32 SRAMs, takes
 their difference as the noise, decimates noise and four DDR receive lanes to 61.44 Msps, and subtracts an
 adaptive per-antenna prediction of the leaked noise. It is one flat block on ASAP7 at 1.00 GHz with an AHB-Lite
-slave and scan. The specification, interface, floorplan and review table are in doc/.
+slave and a scan shift mode, delivered as a hard block with its hand-off views.
 
 ![layout](runs/layout.png)
 
-**State: not signed off.** The open items are listed below and in signoff/pending.
+**State: signed off.** `make signoff` on a clean checkout gives SIGNOFF PASS (run r27, commit 9998fe6).
 
 ## Targets and results
 
-Every figure below comes from the whole run r25: `make signoff` from a clean checkout of commit 0e373ad, with the
-sign-off command's figures and the project's own scripts on the same layout. Records are in runs/.
+Every figure below comes from the whole run r27: `make signoff` from a clean checkout of commit 9998fe6, with the
+sign-off command's figures and the project's own scripts on the same layout. The picture above is drawn from that
+layout's final DEF (the same DEF since r25). Records are in runs/.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
@@ -26,43 +27,72 @@ sign-off command's figures and the project's own scripts on the same layout. Rec
 | core_clk skew at SS / FF | at most 80 ps | 52.0 / 31.6 ps | own script | met |
 | core_clk insertion at SS / FF | at most 350 ps | 274.2 / 154.2 ps | own script | met |
 | transmit and residual port registers | within 40 ps of the mean | -12.6 to +9.9 ps | own script | met |
-| lane clock minus data, every bit, SS and FF | within +/-120 ps | -34.1 to +7.3 ps | own script | met |
+| lane clock minus data, every bit and edge, SS and FF | within +/-120 ps | -34.1 to +7.3 ps | own script | met |
 | lane insertion | under 350 ps | 141.8 ps at SS (worst lane) | own script | met |
-| clock-pin slew at TT | at most 60 ps (sign-off) | 36.0 ps | sign-off | met (70.1 ps in r24) |
+| clock-pin slew at TT | at most 60 ps (sign-off) | 36.0 ps | sign-off | met |
 | SLVT share | under 25% of instances | 8.2% | own script | met |
-| static IR drop per rail | under 3% | VDD 0.94%, VSS 1.11% | sign-off | met (VSS 2.75% in r24) |
-| power at TT with the testbench's workload | reported | 92.2 mW (58.0 mW in the SRAM estimate) | sign-off | reported |
+| utilization over core less keep-out | 54% at the first synthesis | 54.7% final | own script | met |
+| static IR drop per rail | under 3% | VDD 0.94%, VSS 1.11% | sign-off | met |
+| power at TT with the testbench's workload | reported | 92.2 mW (58.0 mW of it the SRAM estimate) | sign-off | reported |
 | DRC, LVS | no marker beyond a stock block's | pass | sign-off | met |
 | coverage | 90% of lines and branches | 98.1% / 97.1% | sign-off | met |
-| mutants | 85% of 30, 70% of 20 | 80.0% / 85.0% | sign-off | open (all draw) |
+| mutants | 85% of 30, 70% of 20 | 90% / 85% | sign-off | met |
 | scan shift | every chain | 13 chains, 16,285 flops | own script | met |
-| sign-off | SIGNOFF PASS | FAIL: clocks (stale pending rows, since removed); open: mutants, record | sign-off | open |
+| equivalence, final netlist against the RTL | equivalent | equivalent (scan_en low) | own script | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off | met |
 
 The design is flat, so flat timing across a hierarchy does not apply. The SRAM model has a typical view only, so
-SRAM timing and power are estimates (10% derate, 0.8 mW per SRAM). The picture above is of the r25 layout.
+SRAM timing and power are estimates (10% derate, 0.8 mW per SRAM).
+
+## Closed and open
+
+Closed: every check of the sign-off command and every own check passes on one layout, from a clean checkout.
+The record file runs/signoff.csv, written by the run r26 on the same layout, holds the main figures that later
+runs are judged against. signoff/pending is empty.
+
+Open or reported, not failing:
+- Placed instances are 65,403 against the plan's about 50,000, with TAPS at its lowest value (8); the count is
+  reported, not padded or cut.
+- Six mutants survive (three of each draw); doc/verification.rst gives for each the bound in the design that keeps
+  it from any output.
+- The SRAM views are typical only, so SRAM timing and power are estimates.
+- ASAP7 has no LVS deck: the sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.
+- Hold at FF is +6.2 ps inside the block; a parent that times the block flat can read a few ps less.
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit 409c308 (the last change to rtl/). Later RTL changes need a reason from a report, a
 review or a failing test. The frozen outline is a die of 231.552 x 144.720 um (33,510 um2) with the south-west
-keep-out from (0, 0) to (46.656, 43.740) um.
+keep-out from (0, 0) to (46.656, 43.740) um, held by the specification's limits as a goal on the die area.
 
-## Open items
+## Documents
 
-- Mutants: 24 of 30 caught in the first draw (85% needed). The survivors left change only a fixed latency, a
-  reset value that nothing reads, or states that the specification makes unreachable; they stay listed.
-- The sign-off's record file runs/signoff.csv was written by r26 on the r25 layout; the record check passes.
+| document | contents |
+|---|---|
+| doc/spec.rst | the specification: arithmetic, schedule, registers' meaning, physical targets |
+| doc/interface.rst | ports, bus transfers, registers, latency, resets and first transfers, where requests meet |
+| doc/floorplan.rst | floorplan, power grid and clock trees as built |
+| doc/verification.rst | testbench, reference model, runs, coverage and the mutants left |
+| doc/design_review.rst | the review's findings and the test or run that covers each |
+| doc/integration.rst | what an integrator needs: views, clocks at the boundary, port budgets, resets, scan, supplies |
+| doc/lane_pins.rst | order and position of every lane, transmit and residual pin (generated) |
 
-## Building and testing
+## Building, testing and hand-off
 
-The tools the project needs are the synthesis, layout, simulation and equivalence tools named in tools/README.rst,
-OpenROAD and KLayout, Verilator, and the machine's `signoff` command, which is the project's sign-off. Only its
-verdict SIGNOFF PASS counts as signed off.
+The tools the project needs are the synthesis, layout, simulation and equivalence tools named in tools/README.rst
+(which also gives their versions and the step each runs), OpenROAD and KLayout, Verilator, and the machine's
+`signoff` command, which is the project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, the flow through placement with its constraint and supply checks, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design and bench checks, the flow through placement with its constraint and supply checks, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state check and a scan shift |
 | `make route` | RTL to a routed database under build/ |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
+| `make finish` | the ECO stage after routing, then fill, supplies, the final database and the merged GDS |
+| `make handoff` | the hand-off views in build/handoff/ from the final database, each read back before the target ends |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the whole sign-off and the project's own checks |
+| `make picture` | the layout picture of the final DEF |
 
-`build/` may be a link to a cache folder; every result is rebuilt from committed files.
+The hand-off views (GDS, abstracts, Liberty at SS, TT and FF, SPEF, flat SDC for both modes, netlists with and
+without supply pins, the lane report) are built by `make handoff` and not committed; doc/integration.rst describes
+them and runs/handoff_readback.rst records their read-back. `build/` may be a link to a cache folder; every result
+is rebuilt from committed files, and each stage runs again exactly when the contents of its inputs change.
