@@ -8,7 +8,8 @@ slave and a scan shift mode, delivered as a hard block with its hand-off views.
 
 ![layout](runs/layout.png)
 
-**State: signed off.** `make signoff` on a clean checkout gives SIGNOFF PASS (run r27, commit 9998fe6).
+**State: signed off, release 1.0.** `make signoff` on a clean checkout gives SIGNOFF PASS (run r27, commit 9998fe6),
+and the release bars pass on the same layout (run r28, `signoff run signoff/cnc.toml --release`).
 
 ## Targets and results
 
