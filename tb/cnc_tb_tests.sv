@@ -35,6 +35,13 @@
     configure(default_pre, default_post, stream_delay, default_step, default_freeze);
   endtask
 
+  // Recovery after a reset
+  task automatic check_recovered(string where);
+    wait_configured(where);
+    check_base_now(where);
+    expect_status(4'b0000, 4'b1111, 3'b010, 3'b111, where);
+  endtask
+
   task automatic start_checked(int delay_cycles, bit with_leakage);
     start_run(delay_cycles, with_leakage);
     poll_on = 1;
@@ -202,9 +209,7 @@
         end
       join
       restore_configuration();
-      wait_configured("bus reset in a transfer");
-      check_base_now("bus reset in a transfer");
-      expect_status(4'b0000, 4'b1111, 3'b010, 3'b111, "bus reset in a transfer");
+      check_recovered("bus reset in a transfer");
     end
     poll_on = 1;
     align("bus reset, after the sweep");
@@ -374,12 +379,10 @@
         core_reset(fraction, int'(reset_edge - core_edge), 1);
         begin
           #(address_edge - 1.0 - $realtime);
-          bus_write(ADDR_ADAPT + 12'(4 * (c % 4)), {23'd0, 1'b0, 4'd0, 4'(4 + c % 5)});
+          write_adapt(c % 4, 4 + c % 5, 0);
         end
       join
-      wait_configured("core reset in a transfer");
-      check_base_now("core reset in a transfer");
-      expect_status(4'b0000, 4'b1111, 3'b010, 3'b111, "core reset in a transfer");
+      check_recovered("core reset in a transfer");
     end
     poll_on = 1;
     align("all resets, after the core reset sweep");
