@@ -162,9 +162,27 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 11,072 (sign-off)
+   * - r26
+     - 11d5891
+     - sign-off command with --record on the r25 layout: 27 pass; record failed on its stale pending row only; mutants open
+     - +19.9 (sign-off)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 11,072 (sign-off)
    * - r27
      - 9998fe6
      - whole sign-off from a clean checkout: SIGNOFF PASS, 29 checks pass
+     - +19.9 (sign-off)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 11,072 (sign-off)
+   * - r28
+     - 9998fe6
+     - release run (--release) on the r27 layout: SIGNOFF PASS, 29 checks pass
      - +19.9 (sign-off)
      - 0
      - +6.2 (sign-off, FF)
