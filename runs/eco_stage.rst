@@ -134,7 +134,7 @@ The ECO's output also passed the project's other checks:
    * - floorplan, SRAM registers, scan chains, scan_en tree (``flow/check_floorplan.tcl``)
      - pass on ``8_final.odb``
      - pass on ``7_eco.odb``
-   * - equivalence with the RTL (the equivalence tool as ``make equivalence-final`` runs it)
+   * - equivalence with the RTL (the equivalence tool, run as the equivalence targets of the Makefile run it)
      - equivalent, ``8_final_netlist.v``, 14 s
      - equivalent, ``7_eco.v``, 11 s
 
