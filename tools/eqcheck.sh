@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Equivalence of a layout netlist of cnc with the RTL, proved by eqcheck
-# Usage: tools/eqcheck.sh NETLIST [OUT_DIR [STAGES_DIR]]
+# Usage: tools/eqcheck.sh NETLIST [OUT_DIR [STAGES_DIR]]; DESIGN_JSON names another design file
 set -euo pipefail
 netlist=$(readlink -f "$1")
 out=${2:-build/eqcheck}
 stages=${3:-build/synth/stages}
+design=${DESIGN_JSON:-design.json}
 platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 project=$PWD
 
@@ -27,7 +28,7 @@ libraries+=("$platform_dir/lib/NLDM/fakeram7_256x32.lib")
 # Reference from the RTL
 # The SRAMs stay boxes, compared at their pins. scan_out is tied low in the RTL and carries the
 # chains in the netlist, so it leaves both designs.
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 library_options=()
 for library in "${libraries[@]}"; do library_options+=(--lib "$library"); done
 gatesyn ref --top cnc "${library_options[@]}" --blackbox fakeram7_256x32 --remove-port scan_out \
