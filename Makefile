@@ -5,12 +5,31 @@ include tools/tools.mk
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        := build
-SYNTH_DIR    := $(BUILD)/synth
-LAYOUT_DIR   := $(BUILD)/layout
+
+# Release and ECO
+# ECO=bypass builds release 1.1: the patch in eco/ applied to copies of rtl/ and tb/ under build/eco/src,
+# and the ECO stage eco/bypass.tcl on the released routed database. Every later stage, check and view is
+# the release's own, in the ECO's folders.
+ECO ?=
+ifeq ($(ECO),)
+SYNTH_DIR      := $(BUILD)/synth
+LAYOUT_DIR     := $(BUILD)/layout
+CHECK_DIR      := $(BUILD)
+DESIGN_FILE    := design.json
+SIGNOFF_CONFIG := signoff/cnc.toml
+else
+ECO_DIR        := $(BUILD)/eco
+SYNTH_DIR      := $(ECO_DIR)/synth
+LAYOUT_DIR     := $(ECO_DIR)/layout
+CHECK_DIR      := $(ECO_DIR)
+DESIGN_FILE    := eco/design.json
+SIGNOFF_CONFIG := signoff/cnc_$(ECO).toml
+endif
+ECO_SOURCES := $(BUILD)/eco/src
 
 # Sources
-# The RTL list comes from design.json and can be given on the command line instead.
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# The RTL list comes from the design file and can be given on the command line instead.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 export PLATFORM_DIR
@@ -40,10 +59,24 @@ endef
 
 .PHONY: synth floorplan pins pdn scan place cts route eco finish check-floor check-final check-slvt \
         check-core-clock check-lanes checks spef clock-tables ir-estimate handoff signoff picture clean \
-        equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci
+        equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci eco-sources \
+        bench-bypass
+
+# Patched sources of an ECO, made anew from rtl/, tb/ and the patch on every call
+eco-sources:
+	rm -rf $(ECO_SOURCES).new
+	mkdir -p $(ECO_SOURCES).new
+	cp -r rtl tb $(ECO_SOURCES).new/
+	patch -d $(ECO_SOURCES).new -p1 --quiet --no-backup-if-mismatch < eco/$(or $(ECO),bypass).patch
+	rm -rf $(ECO_SOURCES)
+	mv $(ECO_SOURCES).new $(ECO_SOURCES)
+
+ifneq ($(ECO),)
+synth: eco-sources
+endif
 
 synth:
-	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_FILE) lists no files"; exit 1; }
 	$(call run_stage,$(SYNTH_DIR)/synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH_CMD))
 
 floorplan: synth
@@ -73,12 +106,21 @@ cts: place
 	$(call run_stage,$(LAYOUT_DIR)/6_cts_clock_slew,$(LAYOUT_DIR)/6_cts.odb $(SDC_FILES) flow/setup.tcl flow/clock_slew.tcl,CLOCK_SLEW_STAGE=6_cts LAYOUT_CORNERS=tt $(LAYOUT_CMD) flow/clock_slew.tcl)
 	@head -n 4 $(LAYOUT_DIR)/6_cts_clock_slew.txt
 
+ifeq ($(ECO),)
 route: cts
 	$(call run_stage,$(LAYOUT_DIR)/7_route,$(LAYOUT_DIR)/6_cts.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl,$(LAYOUT_CMD) flow/route.tcl)
 	$(call run_stage,$(LAYOUT_DIR)/7_route_report,$(LAYOUT_DIR)/7_route.odb $(SDC_FILES) flow/setup.tcl flow/report.tcl,REPORT_STAGE=7_route $(LAYOUT_CMD) flow/report.tcl)
 	@cat $(LAYOUT_DIR)/7_route_report.txt
 	$(call run_stage,$(LAYOUT_DIR)/7_route_clock_slew,$(LAYOUT_DIR)/7_route.odb $(SDC_FILES) flow/setup.tcl flow/clock_slew.tcl,CLOCK_SLEW_STAGE=7_route LAYOUT_CORNERS=tt $(LAYOUT_CMD) flow/clock_slew.tcl)
 	@head -n 4 $(LAYOUT_DIR)/7_route_clock_slew.txt
+else
+# The ECO starts from the release's routed database after its own ECO stage, the one that its finish
+# stage reads.
+route: synth
+	$(MAKE) ECO= finish
+	$(call run_stage,$(LAYOUT_DIR)/7_route,$(BUILD)/layout/7_eco.odb $(SDC_FILES) flow/setup.tcl eco/$(ECO).tcl,ECO_START=$(BUILD)/layout/7_eco.odb $(LAYOUT_CMD) eco/$(ECO).tcl)
+	@cat $(LAYOUT_DIR)/7_route_report.txt
+endif
 
 # Hold margin of the ECO after routing (ps). Left empty, the script's own applies.
 ECO_HOLD_MARGIN ?=
@@ -126,26 +168,30 @@ equivalence: place
 	$(EQUIV_CMD) $(LAYOUT_DIR)/5_place.v $(BUILD)/equivalence $(SYNTH_DIR)/stages
 
 equivalence-final: finish
-	$(EQUIV_CMD) $(LAYOUT_DIR)/8_final_netlist.v $(BUILD)/equivalence_final $(SYNTH_DIR)/stages
+	DESIGN_JSON=$(DESIGN_FILE) $(EQUIV_CMD) $(LAYOUT_DIR)/8_final_netlist.v $(CHECK_DIR)/equivalence_final $(SYNTH_DIR)/stages
 
 # Shift through every scan chain
 scan-sim: place
 	$(SCAN_SIM_CMD) $(LAYOUT_DIR)/5_place.v $(BUILD)/scan_sim
 
 scan-sim-final: finish
-	$(SCAN_SIM_CMD) $(LAYOUT_DIR)/8_final_netlist.v $(BUILD)/scan_sim_final
+	$(SCAN_SIM_CMD) $(LAYOUT_DIR)/8_final_netlist.v $(CHECK_DIR)/scan_sim_final
 
 # Four-state simulation after reset
-xcheck:
-	$(XCHECK_CMD) $(BUILD)/xcheck
+xcheck: $(if $(ECO),eco-sources)
+	DESIGN_JSON=$(DESIGN_FILE) $(XCHECK_CMD) $(CHECK_DIR)/xcheck
 
 # Early sign-off of the placed design's constraints and taps
 early: place
 	$(SIGNOFF_CMD) run signoff/cnc.toml --early $(LAYOUT_DIR)/5_place.def --out $(BUILD)/signoff_early
 
 # Sign-off's lock, design, bench, coverage and mutant checks; misses listed in signoff/pending leave it open, not failed
-bench:
-	$(SIGNOFF_CMD) run signoff/cnc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+bench: $(if $(ECO),eco-sources)
+	$(SIGNOFF_CMD) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/signoff_bench
+
+# The same on the sources patched for release 1.1
+bench-bypass:
+	$(MAKE) ECO=bypass bench
 
 # Decimator response against the specification
 coefficients:
@@ -154,7 +200,7 @@ coefficients:
 # Continuous integration: every part runs, and the target fails if any did.
 ci:
 	@passed=0; failed=0; \
-	for target in coefficients bench place check-floor equivalence early xcheck scan-sim; do \
+	for target in coefficients bench bench-bypass place check-floor equivalence early xcheck scan-sim; do \
 		echo "== $$target"; \
 		if $(MAKE) $$target; then passed=$$((passed + 1)); else echo "FAILED: $$target"; failed=$$((failed + 1)); fi; \
 	done; \
@@ -171,7 +217,7 @@ ir-estimate: spef
 # Liberty comes from one session a corner, written from a copy of the constraints without
 # set_driving_cell. The slow session also writes the abstracts and both netlists. Every view is read
 # back before the target ends, and a read-back that fails stops it.
-HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_DIR     := $(CHECK_DIR)/handoff
 VIEW_SDC_DIR    := $(HANDOFF_DIR)/view_constraints
 HANDOFF_CORNERS := ss ff tt
 HANDOFF_THREADS ?= 4
@@ -222,22 +268,31 @@ handoff: clock-tables
 # Sign-off
 # Cores the sign-off command may use, pinned so that runs repeat.
 SIGNOFF_JOBS ?= 8
-# Everything is rebuilt from nothing, then the sign-off command and the project's own checks run.
-# Every part runs even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS   := check-final check-slvt check-core-clock check-lanes equivalence-final scan-sim-final xcheck
+# Everything is rebuilt from nothing: release 1.0, then the 1.1 ECO on its layout. Each is signed off with
+# its own configuration and passes the project's own checks. Every part runs even when an earlier one
+# fails, and the target fails if any did.
 signoff: clean
-	$(MAKE) finish handoff
 	status=0; \
+	$(MAKE) ECO= finish handoff || status=1; \
 	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) signoff/cnc.toml || status=1; \
-	for check in check-final check-slvt check-core-clock check-lanes equivalence-final scan-sim-final xcheck; do \
-		$(MAKE) $$check || status=1; \
-	done; \
+	for check in $(OWN_CHECKS); do $(MAKE) ECO= $$check || status=1; done; \
+	$(MAKE) ECO=bypass finish handoff || status=1; \
+	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) signoff/cnc_bypass.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) ECO=bypass $$check || status=1; done; \
 	exit $$status
 
-# Layout picture of the routed design, small enough to keep beside the run records
+# Layout picture of the routed design, small enough to keep beside the run records. The ECO's marks the
+# cells it added.
 picture: finish
+ifeq ($(ECO),)
 	PICTURE_DEF=$(LAYOUT_DIR)/8_final.def PICTURE_PNG=$(LAYOUT_DIR)/cnc_layout.png PICTURE_WIDTH=420 \
 		$(PICTURE_CMD) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+else
+	PICTURE_DEF=$(LAYOUT_DIR)/8_final.def PICTURE_PNG=$(LAYOUT_DIR)/cnc_layout.png PICTURE_WIDTH=420 \
+		PICTURE_MARK='*$(ECO)*' $(PICTURE_CMD) eco/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+endif
 	@echo "wrote $(LAYOUT_DIR)/cnc_layout.png"
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/handoff $(BUILD)/eco

@@ -140,6 +140,37 @@ For example, if lane 2 writes the last sample of set 10 at an rx_fclk2 edge at 1
 the synchronizer's first flop takes the write at the first core edge after it. A write close to a core edge can
 take one cycle more in silicon, which delays the set and every residual it releases by one cycle.
 
+Cancellation bypass (from release 1.1)
+--------------------------------------
+
+ADAPT[a].BYPASS lets a lab see antenna ``a``'s receive signal with and without cancellation on the same
+coefficients. While the core applies BYPASS[a], every residual of antenna ``a`` is its decimated receive sample,
+``res_data = {r_re, r_im}``, with the prediction not subtracted. The leakage filter still forms ``e = r - y`` and
+adapts on it exactly as with BYPASS clear, so when BYPASS is cleared the cancelled residuals return with the
+coefficients reached meanwhile. POWER[a] measures the residuals as they leave, so under BYPASS it gives the
+receive power, and the readings with BYPASS set and clear give the cancellation depth. A window of 256 outputs
+that a change of BYPASS falls into mixes the two kinds of residual. The other antennas are not affected.
+
+BYPASS travels to the core in the configuration transfer with STEP and FREEZE (Configuration and status transfer
+in the specification). The write of ADAPT[a] completes at the hclk edge that ends its data phase. If the
+configuration handshake is idle, the next hclk edge loads the transfer register and toggles the request, and the
+core applies the transfer at the third core_clk rising edge after that toggle (the apply edge; one edge later if
+the synchronizer's first flop resolves late). If a transfer is in flight, the write goes in the next transfer,
+launched at the first hclk edge at which the acknowledge of the one in flight has come back.
+
+Each output takes STEP, FREEZE and BYPASS as the core holds them in its schedule's cycle 0 (Schedule and
+adaptation loop in the specification), and its ``res_valid`` cycle starts 8 core_clk edges after cycle 0 starts.
+So the first residual of antenna ``a`` to show a change of BYPASS is the first whose ``res_valid`` cycle starts at
+least 8 core_clk edges after the apply edge. Residuals of one antenna are at least 16 cycles apart, so no output
+is split between the two settings. With BYPASS never written, every output and register read is the same as in
+release 1.0, cycle for cycle.
+
+A hresetn clears the bus register at once (ADAPT reads BYPASS 0) and, as for every register, the configuration is
+sent again after the reset. The core keeps the BYPASS it applied until that transfer lands. A core_rst_n clears
+the core's applied BYPASS, while the bus register keeps its value; the configuration is sent again after the core
+reset, and the core applies it before it can align (CONFIGURED comes first), so every residual after a core reset
+follows the bus register.
+
 Bus transfers
 -------------
 
@@ -223,10 +254,12 @@ saturate the whole written word.
      - crest-factor latency in core cycles; a change restarts the histories
    * - 0x030 + 4a
      - ADAPT[a]
-     - [3:0] STEP, [8] FREEZE
+     - [3:0] STEP, [8] FREEZE, [9] BYPASS (from release 1.1)
      - RW
-     - STEP 10, FREEZE 0
-     - step size 2^-STEP of antenna a; FREEZE stops its updates
+     - STEP 10, FREEZE 0, BYPASS 0
+     - step size 2^-STEP of antenna a; FREEZE stops its updates; BYPASS sends antenna a's decimated receive
+       samples out as its residuals, with the prediction not subtracted, while the filter keeps adapting
+       (Cancellation bypass below)
    * - 0x040
      - STATUS
      - see below
@@ -250,7 +283,8 @@ saturate the whole written word.
      - [31:0]
      - RO
      - 0
-     - mean residual power of antenna a over the last window of 256 outputs
+     - mean power of antenna a's residuals as they leave the block, over the last window of 256 outputs (from
+       release 1.1 this is the receive power while BYPASS[a] is applied)
 
 STATUS:
 
@@ -315,8 +349,16 @@ Where requests meet
      - the core ends on the last value written to every register; intermediate values may or may not reach it
    * - a write while the transfer of an earlier write to the same register is in flight
      - the transfer in flight lands unchanged, and the later value follows in the next transfer
-   * - configuration transfer changes only offsets, STEP or FREEZE
-     - applied from the next set; no restart
+   * - configuration transfer changes only offsets, STEP, FREEZE or BYPASS
+     - applied from the next set; no restart (BYPASS, from release 1.1: Cancellation bypass below gives the
+       first residual that shows it)
+   * - BYPASS written while a configuration transfer is in flight (from release 1.1)
+     - as for any register: the transfer in flight lands unchanged, and the new BYPASS follows in the next transfer
+   * - hresetn while BYPASS is applied in the core (from release 1.1)
+     - BYPASS reads 0 at once; the core keeps bypassing until the configuration sent again after the reset lands
+   * - core_rst_n while BYPASS is set (from release 1.1)
+     - the core's applied BYPASS clears with the reset; the bus register keeps it, and the configuration sent again
+       after the reset brings it back before the first residual after alignment
    * - configuration transfer changes CFR_DELAY
      - histories restart and every read index is loaded again (History start in the specification)
    * - history read and write in the same bank and cycle

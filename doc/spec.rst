@@ -284,8 +284,11 @@ Cycle 0 is the cycle after the set's release tick, in which the buffer's head pa
      - every multiplier's product is added into the accumulator, seeded with 2^15 at group 0
    * - 6 to 9
      - the noise ring rotates once more, and group ``c``'s noise taps are registered for the update
+   * - 0
+     - (also) STEP, FREEZE and, from release 1.1, BYPASS of antenna ``a`` are taken from the applied configuration
    * - 7
-     - ``y`` is rounded and saturated, ``e = r - y`` and the residual are registered, with the signs of ``e``
+     - ``y`` is rounded and saturated, ``e = r - y`` and the residual (``r`` itself under BYPASS, from release 1.1)
+       are registered, with the signs of ``e``
    * - 7 to 10
      - the sum and difference of the real and imaginary parts of every noise tap in group ``c`` are shifted by
        STEP and registered
@@ -303,27 +306,32 @@ Residual output
 ---------------
 
 Each filter output leaves as one cycle of ``res_valid`` with ``res_data = {sat_16(e_re), sat_16(e_im)}`` and
-``res_ant = a``. Outside those cycles ``res_data`` and ``res_ant`` are zero. Valid cycles are at least four cycles
+``res_ant = a``. From release 1.1, an output taken with BYPASS[a] applied leaves with ``res_data = {r_re, r_im}``,
+the decimated receive sample, while ``e`` and the update are formed as with BYPASS clear. An output takes BYPASS,
+like STEP and FREEZE, in cycle 0 of the schedule, from the core's applied configuration. Outside those cycles ``res_data`` and ``res_ant`` are zero. Valid cycles are at least four cycles
 apart. Antenna ``a``'s outputs leave in the order of ``m``, at a fixed latency from their set. The aggregate rate
 equals the set rate, 245.76 Msps when the lanes run at full rate.
 
 Power meter
 -----------
 
-For each antenna the meter sums ``res_I^2 + res_Q^2`` of the saturated residuals over windows of 256 consecutive
+For each antenna the meter sums ``res_I^2 + res_Q^2`` of the residuals as they leave the block (the saturated
+errors, or from release 1.1 the receive samples of outputs taken under BYPASS) over windows of 256 consecutive
 outputs of that antenna, counted from the set that gained alignment, and at each window's end stores
 ``sum >>> 8`` (the mean) in POWER[a]. POWER holds the last completed window and reads zero after a core reset.
 
 Configuration and status transfer
 ---------------------------------
 
-The bus registers hold the offsets, ``cfr_delay``, and STEP and FREEZE per antenna. A write changes its register
+The bus registers hold the offsets, ``cfr_delay``, and STEP and FREEZE per antenna, and from release 1.1 BYPASS
+per antenna, which travels with them. A write changes its register
 at once and sets a pending flag. Whenever the configuration handshake is idle and the flag is set, the whole
 configuration is copied into a transfer register, the flag is cleared, and a request toggles toward the core. The
 transfer register stays unchanged until the core acknowledges, so back-to-back writes always end with the core on
 the last values written. The core applies a transfer in one cycle, and sets ``configured`` on the first one after
 a core reset or a bus reset. After a reset of either side the pending flag is set, so the whole configuration is
-sent again. STATUS.BUSY reads 1 while a write is pending or a transfer is in flight.
+sent again. A core reset clears the applied configuration (STEP to 10, the rest to 0); a bus reset leaves it as it
+is until the transfer sent again lands. STATUS.BUSY reads 1 while a write is pending or a transfer is in flight.
 
 A second handshake carries, whenever it is idle, the core's status events since the previous transfer, the live
 ALIGNED and CONFIGURED bits, and LOAD, BASE and POWER, into bus-side copies. A round trip takes about five hclk
