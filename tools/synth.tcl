@@ -33,8 +33,13 @@ set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# The inner stages guide the equivalence check and leave the netlist as it is.
-synthesize -stages $output_dir/stages
+# The inner stages guide the equivalence check and leave the netlist as it is. An ECO's synthesis builds
+# the operators as the release's did (SYNTH_LIKE, that run's choices), so that the ECO netlist, which keeps
+# the release's gates, can be proved against it.
+set like_options {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} { set like_options [list -like $::env(SYNTH_LIKE)] }
+synthesize -stages $output_dir/stages {*}$like_options
+report_choices > $output_dir/choices.txt
 report_results
 report_cell_usage -flat > $output_dir/cell_usage.rpt
 write_netlist $output_dir/cnc.v
