@@ -62,22 +62,27 @@ endef
         equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci eco-sources \
         bench-bypass
 
-# Patched sources of an ECO, made anew from rtl/, tb/ and the patch on every call
+# Patched sources of an ECO, made from rtl/, tb/ and the patch on every call; a copy that is already the
+# same is left in place, so that a run reading it is not disturbed.
 eco-sources:
 	rm -rf $(ECO_SOURCES).new
 	mkdir -p $(ECO_SOURCES).new
 	cp -r rtl tb $(ECO_SOURCES).new/
 	patch -d $(ECO_SOURCES).new -p1 --quiet --no-backup-if-mismatch < eco/$(or $(ECO),bypass).patch
-	rm -rf $(ECO_SOURCES)
-	mv $(ECO_SOURCES).new $(ECO_SOURCES)
+	if diff -r -q $(ECO_SOURCES).new $(ECO_SOURCES) > /dev/null 2>&1; then rm -rf $(ECO_SOURCES).new; \
+	else rm -rf $(ECO_SOURCES) && mv $(ECO_SOURCES).new $(ECO_SOURCES); fi
 
-ifneq ($(ECO),)
-synth: eco-sources
-endif
-
+# An ECO's synthesis builds its operators as the release's synthesis did, from that run's choices.
+ifeq ($(ECO),)
 synth:
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_FILE) lists no files"; exit 1; }
 	$(call run_stage,$(SYNTH_DIR)/synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH_CMD))
+else
+synth: eco-sources
+	$(MAKE) ECO= synth
+	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_FILE) lists no files"; exit 1; }
+	$(call run_stage,$(SYNTH_DIR)/synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(BUILD)/synth/choices.txt,SYNTH_LIKE=$(BUILD)/synth/choices.txt SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH_CMD))
+endif
 
 floorplan: synth
 	$(call run_stage,$(LAYOUT_DIR)/1_floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl,$(LAYOUT_CMD) flow/floorplan.tcl)

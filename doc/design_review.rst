@@ -105,3 +105,78 @@ r27. A bench run is named by its plusargs, as in the verification plan.
      - Frames at least 16 samples apart, lanes within 2 samples; a flagged head is dropped once its lane holds 7
        samples, and SKEW is set.
      - bench ``test=lanes``; passes
+
+Cancellation bypass (release 1.1)
+---------------------------------
+
+The change that adds BYPASS to ADAPT was reviewed before its RTL was written, by working cases through the
+requirements, the specification, the drafted interface text and the released layout. Each finding below was
+shown on a concrete case (a cycle table, a simulation of the released bench, or a timing or site count on the
+released database). The interface description was changed as shown. "bench" runs are those of the ECO's
+sign-off configuration (signoff/cnc_bypass.toml), whose last state is in the ECO record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A write that completes at the hclk edge at which a transfer for an earlier write (or for the flag a reset
+       sets) launches misses that transfer; the draft put its apply edge 8 ns early, one residual too early for
+       about half of the clock phases, and put the next launch one hclk early.
+     - medium
+     - Timing of a change states the launch rule (first transfer launched after the write's edge; the third hclk
+       edge after the apply edge while one is in flight) with a worked example.
+     - bench ``test=bypass_sweep`` (a BYPASS write at each hclk position from before the launch to after the
+       acknowledge, each checked to the residual)
+   * - B2
+     - Bit 9 was an unlisted bit in 1.0, which writes ignored; the released bench writes ones there, so "never
+       written" can't hold for software that writes random upper bits.
+     - medium
+     - The register table and the bypass section say that bit 9 acts on writes from 1.1, and the claim of equal
+       behaviour is for bit 9 written as zero. The bench's register model stores bit 9.
+     - bench ``test=bus`` (random words into every ADAPT) and ``test=bypass_sweep`` (read-back and forwarding)
+   * - B3
+     - A select in front of ``res_data`` driven by the new flop alone would skip the term that zeroes
+       ``res_data`` outside ``res_valid`` and in reset, and show a stale or unknown word.
+     - medium
+     - The RTL selects inside the ``pipe[7]`` branch; the ECO gates the receive half of its AO22 with
+       ``pending_bypass``, ``pipe[7]`` and the core reset, and keeps the released term on the other half.
+     - equivalence of the ECO netlist with the patched RTL; four-state check; gate simulation
+   * - B4
+     - The reference model applies an ADAPT event after forming output ``m``, so BYPASS added to it would show
+       one output late, and the model's placement window would never check the exact residual.
+     - medium
+     - The model forms an output's error, then applies the configuration events placed before it, then emits the
+       residual, so BYPASS falls on the same output as STEP and FREEZE. The bench places each change at exactly
+       one output from its own record of the handshake.
+     - bench ``test=bypass`` and ``test=bypass_sweep``; the exact check counts the changes it placed
+   * - B5
+     - The draft implied that bypassed residuals continue after hresetn, and had no row for rx_rst_n.
+     - low
+     - Resets under Cancellation bypass, and rows in Where requests meet.
+     - bench ``test=bypass_resets``
+   * - B6
+     - The draft gave no wait for a clean POWER reading after a change.
+     - low
+     - Up to 511 outputs (8.3 us at full rate) plus the status round trip.
+     - bench ``test=bypass`` (POWER of a window of receive samples alone and of one that a change falls into)
+   * - B7
+     - "Applied from the next set" does not hold for BYPASS, which an output takes at its release.
+     - low
+     - BYPASS has its own row, pointing to the timing rule.
+     - bench ``test=bypass_sweep``
+   * - B8
+     - The 14 new flops change the scan chains, so shift-mode behaviour can't equal 1.0.
+     - low
+     - The equal-behaviour claim is for functional mode; the specification's Scan section gives the new chain
+       lengths.
+     - own scan check and scan shift simulation on the ECO layout
+
+The review also measured, on the released database, 82.0 ps of setup slack at SS into the ``res_data`` registers
+(32.4 ps with a trial AO22 in front), 42 to 46% free sites within 10 um of each group of registers the change
+touches, and light global-route congestion there. It did not run the FF corner or simulate the change.

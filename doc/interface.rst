@@ -147,29 +147,55 @@ ADAPT[a].BYPASS lets a lab see antenna ``a``'s receive signal with and without c
 coefficients. While the core applies BYPASS[a], every residual of antenna ``a`` is its decimated receive sample,
 ``res_data = {r_re, r_im}``, with the prediction not subtracted. The leakage filter still forms ``e = r - y`` and
 adapts on it exactly as with BYPASS clear, so when BYPASS is cleared the cancelled residuals return with the
-coefficients reached meanwhile. POWER[a] measures the residuals as they leave, so under BYPASS it gives the
-receive power, and the readings with BYPASS set and clear give the cancellation depth. A window of 256 outputs
-that a change of BYPASS falls into mixes the two kinds of residual. The other antennas are not affected.
+coefficients reached meanwhile. The other antennas are not affected.
+
+POWER[a] measures the residuals as they leave, so under BYPASS it gives the receive power, and the readings with
+BYPASS set and clear give the cancellation depth. A window of 256 outputs that a change of BYPASS falls into mixes
+the two kinds of residual. A reading holds only residuals of the new kind once a whole window has ended after the
+first changed residual, which takes up to 511 outputs of the antenna: 8.3 us when the lanes run at full rate,
+plus the status round trip.
+
+In release 1.0, bit 9 of ADAPT was unlisted, so writes ignored it. From release 1.1 every ADAPT write sets BYPASS
+to its bit 9, so software written for 1.0 must write that bit as zero. With bit 9 of every ADAPT write zero, every
+output and register read in functional mode is the same as in release 1.0, cycle for cycle. The 14 registers of
+the bypass are on the scan chains, so in shift mode the chains are longer than in 1.0 (Scan in the
+specification).
+
+Timing of a change
+~~~~~~~~~~~~~~~~~~
 
 BYPASS travels to the core in the configuration transfer with STEP and FREEZE (Configuration and status transfer
-in the specification). The write of ADAPT[a] completes at the hclk edge that ends its data phase. If the
-configuration handshake is idle, the next hclk edge loads the transfer register and toggles the request, and the
-core applies the transfer at the third core_clk rising edge after that toggle (the apply edge; one edge later if
-the synchronizer's first flop resolves late). If a transfer is in flight, the write goes in the next transfer,
-launched at the first hclk edge at which the acknowledge of the one in flight has come back.
+in the specification). A write of ADAPT[a] completes at the hclk edge ``E`` that ends its data phase, and it is
+carried by the first transfer launched at an edge after ``E``. A transfer launches at the hclk edge ``L`` that
+ends a cycle in which a write is pending and no transfer is in flight, loading the transfer register and toggling
+the request. So ``L = E + 1`` if no transfer is in flight in the cycle after ``E``. That includes a transfer
+launched at ``E`` itself, for an earlier write or for the pending flag that every reset sets, and the write then
+waits for the next one. While a transfer is in flight, the next launches at the third hclk edge after the
+core_clk edge that applies the one in flight, since the acknowledge crosses two flops on hclk.
 
-Each output takes STEP, FREEZE and BYPASS as the core holds them in its schedule's cycle 0 (Schedule and
-adaptation loop in the specification), and its ``res_valid`` cycle starts 8 core_clk edges after cycle 0 starts.
-So the first residual of antenna ``a`` to show a change of BYPASS is the first whose ``res_valid`` cycle starts at
-least 8 core_clk edges after the apply edge. Residuals of one antenna are at least 16 cycles apart, so no output
-is split between the two settings. With BYPASS never written, every output and register read is the same as in
-release 1.0, cycle for cycle.
+The core applies a transfer at the third core_clk rising edge after the request toggles (the apply edge). Each
+synchronizer that resolves late adds one edge of its own clock to these counts. Each output takes STEP, FREEZE and
+BYPASS as the core holds them in its schedule's cycle 0 (Schedule and adaptation loop in the specification), and
+its ``res_valid`` cycle starts 8 core_clk edges after cycle 0 starts. So the first residual of antenna ``a`` to
+show a change of BYPASS is the first whose ``res_valid`` cycle starts at least 8 core_clk edges after the apply
+edge. Residuals of one antenna are at least 16 cycles apart, so no output is split between the two settings.
 
-A hresetn clears the bus register at once (ADAPT reads BYPASS 0) and, as for every register, the configuration is
-sent again after the reset. The core keeps the BYPASS it applied until that transfer lands. A core_rst_n clears
-the core's applied BYPASS, while the bus register keeps its value; the configuration is sent again after the core
-reset, and the core applies it before it can align (CONFIGURED comes first), so every residual after a core reset
-follows the bus register.
+For example, with hclk edges at 0, 4, 8 ns and so on and core_clk edges 0.3 ns after each ns, a write of ADAPT[0]
+completing at 8 ns while the handshake is idle launches at 12 ns and is applied at the core edge of 14.3 ns.
+Antenna 0's residual valid from 22.3 ns is bypassed, and one valid from 21.3 ns or earlier is not. Had the write
+completed at 8 ns just as a transfer for an earlier write launched, that transfer would be applied at 10.3 ns, its
+acknowledge would be back at 16 ns, BYPASS would launch at 20 ns and would be applied at 22.3 ns.
+
+Resets
+~~~~~~
+
+A hresetn clears the bus register, so ADAPT reads BYPASS 0. It also clears CONFIGURED, so the aligner leaves
+ALIGNED and no further set is released. Outputs already in the filter leave with the BYPASS that the core applied.
+The configuration sent again after the reset carries BYPASS 0, so the residuals that follow the next alignment
+are cancelled. A core_rst_n clears the core's applied BYPASS, while the bus register keeps its value. The
+configuration is sent again after the core reset, and the core applies it before it can align (CONFIGURED comes
+first), so every residual after a core reset follows the bus register. A rx_rst_n leaves BYPASS as it is in both
+places, so the residuals after the lanes align again follow it.
 
 Bus transfers
 -------------
@@ -259,7 +285,7 @@ saturate the whole written word.
      - STEP 10, FREEZE 0, BYPASS 0
      - step size 2^-STEP of antenna a; FREEZE stops its updates; BYPASS sends antenna a's decimated receive
        samples out as its residuals, with the prediction not subtracted, while the filter keeps adapting
-       (Cancellation bypass below)
+       (Cancellation bypass below). Bit 9 was ignored on writes before release 1.1
    * - 0x040
      - STATUS
      - see below
@@ -349,16 +375,18 @@ Where requests meet
      - the core ends on the last value written to every register; intermediate values may or may not reach it
    * - a write while the transfer of an earlier write to the same register is in flight
      - the transfer in flight lands unchanged, and the later value follows in the next transfer
-   * - configuration transfer changes only offsets, STEP, FREEZE or BYPASS
-     - applied from the next set; no restart (BYPASS, from release 1.1: Cancellation bypass below gives the
-       first residual that shows it)
-   * - BYPASS written while a configuration transfer is in flight (from release 1.1)
+   * - configuration transfer changes only offsets, STEP or FREEZE
+     - applied from the next set; no restart
+   * - configuration transfer changes BYPASS (from release 1.1)
+     - no restart; the first residual to show it follows from the apply edge (Timing of a change above)
+   * - BYPASS written while a configuration transfer is in flight, or as one launches (from release 1.1)
      - as for any register: the transfer in flight lands unchanged, and the new BYPASS follows in the next transfer
-   * - hresetn while BYPASS is applied in the core (from release 1.1)
-     - BYPASS reads 0 at once; the core keeps bypassing until the configuration sent again after the reset lands
+   * - hresetn while BYPASS is applied (from release 1.1)
+     - residuals stop; those already in the filter leave bypassed, and those after the next alignment are cancelled
    * - core_rst_n while BYPASS is set (from release 1.1)
-     - the core's applied BYPASS clears with the reset; the bus register keeps it, and the configuration sent again
-       after the reset brings it back before the first residual after alignment
+     - the core's applied BYPASS clears; every residual after the reset follows the bus register again
+   * - rx_rst_n while BYPASS is applied (from release 1.1)
+     - BYPASS stays applied, and the residuals after the lanes align again are bypassed
    * - configuration transfer changes CFR_DELAY
      - histories restart and every read index is loaded again (History start in the specification)
    * - history read and write in the same bank and cycle

@@ -424,3 +424,8 @@ are stitched by location after a first global placement: eight on core_clk, one 
 one clock domain and edge, with falling-edge flops at the head of each lane's chain. Synchronizer flops and reset
 synchronizers stay off the chains. Clock gates take ``scan_en`` on their test enable. The scan ports exist in the
 RTL, with the outputs tied low until stitching.
+
+From release 1.1, the 14 registers of the cancellation bypass are scan flops too. The ECO joins each to the
+chain of the register it sits beside, just ahead of that register's successor: the eight bus-side registers to
+chain 8, which grows from 652 to 660 flops, and the six core registers to chains 1 and 5, which grow from 1,661
+to 1,665 and 1,663 flops. The longest chain, and so a shift, is four cycles longer than in release 1.0.

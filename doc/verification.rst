@@ -261,3 +261,57 @@ side of a lane FIFO, which a core or lane reset reaches in at most three rx_fclk
 last that long so that the read side, which leaves reset first, finds the write pointer already cleared. The
 handshakes need about the same, three hclk edges on their bus side, and every pipeline clears in one cycle, the
 coefficient rings in four. 50 ns covers all of them with margin, so the minimum stands.
+
+Release 1.1: cancellation bypass
+--------------------------------
+
+The bypass is tested on the sources that the ECO patch gives (eco/bypass.patch), where the model and the bench
+know ADAPT bit 9. The register model stores it, ``write_adapt`` takes BYPASS as an argument that defaults to 0,
+and ``configure`` writes it from ``default_bypass``, which every release 1.0 run leaves at 0. All twelve runs of
+the release pass unchanged on the patched sources. The model forms each output's error, applies the
+configuration events placed before it and then emits the residual, the receive sample under BYPASS, so that
+BYPASS falls on the same output as STEP and FREEZE. The power sum takes what leaves, and the update always takes
+the error.
+
+The first residual to show a change is checked to the residual. The bench does not look inside the design: it
+replays the configuration handshake from its own record of bus writes, resets and clock edges, with the timing
+of the interface description (launch, three core edges to the apply edge, and two hclk edges for the
+acknowledge to return). Each change whose timing is so known is placed at exactly one output, and the bench
+checks the residuals on both sides of the apply edge, counting a change only where the two settings give
+different words for both. A run fails if fewer changes were checked than it placed. Transfers launched within
+about 12 ns of a reset are not placed exactly, and fall back to the release's placement search, which still
+checks each residual bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - covers
+   * - ``+test=bypass``
+     - BYPASS[1] set and cleared four times in mid-traffic, each aimed at an output next to the apply edge, while
+       antennas 0, 2 and 3 cancel; then BYPASS held over a whole POWER window while the leakage path changes, and
+       cleared in a later window. POWER[1] is read for a window of receive samples alone and for one that a change
+       falls into, and cancellation must be back right after the clear
+     - B4, B6, residual and POWER under bypass
+   * - ``+test=bypass_sweep``
+     - every ADAPT written with each transition of bit 9 and read back, also in the next transfer (forwarding);
+       then a BYPASS write at each hclk position from 2 to 8 cycles after a carrier write (before the launch, at
+       it, in flight, at the acknowledge, idle), each aimed at both sides of an output
+     - B1, B2, B7
+   * - ``+test=bypass_resets``
+     - with BYPASS set: a core reset with BYPASS[3] written during it and the first transmit sample at the exact
+       edge; a lane reset with the frame on the first sample written after it; a bus reset that meets an antenna
+       1 output on its way, which must leave bypassed, a write while hresetn is low, which must have no effect,
+       a read of BYPASS 0 and a write in the first cycle after the release; a change aimed after each reset
+     - B5, first transfers after each reset
+
+The sign-off allows twelve runs in a design's bench list, which the release's runs fill, so the three runs of
+the bypass are listed as an extra bench of the same top in the ECO's configuration. Each was also seen to fail
+on hand-made faults in a scratch copy of the RTL: BYPASS applied one core edge late or early, adaptation stopped
+under BYPASS, another antenna's BYPASS taken, bit 9 not read back or not forwarded, the bus register not cleared
+by hresetn, the applied BYPASS cleared by hresetn, and the wrong word under BYPASS.
+
+Not observable at the ports, and so not tested: the core reset clearing the applied BYPASS (the configuration
+sent again always lands before alignment), and the BYPASS transfer register reloading in every hclk cycle (the
+case of survivors 11 and 91 above). Hand-made versions of both pass the bench.

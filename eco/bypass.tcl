@@ -108,6 +108,7 @@ proc copies {net inverted} {
 
 set new_cells {}
 set cell_count 0
+set part_cells [dict create]
 
 # Each new cell has a home, the start cell it serves, and joins the home's region group, since the placer
 # keeps a region closed to cells outside its group.
@@ -126,6 +127,7 @@ proc add_cell {kind name home} {
     set inst [odb::dbInst_create $block $master $name]
     if {$inst eq "NULL"} { error "eco: could not create $name" }
     lappend new_cells $inst
+    dict incr ::part_cells $::part
     dict set ::homes $inst $home
     set group [[home_of $home] getGroup]
     if {$group ne "NULL"} { $group addInst $inst }
@@ -229,6 +231,7 @@ proc value_of {inst} { list [pin_net $inst QN] 1 }
 # Bus registers
 # bypass_q[a] is written with ADAPT[a] from hwdata[9] and cleared by the synchronized bus reset, like
 # freeze_q[a]. The write decode is that of the released slave, built again from its data-phase registers.
+set part "bus registers"
 set slave u_ahb.u_slave
 set bus_registers [dict create]
 foreach a {0 1 2 3} {
@@ -267,6 +270,7 @@ foreach a {0 1 2 3} {
 # ADAPT reads BYPASS in bit 9, forwarded from the write as the other bits are. The released bit 9 reads zero
 # for ADAPT, so the new term is added to it with an OR at the register's D pin. The read select is that of the
 # released slave: the waited transfer's registers, or else the address phase's ports.
+set part "read data bit 9"
 set read_register [register "$slave.hrdata_q\[9\]"]
 set read_home $read_register
 set hresetn [port_signal hresetn]
@@ -305,6 +309,7 @@ set read_bit [gate OR3x1 [list A [list [pin_net $read_register D] 0] B $waited_t
 # Configuration transfer
 # The transfer register takes the bus value at launch, and the core's applied register takes the transfer
 # at apply and clears with the core reset, as for freeze.
+set part "configuration transfer"
 set config u_ahb.u_config
 set launch_home [register "$config.transfer_freeze_q\[0\]"]
 set request_q [register_signal $config.request_q]
@@ -337,6 +342,7 @@ foreach a {0 1 2 3} {
 # config_bypass_q takes bypass[start_ant] in cycle 0 with STEP and FREEZE, and pending_bypass follows it
 # at pipe[3]. start_ant is encoded from bank 0's one-hot select, start_data[79:76] at TAPS = 8, exactly as
 # the RTL encodes it, so that the next state matches in every state and not only in reachable ones.
+set part "filter select"
 set leak u_leak
 set config_bypass [new_register "$leak.config_bypass_q\$_DFFE_PP_" "$leak.config_step_q\[0\]"]
 set pending_bypass [new_register "$leak.pending_bypass\$_DFFE_PP_" "$leak.pending_step\[0\]"]
@@ -362,6 +368,7 @@ set_d $pending_bypass [gate AOI22xp5 [list A1 $pipe3 A2 [complement [value_of $c
 # res_data takes {pending_rx_re, pending_rx_im} for a bypassed output. The released D logic already holds
 # the reset and pipe[7], so it passes through an AO22 whose other half is the receive bit gated by the
 # same two terms. Each half of the word has its own pair of select buffers, 16 loads each.
+set part "residual register"
 set pipe7 [register_signal "$leak.pipe\[7\]"]
 set output_home [register "$leak.res_data\[0\]"]
 set bypass_output [gate NOR3xp33 [list A [complement [value_of $pending_bypass]] B [complement $pipe7] \
@@ -525,6 +532,9 @@ foreach inst $new_cells {
 set report [open $build_dir/7_route_report.txt w]
 puts $report "Functional ECO (cancellation bypass) on the released routed database"
 puts $report [format "Cells added %d, start cells moved 0, nets routed again %d" [llength $new_cells] [llength $rerouted]]
+puts $report "By part of the change"
+dict for {name count} $part_cells { puts $report [format "  %-24s %4d" $name $count] }
+puts $report "By kind"
 dict for {kind count} [lsort -stride 2 $kinds] { puts $report [format "  %-10s %4d" $kind $count] }
 close $report
 puts "eco: [expr {[clock seconds] - $started}] s"

@@ -4,6 +4,17 @@
 include = "signoff/cnc.limits.toml"
 design = "eco/design.json"
 
+# The equivalence check's proof of the multipliers needs more than the default time on this netlist.
+patience = 3
+
+# The bypass tests run beside the release's twelve runs, which fill the design's bench list.
+[[extra_bench]]
+top = "cnc_tb"
+files = ["build/eco/src/tb/cnc_model.sv", "build/eco/src/tb/cnc_tb_tests.sv", "build/eco/src/tb/cnc_tb.sv"]
+inc = ["build/eco/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bypass", "+test=bypass_sweep", "+test=bypass_resets"]
+
 [files]
 synth = "build/eco/synth/cnc.v"
 def = "build/eco/layout/8_final.def"
