@@ -404,3 +404,13 @@ No port arc of the timing views passes through an SRAM, since every port meets a
 figures include the SRAM clock pins, whose arrivals depend on the SRAM model only through its pin capacitance.
 
 .. include:: lane_pins.rst
+
+Release 1.1
+-----------
+
+Release 1.1 adds BYPASS to ADAPT (interface description, Cancellation bypass) as an ECO on the 1.0 layout. Ports,
+pin shapes, pin order, outline and every 1.0 cell's place are unchanged, so the 1.0 abstract and floorplan
+still fit. ``make ECO=bypass handoff`` writes the 1.1 views in build/eco/handoff and reads each back as for 1.0;
+their timing is the 1.0 timing within 0.1 ps at every corner (runs/eco_bypass.rst). Software written for 1.0
+must write ADAPT bit 9 as zero, since 1.1 acts on it. In shift mode chains 1, 5 and 8 are longer (Scan in the
+specification), so test patterns need the 1.1 netlist.

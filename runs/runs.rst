@@ -223,3 +223,9 @@ pending list: SIGNOFF PASS with 29 checks, and every own check passes. The recor
 r28 (commit 9998fe6) is the release run, ``--release`` on the layout of r27: SIGNOFF PASS with 29 checks. The
 record is r28_release.
 
+
+r29 to r33 (commits 72e5d08 to bfda617) are the runs of the release 1.1 ECO (cancellation bypass) with its own
+configuration, signoff/cnc_bypass.toml: r29 the logic, timing, layout, decks and project groups, r30 and r32
+equivalence alone (synthesis built like the release's choices, then patience 3), r31 the function group, and
+r33 a whole run with ``--record``. Every check but equiv passes; equiv leaves 66 multiplier registers undecided
+and is open in signoff/pending. The record is eco_bypass.

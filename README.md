@@ -8,8 +8,41 @@ slave and a scan shift mode, delivered as a hard block with its hand-off views.
 
 ![layout](runs/layout.png)
 
-**State: signed off, release 1.0.** `make signoff` on a clean checkout gives SIGNOFF PASS (run r27, commit 9998fe6),
-and the release bars pass on the same layout (run r28, `signoff run signoff/cnc.toml --release`).
+**State: release 1.0 signed off; release 1.1 (cancellation bypass, an ECO on the 1.0 layout) not signed off, one
+item open.** Release 1.0: `make signoff` on a clean checkout gives SIGNOFF PASS (run r27, commit 9998fe6), and the
+release bars pass on the same layout (run r28). Release 1.1: the ECO's configuration signoff/cnc_bypass.toml
+passes 28 checks and every own script on the ECO layout (run r33, commit bfda617); its equivalence check leaves
+66 multiplier registers undecided and stands in signoff/pending, with the project's own full proof in its place.
+
+## Release 1.1: cancellation bypass
+
+ADAPT[a] bit 9, BYPASS, sends antenna a's decimated receive samples out as its residuals while the filter keeps
+adapting, so POWER[a] gives the receive power and the cancellation depth (doc/interface.rst, Cancellation bypass).
+It goes in as a functional ECO: eco/bypass.patch changes RTL, model and testbench in copies under build/eco/src,
+and eco/bypass.tcl adds 140 cells to the released routed database by queries on register and port names, with no
+start cell moved. rtl/ and tb/ stay as released, and `make` still rebuilds the 1.0 database exactly. The record is
+runs/eco_bypass.rst.
+
+![ECO layout, signal layers hidden, added cells marked](runs/layout_eco_bypass.png)
+
+| target | bound | release 1.0 (r27) | ECO 1.1 (r33) | state of 1.1 |
+|---|---|---|---|---|
+| cells added | at most 200 (goal, from an estimate of 161) | | 140 | met |
+| start cells moved | 0 (goal) | | 0 | met |
+| nets routed again | at most 400 (goal) | | 307 | met |
+| frozen: ports, pins, pin order, outline, placement | unchanged | | unchanged | met |
+| setup at SS, func | slack >= 0 | +19.9 ps | +19.9 ps | met |
+| hold at FF | slack >= 0 | +6.2 ps | +6.2 ps | met |
+| core_clk skew / insertion at SS | 80 / 350 ps | 52.0 / 274.2 ps | 52.0 / 274.2 ps (own script) | met |
+| lane clock minus data, every bit, SS and FF | +/-120 ps | -34.1 to +7.3 ps | -34.1 to +7.3 ps (own script) | met |
+| static drop, worst rail | under 3% | 1.11% | 1.11% | met |
+| power at TT | reported | 92.2 mW | 92.2 mW | reported |
+| placed instances | reported | 65,403 | 65,543 | reported |
+| bench, coverage, mutants | pass, 90%, 85% / 70% | pass, 98.1% / 97.1%, 90% / 85% | pass (15 runs), coverage passes, 90% / 85% | met |
+| equivalence, sign-off's equiv | proved | proved | 66 registers undecided | open |
+| equivalence, own script, against the patched RTL | equivalent | equivalent | equivalent | met |
+| scan shift, four-state check | pass | pass | pass (chains 1, 5 and 8 longer) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | 28 pass, equiv open | open |
 
 ## Targets and results
 
@@ -51,7 +84,14 @@ Closed: every check of the sign-off command and every own check passes on one la
 The record file runs/signoff.csv, written by the run r26 on the same layout, holds the main figures that later
 runs are judged against. signoff/pending is empty.
 
-Open or reported, not failing:
+Open in release 1.1: the sign-off's equiv check on the ECO netlist (signoff/pending). Synthesis of the patched
+RTL builds the bank selects in front of the multipliers unlike the release netlist that the ECO keeps, and 66
+product registers stay undecided after three attempts (plain synthesis, synthesis built like the release's
+operator choices, patience 3). The project's own equivalence check proves the ECO's final netlist equal to the
+patched RTL in full. A whole `make signoff` from a clean checkout with both configurations has not been run yet
+at the commit that adds them; r33 and the own checks ran on the build of bfda617.
+
+Open or reported, not failing (release 1.0):
 - Placed instances are 65,403 against the plan's about 50,000, with TAPS at its lowest value (8); the count is
   reported, not padded or cut.
 - Six mutants survive (three of each draw); doc/verification.rst gives for each the bound in the design that keeps
@@ -86,12 +126,14 @@ The tools the project needs are the synthesis, layout, simulation and equivalenc
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, the flow through placement with its constraint and supply checks, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state check and a scan shift |
+| `make ci` | the test command: sign-off's lock, design and bench checks on the released and the patched sources, the flow through placement with its constraint and supply checks, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state check and a scan shift |
 | `make route` | RTL to a routed database under build/ |
 | `make finish` | the ECO stage after routing, then fill, supplies, the final database and the merged GDS |
 | `make handoff` | the hand-off views in build/handoff/ from the final database, each read back before the target ends |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the whole sign-off and the project's own checks |
 | `make picture` | the layout picture of the final DEF |
+| `make ECO=bypass finish` (or any target above) | release 1.1: the ECO on the released layout, in build/eco; `make signoff` runs both releases |
+| `make bench-bypass` | sign-off's lock, design, bench, coverage and mutant checks on the patched sources |
 
 The hand-off views (GDS, abstracts, Liberty at SS, TT and FF, SPEF, flat SDC for both modes, netlists with and
 without supply pins, the lane report) are built by `make handoff` and not committed; doc/integration.rst describes
