@@ -229,3 +229,7 @@ configuration, signoff/cnc_bypass.toml: r29 the logic, timing, layout, decks and
 equivalence alone (synthesis built like the release's choices, then patience 3), r31 the function group, and
 r33 a whole run with ``--record``. Every check but equiv passes; equiv leaves 66 multiplier registers undecided
 and is open in signoff/pending. The record is eco_bypass.
+
+r34 (commit 8f8467f) is the whole ``make signoff`` from a clean checkout with both releases: SIGNOFF PASS for
+cnc (29 checks), SIGNOFF OPEN for cnc_bypass (29 passed, equiv open), and every own script passes on both
+layouts. The record is r34_release_1_1.

@@ -11,8 +11,9 @@ slave and a scan shift mode, delivered as a hard block with its hand-off views.
 **State: release 1.0 signed off; release 1.1 (cancellation bypass, an ECO on the 1.0 layout) not signed off, one
 item open.** Release 1.0: `make signoff` on a clean checkout gives SIGNOFF PASS (run r27, commit 9998fe6), and the
 release bars pass on the same layout (run r28). Release 1.1: the ECO's configuration signoff/cnc_bypass.toml
-passes 28 checks and every own script on the ECO layout (run r33, commit bfda617); its equivalence check leaves
-66 multiplier registers undecided and stands in signoff/pending, with the project's own full proof in its place.
+gives SIGNOFF OPEN with 29 checks passed and every own script passing on the ECO layout, in the same clean `make
+signoff` that passes 1.0 again (run r34, commit 8f8467f); its equivalence check leaves 66 multiplier registers
+undecided and stands in signoff/pending, with the project's own full proof in its place.
 
 ## Release 1.1: cancellation bypass
 
@@ -25,7 +26,7 @@ runs/eco_bypass.rst.
 
 ![ECO layout, signal layers hidden, added cells marked](runs/layout_eco_bypass.png)
 
-| target | bound | release 1.0 (r27) | ECO 1.1 (r33) | state of 1.1 |
+| target | bound | release 1.0 (r27) | ECO 1.1 (r34) | state of 1.1 |
 |---|---|---|---|---|
 | cells added | at most 200 (goal, from an estimate of 161) | | 140 | met |
 | start cells moved | 0 (goal) | | 0 | met |
@@ -42,7 +43,7 @@ runs/eco_bypass.rst.
 | equivalence, sign-off's equiv | proved | proved | 66 registers undecided | open |
 | equivalence, own script, against the patched RTL | equivalent | equivalent | equivalent | met |
 | scan shift, four-state check | pass | pass | pass (chains 1, 5 and 8 longer) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | 28 pass, equiv open | open |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, 29 pass, equiv open | open |
 
 ## Targets and results
 
@@ -88,8 +89,7 @@ Open in release 1.1: the sign-off's equiv check on the ECO netlist (signoff/pend
 RTL builds the bank selects in front of the multipliers unlike the release netlist that the ECO keeps, and 66
 product registers stay undecided after three attempts (plain synthesis, synthesis built like the release's
 operator choices, patience 3). The project's own equivalence check proves the ECO's final netlist equal to the
-patched RTL in full. A whole `make signoff` from a clean checkout with both configurations has not been run yet
-at the commit that adds them; r33 and the own checks ran on the build of bfda617.
+patched RTL in full. The release bars (`--release`) were not run for 1.1, since they allow nothing open.
 
 Open or reported, not failing (release 1.0):
 - Placed instances are 65,403 against the plan's about 50,000, with TAPS at its lowest value (8); the count is
