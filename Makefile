@@ -60,7 +60,7 @@ endef
 .PHONY: synth floorplan pins pdn scan place cts route eco finish check-floor check-final check-slvt \
         check-core-clock check-lanes checks spef clock-tables ir-estimate handoff signoff picture clean \
         equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci eco-sources \
-        bench-bypass
+        bench-bypass release-synth
 
 # Patched sources of an ECO, made from rtl/, tb/ and the patch on every call; a copy that is already the
 # same is left in place, so that a run reading it is not disturbed.
@@ -73,16 +73,14 @@ eco-sources:
 	else rm -rf $(ECO_SOURCES) && mv $(ECO_SOURCES).new $(ECO_SOURCES); fi
 
 # An ECO's synthesis builds its operators as the release's synthesis did, from that run's choices.
-ifeq ($(ECO),)
-synth:
-	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_FILE) lists no files"; exit 1; }
-	$(call run_stage,$(SYNTH_DIR)/synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH_CMD))
-else
-synth: eco-sources
+SYNTH_LIKE := $(if $(ECO),$(BUILD)/synth/choices.txt)
+
+release-synth:
 	$(MAKE) ECO= synth
+
+synth: $(if $(ECO),eco-sources release-synth)
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_FILE) lists no files"; exit 1; }
-	$(call run_stage,$(SYNTH_DIR)/synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(BUILD)/synth/choices.txt,SYNTH_LIKE=$(BUILD)/synth/choices.txt SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH_CMD))
-endif
+	$(call run_stage,$(SYNTH_DIR)/synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIKE),$(if $(SYNTH_LIKE),SYNTH_LIKE=$(SYNTH_LIKE) )SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH_CMD))
 
 floorplan: synth
 	$(call run_stage,$(LAYOUT_DIR)/1_floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl,$(LAYOUT_CMD) flow/floorplan.tcl)
