@@ -4,7 +4,8 @@
 include = "signoff/cnc.limits.toml"
 design = "eco/design.json"
 
-# The equivalence check's proof of the multipliers needs more than the default time on this netlist.
+# The third attempt at the equivalence proof of the multipliers. It did not decide them either (signoff/pending),
+# and it lengthens the equivalence check from about 11 to 37 minutes.
 patience = 3
 
 # The bypass tests run beside the release's twelve runs, which fill the design's bench list.
