@@ -26,7 +26,7 @@ runs/eco_bypass.rst.
 
 ![ECO layout, signal layers hidden, added cells marked](runs/layout_eco_bypass.png)
 
-| target | bound | release 1.0 (r27) | ECO 1.1 (r34) | state of 1.1 |
+| target | bound | release 1.0 (r27, commit 9998fe6) | ECO 1.1 (r34, commit 8f8467f) | state of 1.1 |
 |---|---|---|---|---|
 | cells added | at most 200 (goal, from an estimate of 161) | | 140 | met |
 | start cells moved | 0 (goal) | | 0 | met |
