@@ -40,7 +40,8 @@ python3 - "$netlist" "$work/in/net.v" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
 header_end = text.index(");", text.index("module cnc")) + 2
-header = re.sub(r"\s*\bscan_out\b\s*,", "", text[:header_end], count=1)
+# scan_out stands anywhere in the port list, also last, as synthesis writes it
+header = re.sub(r"\s*\bscan_out\b\s*,|,\s*\bscan_out\b(?=\s*\))", "", text[:header_end], count=1)
 body, count = re.subn(r"^(\s*)output\s+\[12:0\]\s+scan_out\s*;", r"\1wire [12:0] scan_out;",
                       text[header_end:], count=1, flags=re.M)
 if count != 1 or "scan_out" in header:
