@@ -60,7 +60,7 @@ endef
 .PHONY: synth floorplan pins pdn scan place cts route eco finish check-floor check-final check-slvt \
         check-core-clock check-lanes checks spef clock-tables ir-estimate handoff signoff picture clean \
         equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci eco-sources \
-        bench-bypass release-synth
+        bench-bypass release-synth equivalence-incremental
 
 # Patched sources of an ECO, made from rtl/, tb/ and the patch on every call; a copy that is already the
 # same is left in place, so that a run reading it is not disturbed.
@@ -78,9 +78,21 @@ SYNTH_LIKE := $(if $(ECO),$(BUILD)/synth/choices.txt)
 release-synth:
 	$(MAKE) ECO= synth
 
+# Liberty at SS of the cells that synthesis uses, for the incremental netlist
+SS_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
 synth: $(if $(ECO),eco-sources release-synth)
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_FILE) lists no files"; exit 1; }
 	$(call run_stage,$(SYNTH_DIR)/synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIKE),$(if $(SYNTH_LIKE),SYNTH_LIKE=$(SYNTH_LIKE) )SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH_CMD))
+ifneq ($(ECO),)
+# Incremental synthesis of the ECO: the release's netlist with the changed cones of the patched RTL's
+# netlist grafted in. It is the netlist that the ECO layout is proved against, and is itself proved
+# equal to the patched RTL (equivalence-incremental).
+	$(call run_stage,$(SYNTH_DIR)/incremental,$(BUILD)/synth/cnc.v $(SYNTH_DIR)/cnc.v scripts/graft_cones.py,python3 scripts/graft_cones.py --base $(BUILD)/synth/cnc.v --patched $(SYNTH_DIR)/cnc.v --liberty $(SS_LIBERTY) -o $(SYNTH_DIR)/cnc_incremental.v --report $(SYNTH_DIR)/incremental.rpt)
+	@head -n 8 $(SYNTH_DIR)/incremental.rpt
+endif
 
 floorplan: synth
 	$(call run_stage,$(LAYOUT_DIR)/1_floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl,$(LAYOUT_CMD) flow/floorplan.tcl)
@@ -172,6 +184,11 @@ equivalence: place
 
 equivalence-final: finish
 	DESIGN_JSON=$(DESIGN_FILE) $(EQUIV_CMD) $(LAYOUT_DIR)/8_final_netlist.v $(CHECK_DIR)/equivalence_final $(SYNTH_DIR)/stages
+
+# The ECO's incremental netlist against the patched RTL
+equivalence-incremental: synth
+	@test -n "$(ECO)" || { echo "equivalence-incremental: only with ECO=<name>"; exit 1; }
+	DESIGN_JSON=$(DESIGN_FILE) $(EQUIV_CMD) $(SYNTH_DIR)/cnc_incremental.v $(CHECK_DIR)/equivalence_incremental $(SYNTH_DIR)/stages
 
 # Shift through every scan chain
 scan-sim: place
@@ -282,7 +299,7 @@ signoff: clean
 	for check in $(OWN_CHECKS); do $(MAKE) ECO= $$check || status=1; done; \
 	$(MAKE) ECO=bypass finish handoff || status=1; \
 	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) signoff/cnc_bypass.toml || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) ECO=bypass $$check || status=1; done; \
+	for check in $(OWN_CHECKS) equivalence-incremental; do $(MAKE) ECO=bypass $$check || status=1; done; \
 	exit $$status
 
 # Layout picture of the routed design, small enough to keep beside the run records. The ECO's marks the
