@@ -315,3 +315,21 @@ by hresetn, the applied BYPASS cleared by hresetn, and the wrong word under BYPA
 Not observable at the ports, and so not tested: the core reset clearing the applied BYPASS (the configuration
 sent again always lands before alignment), and the BYPASS transfer register reloading in every hclk cycle (the
 case of survivors 11 and 91 above). Hand-made versions of both pass the bench.
+
+Equivalence of the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's equivalence check proves the ECO's final netlist against the synthesized netlist that its
+configuration names. That netlist is the incremental synthesis of the patched RTL (``scripts/graft_cones.py``,
+a make stage after synthesis): the release's synthesized netlist, with the cones of every register or output
+whose logic reaches a new register taken from the patched RTL's own synthesized netlist. Registers, clock gates
+and SRAMs are matched by name; copied gates get new names, and release gates that nothing reads any more are
+removed. For the bypass that is 47 registers (14 of them new) and no port, 452 copied gates and 104 removed
+ones. The rule that picks the cones is only a heuristic, so the result is proved equal to the patched RTL in
+full by the project's own check, ``make ECO=bypass equivalence-incremental``, which ``make signoff`` runs. That
+check was seen to refuse a bad input: a graft that leaves ``hrdata_q[9]`` with the release's cone
+(``--keep-base``) differs at ``hrdata[9]``.
+
+The first ECO sign-off runs named the patched RTL's own synthesized netlist instead. Its arithmetic in front of
+two multipliers was mapped unlike the release netlist that the ECO layout keeps, and the check left 66 of their
+product registers undecided (runs r29 to r34).

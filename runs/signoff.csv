@@ -24,6 +24,6 @@ cnc_bypass,max_delays_ns,3.8
 cnc_bypass,period_ns,1
 cnc_bypass,power_mw,92.2337
 cnc_bypass,setup_slack_ns,0.019861
-cnc_bypass,synth_cells,56454
+cnc_bypass,synth_cells,57044
 cnc_bypass,timed_endpoints,66970
 cnc_bypass,wire_length_um,428689
