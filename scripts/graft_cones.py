@@ -173,7 +173,7 @@ def main():
     if base.top != new.top or list(base.ports.items()) != list(new.ports.items()):
         fail("the two netlists differ in their module or ports")
     base_driver, base_readers = index(base, outputs)
-    new_driver, new_readers = index(new, outputs)
+    new_driver, _ = index(new, outputs)
 
     def is_boundary(netlist, name):
         return netlist.instances[name][0] in boundary_cells
@@ -237,6 +237,15 @@ def main():
     def new_name(name):
         return "\\" + PREFIX + name[1:] if name.startswith("\\") else PREFIX + name
 
+    def name_outputs(bits):
+        """The result's names for the output nets of a copied gate or a new boundary, entered in net_map; a
+        changed output port keeps its own name."""
+        named = [None if n is None else (n if n in changed_output_set else new_name(n)) for n in bits]
+        for n, m in zip(bits, named):
+            if n is not None:
+                net_map[n] = m
+        return named
+
     # A changed output port keeps its net name; the base's driver of it now drives a net of its own, with
     # the base's readers of the port, which only unchanged logic (copied or swept) can be.
     for bit in changed_outputs:
@@ -288,7 +297,7 @@ def main():
             copy = OrderedDict()
             for p, bits in pins.items():
                 if p in outputs[cell]:
-                    copy[p] = [None if n is None else (n if n in changed_output_set else new_name(n)) for n in bits]
+                    copy[p] = name_outputs(bits)
                 else:
                     copy[p] = [None if n is None else net_map[n] for n in bits]
             copy_name = new_name(instance)
@@ -296,29 +305,17 @@ def main():
                 fail(f"copied gate {copy_name} clashes with a base instance")
             grafted[copy_name] = [cell, copy]
             copied_gates.append(copy_name)
-            for p, bits in pins.items():
-                if p in outputs[cell]:
-                    for n, m in zip(bits, copy[p]):
-                        if n is not None:
-                            net_map[n] = m
             stack.pop()
         return net_map[net]
 
-    for name in changed_boundaries:
+    # New boundaries (all of them among the changed ones) get their outputs named before any cone is copied,
+    # so that cones that read them find their nets; their inputs are joined with the others' below.
+    for name in added:
         cell, pins = new.instances[name]
-        if name in added_set:
-            if name in grafted:
-                fail(f"new boundary {name} clashes with a base instance")
-            grafted[name] = [cell, OrderedDict((p, [None] * len(b)) for p, b in pins.items())]
-        for p, bits in pins.items():
-            if p in outputs[cell]:
-                if name in added_set:
-                    grafted[name][1][p] = [None if n is None else
-                                           (n if n in changed_output_set else new_name(n)) for n in bits]
-                    for n, m in zip(bits, grafted[name][1][p]):
-                        if n is not None:
-                            net_map[n] = m
-                continue
+        if name in grafted:
+            fail(f"new boundary {name} clashes with a base instance")
+        grafted[name] = [cell, OrderedDict((p, name_outputs(b) if p in outputs[cell] else [None] * len(b))
+                                           for p, b in pins.items())]
     for name in changed_boundaries:
         cell, pins = new.instances[name]
         for p, bits in pins.items():
