@@ -189,6 +189,60 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 11,072 (sign-off)
+   * - r29 to r33
+     - 72e5d08 to bfda617
+     - ECO 1.1 layout (bypass stage on the r27 database): every check but equiv passes; equiv 66 registers undecided
+     - +19.9 (sign-off)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 11,089 (sign-off)
+   * - r34
+     - 8f8467f
+     - clean ``make signoff``, both releases: cnc PASS, cnc_bypass OPEN (equiv)
+     - +19.9 (sign-off)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 11,089 (sign-off, ECO)
+   * - r35, r36
+     - 26b44a1 (scratch copy)
+     - equiv, then size and gatesim, alone against the incremental netlist: all pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r37
+     - 26b44a1
+     - clean ``make signoff``, both releases: SIGNOFF PASS for cnc (29) and cnc_bypass (30)
+     - +19.9 (sign-off)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 11,089 (sign-off, ECO)
+   * - r38
+     - 26b44a1
+     - cnc_bypass with ``--record`` on the r37 layout: SIGNOFF PASS, 29 checks
+     - +19.9 (sign-off)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 11,089 (sign-off)
+   * - r39
+     - 26b44a1 and r38's record
+     - release run of 1.1 (``--release``) on the r37 layout: SIGNOFF PASS, 30 checks
+     - +19.9 (sign-off)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 11,089 (sign-off)
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
