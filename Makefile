@@ -60,7 +60,7 @@ endef
 .PHONY: synth floorplan pins pdn scan place cts route eco finish check-floor check-final check-slvt \
         check-core-clock check-lanes checks spef clock-tables ir-estimate handoff signoff picture clean \
         equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci eco-sources \
-        bench-bypass release-synth equivalence-incremental
+        bench-bypass release-synth equivalence-incremental breakdown
 
 # Patched sources of an ECO, made from rtl/, tb/ and the patch on every call; a copy that is already the
 # same is left in place, so that a run reading it is not disturbed.
@@ -301,6 +301,11 @@ signoff: clean
 	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) signoff/cnc_bypass.toml || status=1; \
 	for check in $(OWN_CHECKS) equivalence-incremental; do $(MAKE) ECO=bypass $$check || status=1; done; \
 	exit $$status
+
+# Layout cells by cause and power by group, from the final netlist and the last sign-off run
+breakdown: finish
+	python3 scripts/layout_breakdown.py --synth $(SYNTH_NETLIST) --final $(LAYOUT_DIR)/8_final_netlist.v \
+		--signoff $(BUILD)/signoff/$(notdir $(basename $(SIGNOFF_CONFIG))) --json $(LAYOUT_DIR)/breakdown.json
 
 # Layout picture of the routed design, small enough to keep beside the run records. The ECO's marks the
 # cells it added.

@@ -14,7 +14,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
 set share [expr {$counted ? 100.0 * $slvt / $counted : 100.0}]
-set ok [expr {$counted > 0 && $share < 25.0}]
-puts [format "%s  SLVT %d of %d instances, %.1f%% (under 25%%) in %s" [expr {$ok ? "pass" : "FAIL"}] \
+
+# Under a quarter by the synthesis setting, and no more than release 1.1's 8.2% since the area recovery.
+set ok [expr {$counted > 0 && $share < 25.0 && $share <= 8.2}]
+puts [format "%s  SLVT %d of %d instances, %.2f%% (under 25%% and at most 8.2%%) in %s" [expr {$ok ? "pass" : "FAIL"}] \
     $slvt $counted $share $checked_db]
 if {!$ok} { exit 1 }

@@ -6,6 +6,20 @@ synth = "build/synth/cnc.v"
 def = "build/layout/8_final.def"
 gds = "build/layout/cnc.gds"
 
+# Goals of release 1.2, the area recovery, from the breakdown of the released layout (run record: Area
+# recovery, Goals). The specification's limits are unchanged.
+[[goal]]
+figure = "placed_cells"
+max = 62322
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0062
+
+[[goal]]
+figure = "power_mw"
+max = 92.2
+
 # Modes
 [[mode]]
 name = "func"
