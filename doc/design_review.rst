@@ -180,3 +180,83 @@ sign-off configuration (signoff/cnc_bypass.toml), whose last state is in the ECO
 The review also measured, on the released database, 82.0 ps of setup slack at SS into the ``res_data`` registers
 (32.4 ps with a trial AO22 in front), 42 to 46% free sites within 10 um of each group of registers the change
 touches, and light global-route congestion there. It did not run the FF corner or simulate the change.
+
+Area recovery (release 1.2)
+---------------------------
+
+The recovery plan (the run record's Plan section) was reviewed before the flow change landed, by working cases on
+the released database with the requirements, the specification and the plan, including the flow edits then in the
+working tree. Figures marked "est." come from placement estimates on an edited copy of the released database and
+count as differences. The last column names the test or run that covers each finding; the state is that of r41.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The SRAM buffers moved one level up hang on upper tree nets through wires of 28 to 105 um
+       (``clknet_3_4_0_core_clk`` goes from 4 to 13 loads). The registers under those nets come later: the latest
+       core register from 284.6 to 297.8 ps at SS, the transmit registers from -7.1..+0.3 to -8.3..+21.2 ps
+       from the mean at SS, and a new hold miss of -3.4 ps from ``tx_post_data[1]`` at FF (est.).
+     - high
+     - The alternatives were built at the tree stage (r41 record): the buffer beside the tapped net's driver or
+       halfway made the SRAMs later and spread them by up to 70 ps, and stronger buffers at the pin raised the
+       skew to 79 ps at SS. The buffer stays at the pin; the 13 ps lies inside the skew budget, and hold repair
+       pads the transmit inputs.
+     - own skew, insertion and port-register check at SS and FF on the final layout; sign-off slack and hold
+   * - A2
+     - One buffer stage (24.5 to 29.6 ps at FF) leaves most SRAM inputs under the 5 ps repair margin, 274 to 640
+       of 672 by estimate; the plan did not state this residual.
+     - high
+     - The record states the residual and counts it by the breakdown of each run.
+     - breakdown of r41 (SRAM-input hold buffers reported apart)
+   * - A3
+     - All 4,446 hold buffers are RVT, so removing them raises the SLVT share: at 62,322 instances and the same
+       SLVT count it is 8.60%, and the 8.2% goal fails exactly when the area goal is met.
+     - high
+     - The route stage turns SLVT cells with 60 ps of setup slack to spare into LVT of the same footprint, and
+       takes back any that its neighbours' swaps leave under 30 ps. The goal stays as a share.
+     - own SLVT check on both final layouts
+   * - A4
+     - The placed-instance bound is not derived from how the plan works.
+     - medium
+     - The bound is the job's rule applied to the breakdown (65,403 less three quarters of the 4,107 hold
+       buffers that the two causes carry); the record sets the savings measured in each run beside it.
+     - breakdown of each run against the sign-off goal
+   * - A5
+     - The bank select runs in the next cycle from the ``pin_q`` registers and gains nothing from the SRAM clock
+       (62.7 ps at SS on the worst path). The timer applies the macro's 50 ps setup without the derate, which
+       covers cell delays only, so the specification's 55 ps is not the derated setup time.
+     - low
+     - The floorplan document says that the read access and capture gain the offset, not the bank select, and
+       calls the 55 ps a planning figure.
+     - sign-off slack
+   * - A6
+     - Nothing in the flow aims at the +6.2 ps hold goal: repair aims 5 ps at the tree and route stages, and
+       the routed-database ECO only below 2 ps.
+     - low
+     - See the record: the goal is judged by sign-off's figure on each run.
+     - sign-off hold goal
+   * - A7
+     - On the new order the bypass ECO puts ``transfer_bypass_q[1]`` ahead of ``hrdata_q[8]``, a step between two
+       hclk leaves that no buffer pads.
+     - low
+     - The ECO stage's hold repair covers it, within the ECO's 200-cell goal.
+     - ECO layout hold at FF and cells added
+   * - A8
+     - The specification's and the floorplan document's Scan sections still say that the chains are stitched by
+       location after the first global placement.
+     - low
+     - Both say that the tree stage stitches them again by clock leaf.
+     - reading
+
+The review also found no fault on these cases: the SRAM read path at SS (634.9 ps of setup) and FF (179.6 ps of
+hold), the SRAM input setup at SS (490.2 ps), the shift path between two flops of one leaf (7.6 ps at worst and
+28.4 ps median at FF without buffers), the chain ends (12.3 ps and more into the first SI), the lane trees (the
+restitch touches only scan inputs and the SRAM taps only core_clk), and the ECO's queries (no query uses the chain
+order or a buffer's name). It did not run the flow, routing, shift-mode timing, power or sign-off.

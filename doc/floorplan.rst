@@ -173,9 +173,41 @@ Clock trees
 
 core_clk has one tree from its north pin, a BUFx12 root and LVT buffers, built with a skew bound of 40 ps (the
 builder's own figure, with its reserve for routing). Without the bound the builder spends skew on data paths, which
-the port budgets do not allow. The SRAM clock pins
-are taken off before the tree and join it afterwards, each through its own buffer fed from the net that drives its
-read registers' leaf buffer. Tapping the leaf net directly left the SRAMs up to 75 ps behind the flops' mean arrival.
+the port budgets do not allow. The SRAM clock pins are taken off before the tree and join it afterwards, each
+through a BUFx4 of its own, 3 um from the pin. Tapping the leaf net directly left the SRAMs up to 75 ps behind the
+flops' mean arrival.
+
+SRAM clock schedule
+~~~~~~~~~~~~~~~~~~~
+
+We clock the SRAMs earlier than the registers that write them, so that their inputs need little hold padding. At
+FF an SRAM input holds when
+
+    launch clock + clock-to-output + inverter >= SRAM clock + 8 ps uncertainty + 50 ps hold - common path
+
+SDFHx1's clock-to-output at FF is 37 to 44 ps and the inverter behind QN about 14 ps, so with the SRAM clocked
+exactly with its launch registers an input has about +7 ps on average and -12 ps at worst, before any buffer. In
+release 1.1 each SRAM's buffer was fed from the input net of its read registers' leaf buffer, which clocked the
+SRAM 33 to 45 ps after its launch registers at FF (early launch against late capture). The inputs were then 28.7 ps
+short on average and 48.1 ps at worst, and took 1,785 hold buffers. Clearing all of them with 5 ps to spare needs
+the SRAM clock about 53 ps earlier at FF.
+
+The offset is bounded by the skew target, not by setup. The own skew check counts the SRAM clock pins, and the
+registers alone spread from 222.2 to 260.8 ps at SS in 1.1, so an SRAM may arrive no earlier than about 181 ps at
+SS, 72 ps ahead of 1.1's earliest SRAM with 8 ps kept for scatter. Tree delays grow by about 1.8 from FF to SS, so
+this is about 40 ps at FF. The SRAM input setup slack at SS was 490 ps at worst in 1.1 and is no bound. (The
+specification's 55 ps of setup for these inputs is a planning figure, not a measured slack.)
+
+The flow feeds each SRAM's buffer one level higher, from the input net of the buffer that drives the leaf buffer,
+which is one buffer stage earlier. At the tree stage of r41 this clocks the SRAMs 1 ps before to 18 ps after their
+launch registers at FF (mean 10 ps after), 28 ps earlier than 1.1. Placing the buffer at the SRAM's pin keeps the
+SRAMs together. Other placements were measured at the tree stage and dropped. Beside the driving buffer, the
+SRAMs whose driver stands far from the channel came up to 40 ps later than the rest. Halfway between, the SRAMs
+spread as widely. A BUFx6f or BUFx12 at the pin clocked them 5 to 12 ps earlier still at FF but slowed the registers
+that share the tapped net, through its longer wire, to a skew of 79 ps at SS. Two levels higher put the skew at
+112 ps. The wire to the pin also slows the registers on the tapped net by 13 ps at SS (the latest register moves
+from 284.6 to 297.7 ps), which the skew budget absorbs. The read access into the capture registers gains the
+offset as setup. The bank select runs in the next cycle from those registers and gains nothing.
 
 Each lane has two branches from its pin. After the tree is built, the 34 capture flops leave the lane tree and hang
 on one BUFx6f that the clock pin drives directly, so that the clock reaches them about as fast as the data reaches
@@ -228,6 +260,15 @@ register, while the flops behind it are.
 Scan
 ----
 
-The 16,285 scan flops form 13 chains, stitched by location after the first global placement: chains 0 to 6 hold
-1,661 core_clk flops each and chain 7 holds 1,654, chain 8 the 652 hclk flops and chains 9 to 12 the 588 flops of one lane each,
-falling-edge flops first.
+The 16,285 scan flops form 13 chains: chains 0 to 6 hold 1,661 core_clk flops each and chain 7 holds 1,654,
+chain 8 the 652 hclk flops and chains 9 to 12 the 588 flops of one lane each, falling-edge flops first. They are
+stitched by location after the first global placement, which serves the placed checks, and stitched again once
+the clock tree stands. A shift path between two flops of one leaf has about +20 ps of hold at FF with no buffer
+(clock-to-output 37 to 44 ps against an SI hold of 6 to 8 ps and 8 ps of uncertainty, the common clock path
+removed), while neighbours on leaves of different arrival needed 2,322 hold buffers in release 1.1.
+
+The tree stage groups each clock's flops by leaf net. The core_clk groups are taken west to east by their centres
+and cut into the eight chains, so that a leaf can be split only at a cut. Within a chain the groups follow a snake
+through their centres in bands 10 um tall, and each group's flops a snake in bands of one row. The ports' buffers
+stay at both ends of every chain, and buffers that served only the old order are removed. The scan check then
+finds one run of each leaf and edge on every chain, and the eight core_clk chains within 8 flops of each other.

@@ -420,8 +420,9 @@ Scan
 ----
 
 Scan flops (SDFH, and SDFL for the falling-edge capture flops) replace the plain flops after the floorplan. Chains
-are stitched by location after a first global placement: eight on core_clk, one on hclk and one per lane, each in
-one clock domain and edge, with falling-edge flops at the head of each lane's chain. Synchronizer flops and reset
+are stitched by location after a first global placement, and again by clock leaf once the clock tree is built:
+eight on core_clk, one on hclk and one per lane, each in one clock domain and edge, with falling-edge flops at the
+head of each lane's chain. Synchronizer flops and reset
 synchronizers stay off the chains. Clock gates take ``scan_en`` on their test enable. The scan ports exist in the
 RTL, with the outputs tied low until stitching.
 

@@ -3,6 +3,7 @@
 source flow/setup.tcl
 set checked_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/5_place.odb"}]
 read_db $checked_db
+set checked_stage [file rootname [file tail $checked_db]]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -296,6 +297,9 @@ foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 set on_chains 0
+set lengths {}
+set leaf_runs 0
+set chain_leaves 0
 set chain_faults {}
 set expected_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk
                      hclk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3}
@@ -305,11 +309,14 @@ for {set chain 0} {$chain < 13} {incr chain} {
     set length 0
     set seen_rising 0
     set last ""
+    set leaves {}
     while {$net ne "NULL"} {
         set flop [next_scan_flop $net]
         if {$flop eq ""} break
         set last $flop
         incr length
+        set leaf [list [[$flop findITerm CLK] getNet] [string range [[$flop getMaster] getName] 0 3]]
+        if {[lindex $leaves end] ne $leaf} { lappend leaves $leaf }
         set name [$flop getName]
         if {[string match *u_sync*stage* $name] || [string match *rst_sync* $name]} { lappend chain_faults "$chain: synchronizer $name" }
         if {[chain_clock $flop] ne [lindex $expected_clocks $chain]} { lappend chain_faults "$chain: $name on [chain_clock $flop]" }
@@ -323,10 +330,25 @@ for {set chain 0} {$chain < 13} {incr chain} {
     set reaches [expr {$last ne "" && [list port $out_bterm] in [lmap {kind load} [buffered_loads [[$last findITerm QN] getNet]] { list $kind $load }]}]
     if {!$reaches} { lappend chain_faults "$chain: does not reach scan_out\[$chain\]" }
     incr on_chains $length
-    puts "      chain $chain: $length flops"
+    lappend lengths $length
+    incr leaf_runs [llength $leaves]
+    incr chain_leaves [llength [lsort -unique $leaves]]
+    puts "      chain $chain: $length flops, [llength $leaves] runs of one clock leaf"
 }
 verdict [expr {![llength $chain_faults] && $on_chains == $scan_flops}] \
     "13 chains hold all $scan_flops scan flops ($on_chains stitched) [lrange $chain_faults 0 4]"
+
+# Balance and leaf order
+# The eight core_clk chains are slices of one order, so they differ by less than eight flops. After
+# the tree, each leaf's flops of one edge stand together on a chain, so a chain has one run of each
+# leaf and edge it holds.
+set core_lengths [lrange $lengths 0 7]
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+verdict [expr {$spread < 8}] "core_clk chains balanced ($spread flops between the longest and the shortest, under 8)"
+if {$checked_stage ne "5_place"} {
+    verdict [expr {$leaf_runs == $chain_leaves}] \
+        "every clock leaf's flops of one edge consecutive on their chains ($leaf_runs runs of $chain_leaves leaves and edges)"
+}
 
 # scan_en tree
 set largest 0

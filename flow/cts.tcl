@@ -37,15 +37,20 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -max_skew $::env(CTS_MAX_SKEW)
 
 # SRAM clocks back on the register tree
-# Each SRAM gets a buffer of its own at its clock pin, fed from the net that drives its read
-# registers' leaf buffer. A direct tap on the leaf net put the SRAMs up to 75 ps behind the flops,
-# because the leaf buffer sits among the flops and the clock pin is a long wire away.
+# Each SRAM gets a buffer of its own at its clock pin, fed from a net above its read registers' leaf.
+# A direct tap on the leaf net put the SRAMs up to 75 ps behind the flops, because the leaf buffer
+# sits among the flops and the clock pin is a long wire away. Fed from the leaf buffer's input net
+# (one level up), as in release 1.1, they came 33 to 45 ps after their launch registers at FF, and
+# their inputs took 1,785 hold buffers. Two levels up clocks them one buffer stage earlier, within
+# the 80 ps skew target at SS (Floorplan, Clock trees).
+set sram_clock_levels 2
 set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 foreach {clock_pin read_flop} $sram_clocks {
-    set leaf [[$read_flop findITerm CLK] getNet]
-    set leaf_buffer [[$leaf getFirstOutput] getInst]
-    set parent [[$leaf_buffer findITerm A] getNet]
+    set parent [[$read_flop findITerm CLK] getNet]
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+        set parent [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
+    }
     set sram [$clock_pin getInst]
     set pin [$clock_pin getBBox]
     # Three microns out, beyond the column of pin registers.
@@ -144,6 +149,131 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $joined leaf buffers joined their flops' regions, each at the centre of its flops"
 
+# Scan chains again, by clock leaf
+# The chains were stitched by location before the tree existed, so neighbours sat on leaves of
+# different arrival and the shift paths between them needed hold buffers. Each clock's flops are now
+# grouped by leaf net, the groups ordered by the snake through their centres and each group's flops by
+# location, so that most steps of a chain stay on one leaf. The core_clk order is cut into eight
+# chains of the released lengths, west to east by leaf; hclk and each lane keep a chain of their own,
+# a lane's falling-edge flops first. The ports' buffers stay at both ends of every chain.
+proc leaf_groups {flops} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set members [dict create]
+    foreach inst $flops { dict lappend members [[$inst findITerm CLK] getNet] $inst }
+    set groups {}
+    dict for {leaf insts} $members {
+        set x 0
+        set y 0
+        foreach inst $insts {
+            lassign [$inst getLocation] flop_x flop_y
+            incr x $flop_x
+            incr y $flop_y
+        }
+        lappend groups [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}] $insts]
+    }
+    return $groups
+}
+
+proc leaf_order {groups} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set keyed {}
+    foreach group $groups {
+        lassign $group x y insts
+        set band [expr {int($y / (10.0 * $dbu))}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $insts]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend order {*}[snake [lindex $entry 2] 2.16]
+    }
+    return $order
+}
+
+set scan_groups [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge]} continue
+    dict lappend scan_groups [clock_source [[$inst findITerm CLK] getNet]],$edge $inst
+}
+if {[dict exists $scan_groups core_clk,L]} { error "cts: falling-edge flops on core_clk" }
+
+set core_order {}
+foreach group [lsort -integer -index 0 [leaf_groups [dict get $scan_groups core_clk,H]]] {
+    lappend core_order {*}[lindex $group 2]
+}
+set slice [expr {int(ceil([llength $core_order] / 8.0))}]
+set chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set part [lrange $core_order [expr {$chain * $slice}] [expr {($chain + 1) * $slice - 1}]]
+    lappend chains [leaf_order [leaf_groups $part]]
+}
+lappend chains [leaf_order [leaf_groups [dict get $scan_groups hclk,H]]]
+foreach lane {0 1 2 3} {
+    set falling [expr {[dict exists $scan_groups rx_fclk$lane,L] ? [dict get $scan_groups rx_fclk$lane,L] : {}}]
+    lappend chains [concat [leaf_order [leaf_groups $falling]] \
+        [leaf_order [leaf_groups [dict get $scan_groups rx_fclk$lane,H]]]]
+}
+set grouped 0
+dict for {key insts} $scan_groups { incr grouped [llength $insts] }
+if {$grouped != [llength [join $chains]]} { error "cts: scan flops on clocks other than the chains' own" }
+
+# Ends of each chain: the net that the scan_in port's buffer drives, and the pin that takes the
+# last QN toward scan_out.
+proc chain_head {chain} {
+    set net [[[ord::get_db_block] findBTerm scan_in\[$chain\]] getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $net }
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set next [[[$iterm getInst] findITerm Y] getNet] }
+        }
+        if {$next eq ""} break
+        set net $next
+    }
+    error "cts: no scan input behind scan_in\[$chain\]"
+}
+
+proc chain_tail {chain} {
+    set bterm [[ord::get_db_block] findBTerm scan_out\[$chain\]]
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] findITerm A]
+    }
+    return $bterm
+}
+
+set ends {}
+for {set chain 0} {$chain < 13} {incr chain} { lappend ends [list [chain_head $chain] [chain_tail $chain]] }
+foreach inst [join $chains] { [$inst findITerm SI] disconnect }
+foreach flops $chains ends_of_chain $ends {
+    lassign $ends_of_chain previous tail
+    foreach inst $flops {
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $inst QN]
+    }
+    $tail disconnect
+    $tail connect $previous
+}
+
+# Buffers that served only the old order are left without loads and go.
+set removed 0
+set swept 1
+while {$swept} {
+    set swept 0
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set swept 1
+    }
+}
+puts "cts: [llength $chains] chains stitched again by leaf ([join [lmap flops $chains { llength $flops }] {, }] flops), $removed unloaded buffers removed"
+
 # Constraints after the tree
 # The port budgets count from the registers' mean clock arrival, which only exists now.
 set_propagated_clock [all_clocks]
@@ -154,17 +284,19 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Repair
-# Hold is repaired at both corners. The SRAM inputs need about 50 ps of hold, which the five
-# buffers an input allowed for in the floorplan cover.
+# Hold is repaired at both corners, with the SRAMs clocked early and the chains stitched by leaf,
+# so that only the paths still short get delay cells.
+set read_register_masters [dict create]
+foreach reader [sram_read_registers] { dict set read_register_masters [$reader getName] [[$reader getMaster] getName] }
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold 5
 
 # Slew and load
 # Repair after placement can leave a buffer of the scan_en tree in a region far from its flops, and
 # sign-off's extraction gave such nets about 40% more slew than the estimate here (600 ps against a
 # limit of 320 on SE pins), hence the margins.
 repair_design -slew_margin 30 -cap_margin 20
-hold_sram_registers FIRM
+hold_sram_registers FIRM $read_register_masters
 detailed_placement
 hold_sram_registers PLACED
 check_placement -verbose

@@ -60,20 +60,10 @@ foreach bterm [$block getBTerms] {
 puts "place: $moved cells moved to their pins"
 
 # Scan chains
-# Flops are grouped by clock and edge, and each group is ordered by location: bands 5 um tall,
-# walked east and west in turn. Chains 0 to 7 split the core_clk flops into eight slices from
-# west to east, chain 8 takes hclk and chains 9 to 12 take one lane each, its falling-edge flops
-# first.
-proc snake {flops} {
-    set keyed {}
-    foreach inst $flops {
-        lassign [$inst getLocation] x y
-        set band [expr {int($y / (5.0 * [[ord::get_db_block] getDbUnitsPerMicron]))}]
-        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
-    }
-    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
-}
-
+# Flops are grouped by clock and edge, and each group is ordered by location (snake). Chains 0 to 7
+# split the core_clk flops into eight slices from west to east, chain 8 takes hclk and chains 9 to 12
+# take one lane each, its falling-edge flops first. This order serves until the clock tree is built,
+# when the tree stage stitches every chain again by leaf.
 set groups {}
 foreach inst [$block getInsts] {
     if {![regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge]} continue
@@ -108,16 +98,6 @@ proc port_net {name} {
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $name]
         $bterm connect $net
-    }
-    return $net
-}
-
-proc output_net {inst pin} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_$pin]
-        $iterm connect $net
     }
     return $net
 }

@@ -13,7 +13,11 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -congestion_report_file $build_dir/7_route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+
+# SLVT cells with 60 ps of setup slack to spare become LVT, and none is left under 30 ps. Without
+# this the SLVT share rises as hold buffers go, since they are not SLVT.
+recover_threshold 60 30
+repair_hold 5
 repair_design -slew_margin 30 -cap_margin 20
 
 # The repair's new cells are legalized and routed globally with the rest.

@@ -110,16 +110,108 @@ proc clock_source {net} {
 # SRAM read registers held in place
 # The flops behind the SRAM outputs are put at the pins during placement. Later legalizations, with
 # the tree and the hold buffers crowding the channels, pushed single ones more than 5 um away, so
-# they are held FIRM around each legalization after placement.
-proc hold_sram_registers {status} {
+# they are held FIRM around each legalization after placement. One that repair has made wider than
+# it was placed (a master other than the one in the given dictionary) could overlap its row's end
+# cap if held, so it is left to the legalizer, which moves it by its growth.
+proc sram_read_registers {} {
+    set registers {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             foreach load [[$iterm getNet] getITerms] {
                 set reader [$load getInst]
-                if {$reader ne $inst && [[$reader getMaster] isSequential]} { $reader setPlacementStatus $status }
+                if {$reader ne $inst && [[$reader getMaster] isSequential]} { lappend registers $reader }
             }
         }
     }
+    return $registers
+}
+
+proc hold_sram_registers {status {placed_masters {}}} {
+    foreach reader [sram_read_registers] {
+        set name [$reader getName]
+        if {$status eq "FIRM" && [dict exists $placed_masters $name] &&
+            [dict get $placed_masters $name] ne [[$reader getMaster] getName]} continue
+        $reader setPlacementStatus $status
+    }
+}
+
+# Scan order
+# Flops ordered by location in bands 5 um tall, walked east and west in turn.
+proc snake {flops {band_um 5.0}} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set band [expr {int($y / ($band_um * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# Net of an output pin, made if the pin has none
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_$pin]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Threshold recovery
+# An SLVT cell whose every output keeps more than the given setup slack becomes the LVT cell of
+# the same function and size, which has the same footprint and pins, so nothing moves. A swapped cell
+# that the others' swaps leave under the floor goes back, until none does.
+proc recover_threshold {slack_ps floor_ps} {
+    set db [ord::get_db]
+    set swapped {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} lvt_name]} continue
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} continue
+        set lvt [$db findMaster $lvt_name]
+        if {$lvt eq "NULL" || [output_slack $inst] < $slack_ps} continue
+        lappend swapped [list $inst $name]
+        $inst swapMaster $lvt
+    }
+    set restored 0
+    for {set round 0} {$round < 5} {incr round} {
+        set kept {}
+        set back 0
+        foreach entry $swapped {
+            lassign $entry inst name
+            if {[output_slack $inst] < $floor_ps} {
+                $inst swapMaster [$db findMaster $name]
+                incr back
+            } else {
+                lappend kept $entry
+            }
+        }
+        set swapped $kept
+        incr restored $back
+        if {!$back} break
+    }
+    puts "threshold recovery: [llength $swapped] SLVT cells now LVT ($restored taken back), setup WNS at SS [format %.1f [sta::worst_slack -max -scene ss]] ps"
+}
+
+# Worst setup slack over a cell's outputs and the loaded corners, in ps
+proc output_slack {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+        if {$slack ne "INF"} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
+# Hold repair
+# The platform's delay cells (HB1xp67 to HB4xp67) are kept out of the layout with the other xp cells,
+# except for hold repair, where one of them does the work of two to four buffers.
+proc repair_hold {margin_ps} {
+    unset_dont_use {HB*}
+    repair_timing -hold -hold_margin $margin_ps
+    set_dont_use {HB*}
 }
