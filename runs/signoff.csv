@@ -1,18 +1,18 @@
 name,figure,value
 cnc,bench_residual_msps,245.82
-cnc,cell_area_um2,11072
+cnc,cell_area_um2,10783.5
 cnc,core_area_um2,32702.1
 cnc,die_area_um2,33510.2
 cnc,excepted_endpoints,2782
 cnc,exceptions,7
-cnc,hold_slack_ns,0.006188
+cnc,hold_slack_ns,0.00768
 cnc,max_delays_ns,3.8
 cnc,period_ns,1
-cnc,power_mw,92.2105
-cnc,setup_slack_ns,0.019867
+cnc,power_mw,91.7294
+cnc,setup_slack_ns,0.020018
 cnc,synth_cells,56682
 cnc,timed_endpoints,66914
-cnc,wire_length_um,427224
+cnc,wire_length_um,431301
 cnc_bypass,bench_residual_msps,245.82
 cnc_bypass,cell_area_um2,11088.8
 cnc_bypass,core_area_um2,32702.1

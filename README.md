@@ -14,6 +14,34 @@ cancellation bypass, an ECO on the 1.0 layout): the same clean `make signoff` gi
 configuration signoff/cnc_bypass.toml with 30 checks, and every own script passes on both layouts (run r37,
 commit 26b44a1); the release bars pass on the ECO layout (run r39). signoff/pending is empty.
 
+## Release 1.2: area recovery
+
+Release 1.2 is the 1.1 design on a layout with fewer hold buffers: RTL, testbench, the bypass ECO and the limits
+are unchanged, and so are synthesis, the floorplan, the pins, the power grid and the lane trees. The tree stage
+clocks each SRAM one buffer stage earlier (about 28 ps against its launch registers at FF), within the 80 ps skew
+target, and stitches every scan chain again by clock leaf once the tree stands. Hold repair may use the platform's
+delay cells, and SLVT cells with 60 ps of setup to spare become LVT. The derivation is in doc/floorplan.rst (SRAM
+clock schedule, Scan), the breakdown of cells and power, the trials and the runs in runs/area_recovery.rst, and the
+review of the plan in doc/design_review.rst. The bypass ECO runs unchanged on the new routed database.
+
+Release 1.1 stays buildable from its tag: `git checkout v1.1 && make signoff` rebuilds and signs off 1.0 and 1.1
+from nothing.
+
+| target | bound | 1.1 (r37, commit 26b44a1) | 1.2 (r41, commit 5fe57c4) | state of 1.2 |
+|---|---|---|---|---|
+| placed instances | at most 62,322 (goal of 1.2) | 65,403 | 62,224 | met |
+| hold buffers: SRAM inputs / shift paths / other | reported | 1,785 / 2,322 / 339 | 882 / 141 / 400 | reported |
+| hold at FF | at least +6.2 ps (goal of 1.2) | +6.2 ps | +7.7 ps | met |
+| power at TT | at most 92.2 mW (goal of 1.2) | 92.2 mW | 91.7 mW | met |
+| SLVT share | at most 8.2% (goal of 1.2, own script) | 8.2% | 5.8% | met |
+| setup at SS, func | slack >= 0 | +19.9 ps | +20.0 ps | met |
+| core_clk skew / insertion at SS | 80 / 350 ps | 52.0 / 274.2 ps | 50.4 / 273.6 ps (own script) | met |
+| core_clk skew / insertion at FF | 80 / 350 ps | 31.6 / 154.2 ps | 35.0 / 155.8 ps (own script) | met |
+| lane clock minus data, every bit, SS and FF | +/-120 ps | -34.1 to +7.3 ps | -51.1 to -5.8 ps (own script) | met |
+| lane insertion, worst lane at SS | under 350 ps | 141.8 ps | 142.3 ps (own script) | met |
+| static drop, worst rail | under 3% | 1.11% | 1.00% | met |
+| sign-off, cnc | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks (r42, with --record) | met |
+
 ## Release 1.1: cancellation bypass
 
 ADAPT[a] bit 9, BYPASS, sends antenna a's decimated receive samples out as its residuals while the filter keeps
