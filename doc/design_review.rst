@@ -208,26 +208,28 @@ count as differences. The last column names the test or run that covers each fin
        halfway made the SRAMs later and spread them by up to 70 ps, and stronger buffers at the pin raised the
        skew to 79 ps at SS. The buffer stays at the pin; the 13 ps lies inside the skew budget, and hold repair
        pads the transmit inputs.
-     - own skew, insertion and port-register check at SS and FF on the final layout; sign-off slack and hold
+     - own skew, insertion and port-register check at SS and FF on the final layout, sign-off slack and hold;
+       pass in r41 (skew 50.4 / 35.0 ps, transmit registers -8.5 to +10.3 ps from the mean, hold +7.7 ps)
    * - A2
      - One buffer stage (24.5 to 29.6 ps at FF) leaves most SRAM inputs under the 5 ps repair margin, 274 to 640
        of 672 by estimate; the plan did not state this residual.
      - high
      - The record states the residual and counts it by the breakdown of each run.
-     - breakdown of r41 (SRAM-input hold buffers reported apart)
+     - breakdown of r41: 882 SRAM-input hold buffers, 422 of them from the tree stage
    * - A3
      - All 4,446 hold buffers are RVT, so removing them raises the SLVT share: at 62,322 instances and the same
        SLVT count it is 8.60%, and the 8.2% goal fails exactly when the area goal is met.
      - high
      - The route stage turns SLVT cells with 60 ps of setup slack to spare into LVT of the same footprint, and
        takes back any that its neighbours' swaps leave under 30 ps. The goal stays as a share.
-     - own SLVT check on both final layouts
+     - own SLVT check on both final layouts; 5.83% in r41
    * - A4
      - The placed-instance bound is not derived from how the plan works.
      - medium
      - The bound is the job's rule applied to the breakdown (65,403 less three quarters of the 4,107 hold
        buffers that the two causes carry); the record sets the savings measured in each run beside it.
-     - breakdown of each run against the sign-off goal
+     - breakdown of each run against the sign-off goal; r41 saves 3,084 (882 + 141 left of 4,107) for 62,224
+       placed against 62,322
    * - A5
      - The bank select runs in the next cycle from the ``pin_q`` registers and gains nothing from the SRAM clock
        (62.7 ps at SS on the worst path). The timer applies the macro's 50 ps setup without the derate, which
@@ -240,20 +242,20 @@ count as differences. The last column names the test or run that covers each fin
      - Nothing in the flow aims at the +6.2 ps hold goal: repair aims 5 ps at the tree and route stages, and
        the routed-database ECO only below 2 ps.
      - low
-     - See the record: the goal is judged by sign-off's figure on each run.
-     - sign-off hold goal
+     - The margins stay; the goal is judged by sign-off's figure on each run.
+     - sign-off hold goal; +7.7 ps in r41
    * - A7
      - On the new order the bypass ECO puts ``transfer_bypass_q[1]`` ahead of ``hrdata_q[8]``, a step between two
        hclk leaves that no buffer pads.
      - low
      - The ECO stage's hold repair covers it, within the ECO's 200-cell goal.
-     - ECO layout hold at FF and cells added
+     - ECO layout hold at FF and cells added; on r41's database +7.8 ps at the ECO stage, 140 cells added
    * - A8
      - The specification's and the floorplan document's Scan sections still say that the chains are stitched by
        location after the first global placement.
      - low
      - Both say that the tree stage stitches them again by clock leaf.
-     - reading
+     - the scan check's leaf-order verdict on both final layouts
 
 The review also found no fault on these cases: the SRAM read path at SS (634.9 ps of setup) and FF (179.6 ps of
 hold), the SRAM input setup at SS (490.2 ps), the shift path between two flops of one leaf (7.6 ps at worst and

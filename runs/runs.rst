@@ -243,6 +243,42 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 11,089 (sign-off)
+   * - r40
+     - 5fe57c4 (without its delay cells and SLVT recovery)
+     - release 1.2 trial: SRAM tap one level up, chains by leaf; 62,384 placed, SLVT 8.4%
+     - +10.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - (not signed off)
+   * - r41
+     - 5fe57c4
+     - release 1.2 layout: every sign-off check and goal passes but record; 62,224 placed
+     - +20.0 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,784 (sign-off)
+   * - r42
+     - 5fe57c4
+     - ``--record`` of cnc on the r41 layout: SIGNOFF PASS, 28 checks
+     - +20.0 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,784 (sign-off)
+   * - r43
+     - 5fe57c4
+     - ``--record`` of cnc_bypass on the ECO layout of r41: SIGNOFF PASS, 29 checks
+     - +19.9 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,800 (sign-off)
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -303,3 +339,9 @@ with 29 checks (record not applicable in its own run). It rewrote the cnc_bypass
 
 r39 (commit 26b44a1, with r38's record) is the release run of 1.1, ``--release`` with the ECO's configuration on
 the r37 layout: SIGNOFF PASS with 30 checks. The record is r39_release_1_1.
+
+r40 to r43 are the area recovery of release 1.2, whose record is area_recovery. r40 is the first layout with the
+SRAMs clocked one stage early and the chains stitched again by leaf (the flow of 5fe57c4 without its delay cells
+and SLVT recovery, built from the working tree before that commit). r41 adds both and is signed off; r42 is its
+``--record`` run, which rewrote the cnc rows of runs/signoff.csv. r43 is the ``--record`` run of the bypass ECO
+on r41's routed database (140 cells added, none moved, 305 nets routed again), which rewrote its rows.

@@ -14,16 +14,16 @@ cnc,synth_cells,56682
 cnc,timed_endpoints,66914
 cnc,wire_length_um,431301
 cnc_bypass,bench_residual_msps,245.82
-cnc_bypass,cell_area_um2,11088.8
+cnc_bypass,cell_area_um2,10800.4
 cnc_bypass,core_area_um2,32702.1
 cnc_bypass,die_area_um2,33510.2
 cnc_bypass,excepted_endpoints,2798
 cnc_bypass,exceptions,7
-cnc_bypass,hold_slack_ns,0.006189
+cnc_bypass,hold_slack_ns,0.00768
 cnc_bypass,max_delays_ns,3.8
 cnc_bypass,period_ns,1
-cnc_bypass,power_mw,92.2337
-cnc_bypass,setup_slack_ns,0.019861
+cnc_bypass,power_mw,91.7535
+cnc_bypass,setup_slack_ns,0.019922
 cnc_bypass,synth_cells,57044
 cnc_bypass,timed_endpoints,66970
-cnc_bypass,wire_length_um,428689
+cnc_bypass,wire_length_um,432751

@@ -40,7 +40,9 @@ from nothing.
 | lane clock minus data, every bit, SS and FF | +/-120 ps | -34.1 to +7.3 ps | -51.1 to -5.8 ps (own script) | met |
 | lane insertion, worst lane at SS | under 350 ps | 141.8 ps | 142.3 ps (own script) | met |
 | static drop, worst rail | under 3% | 1.11% | 1.00% | met |
+| ECO on the layout: cells added / moved / nets routed again | at most 200 / 0 / 400 | 140 / 0 / 307 | 140 / 0 / 305 (r43) | met |
 | sign-off, cnc | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks (r42, with --record) | met |
+| sign-off, cnc_bypass | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks (r43, with --record) | met |
 
 ## Release 1.1: cancellation bypass
 
@@ -53,7 +55,7 @@ signed off against an incremental synthesis of the patched RTL: the release's sy
 cones of the patched RTL's netlist grafted in (scripts/graft_cones.py), which the project's own check proves equal
 to the patched RTL. The record is runs/eco_bypass.rst.
 
-![ECO layout, signal layers hidden, added cells marked](runs/layout_eco_bypass.png)
+![ECO on the release 1.2 layout (r41), signal layers hidden, added cells marked](runs/layout_eco_bypass.png)
 
 | target | bound | release 1.0 (r27, commit 9998fe6) | ECO 1.1 (r37, commit 26b44a1) | state of 1.1 |
 |---|---|---|---|---|
@@ -79,8 +81,9 @@ to the patched RTL. The record is runs/eco_bypass.rst.
 ## Targets and results
 
 Every figure below comes from the whole run r27: `make signoff` from a clean checkout of commit 9998fe6, with the
-sign-off command's figures and the project's own scripts on the same layout. The picture above is drawn from that
-layout's final DEF (the same DEF since r25). Records are in runs/.
+sign-off command's figures and the project's own scripts on the same layout. These are release 1.0's
+figures (1.1 has the same layout); release 1.2's are in its own table above, and the picture at the top is
+drawn from the 1.2 layout's final DEF (r41). Records are in runs/.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
@@ -140,6 +143,18 @@ Open or reported, not failing (release 1.1):
   only through its own proof against the patched RTL, which make signoff runs.
 - The ECO stage has added cells only; removing start cells is untried.
 - The ECO's layout picture hides the signal layers so that the marked cells show.
+
+Open or reported, not failing (release 1.2):
+- The SRAM clock offset stops at one buffer stage, about 28 ps at FF against the 53 ps that would clear every
+  SRAM input, because a tap one level up already slows the registers that share the tapped net by 13 ps at SS and
+  a stronger tap left under 10 ps of the 80 ps skew at SS; 882 SRAM-input hold cells remain, 460 of them added on
+  the global routes, whose SRAM clock wires come out later than their placement estimate.
+- The placed count lies 98 instances under its goal of 62,322.
+- Setup repair's 2,884 buffers and 517 rebuilt gates are the largest cause left and were not worked on.
+- The SLVT recovery also turned the lanes' port buffers LVT, so the lane data arrives about 14 ps later at SS;
+  every bit stays inside +/-120 ps.
+- Hold repair uses the platform's delay cells (HB1xp67 to HB4xp67), which the layout otherwise keeps out with
+  the other xp cells; they routed with no violation.
 
 ## RTL freeze and outline
 
