@@ -269,6 +269,6 @@ removed), while neighbours on leaves of different arrival needed 2,322 hold buff
 
 The tree stage groups each clock's flops by leaf net. The core_clk groups are taken west to east by their centres
 and cut into the eight chains, so that a leaf can be split only at a cut. Within a chain the groups follow a snake
-through their centres in bands 10 um tall, and each group's flops a snake in bands of one row. The ports' buffers
+through their centres in bands 10 um tall, and each group's flops a snake in bands 2.16 um (eight rows) tall. The ports' buffers
 stay at both ends of every chain, and buffers that served only the old order are removed. The scan check then
 finds one run of each leaf and edge on every chain, and the eight core_clk chains within 8 flops of each other.

@@ -7,9 +7,13 @@ converter's sampling-clock PLL. Signals use M2 to M7 and enter on M4 (west and e
 edges). The supplies use M8 and M9, and the block's VDD and VSS pins are its M9 straps. The floorplan and the clock
 trees are described in the floorplan notes, and the ports and registers in the interface description.
 
-Unless a figure names another run, it comes from the layout of run r25, which the committed flow rebuilds
-unchanged, and from the hand-off views written from it, as read back in the run record "Hand-off views: read-back"
-under Views of r25.
+Unless a figure names another run, it comes from the layout of run r25 (releases 1.0 and 1.1) and from the
+hand-off views written from it, as read back in the run record "Hand-off views: read-back" under Views of r25.
+Release 1.2 has a new layout of the same design with the same outline, pins, grid and lane trees (the run record
+"Area recovery"). The committed flow builds the 1.2 layout, and the figures re-read on it (r41) are given beside
+r25's below: the core_clk arrivals, the scan chains, and the supplies, drop and power. The timing views' tree
+paths, the lanes' setup and hold at the pins and the interface slacks below are r25's and were not re-read on
+1.2; ``make handoff`` writes and reads back the 1.2 views, and its logs hold them.
 
 Views
 -----
@@ -101,6 +105,18 @@ its early and late arrival, and the hand-off SDC names that register.
      - 136.6
      - 122.6 to 154.2
      - 107.1, 141.6
+   * - core_clk, release 1.2 (r41)
+     - SS
+     - 13,347
+     - 246.5
+     - 223.2 to 273.6
+     - (not re-read)
+   * - core_clk, release 1.2 (r41)
+     - FF
+     - 13,347
+     - 140.2
+     - 120.8 to 155.8
+     - (not re-read)
    * - core_clk
      - TT
      -
@@ -306,7 +322,8 @@ Scan
 ----
 
 Scan flops replace the plain flops after the floorplan and are stitched by location after the first global
-placement. Each chain stays inside one clock domain and one clock edge. Synchronizers and reset synchronizers stay
+placement. From release 1.2 the chains are stitched again by clock leaf once the tree is built, with the same
+lengths. Each chain stays inside one clock domain and one clock edge. Synchronizers and reset synchronizers stay
 off the chains, and clock gates take ``scan_en`` on their test enable.
 
 .. list-table::
@@ -335,7 +352,7 @@ off the chains, and clock gates take ``scan_en`` on their test enable.
 
 ASAP7's scan flops have only an inverted output, so whether a chain inverts depends on its length and on the
 inverters that layout put between flops. The table is traced from the hand-off netlist of r25 by
-``tests/scan/scan_chains.py`` and changes with the layout.
+``tests/scan/scan_chains.py``, and the hand-off netlist of r41 gives the same table. It changes with the layout.
 
 To shift, the tester holds ``scan_en`` high for the whole shift mode and drives every clock port at 100 MHz. As
 the shift constraints give it, the tester changes each ``scan_in`` within 2 ns (20% of the period) after the rising
@@ -381,12 +398,24 @@ strap and the testbench's workload at TT, the figures of the sign-off's power an
    * - in the clock network
      - 5.2 mW
      - r25
+   * - static drop on VDD, release 1.2
+     - 1.00%, 7.0 mV
+     - r41
+   * - static drop on VSS, release 1.2
+     - 0.92%, 6.4 mV
+     - r41
+   * - power at TT, release 1.2
+     - 91.7 mW, 131 mA in each rail at 0.70 V
+     - r41
+   * - of it in the SRAMs / sequential / combinational / clock network, release 1.2
+     - 58.0 / 17.0 / 11.5 / 5.2 mW
+     - r41
 
-By kind, 64.6 mW is internal, 12.7 mW switching and 2.1 mW leakage power. The remaining 12.8 mW is the 0.8 mW
+By kind, 64.6 mW is internal, 12.7 mW switching and 2.1 mW leakage power (r41: 64.2, 12.6 and 2.1 mW). The remaining 12.8 mW is the 0.8 mW
 taken for each SRAM, which the power check does not split by kind. The parent's own drop comes on top, so its
 share of each rail must be budgeted at the parent. The worst point of each rail lies at a buffer of the core_clk
 tree in an SRAM channel: VSS at (153.3, 45.4) um, at the south end of antenna 1's channel, and VDD at
-(109.1, 74.8) um in antenna 0's channel.
+(109.1, 74.8) um in antenna 0's channel. In r41 they are at (153.3, 45.4) um and (109.1, 87.2) um.
 
 What rests on the SRAM model
 ----------------------------
