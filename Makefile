@@ -154,8 +154,12 @@ finish: eco
 check-floor: place
 	$(LAYOUT_CMD) flow/check_floorplan.tcl
 
+# The bypass ECO joins six flops to core_clk chains, four to chain 1 and two to chain 5 (Scan in the
+# specification), which the scan check allows for in the chains' balance.
+CHAIN_ECO_FLOPS := $(if $(filter bypass,$(ECO)),6,0)
+
 check-final: finish
-	CHECK_DB=$${CHECK_DB:-$(LAYOUT_DIR)/8_final.odb} $(LAYOUT_CMD) flow/check_floorplan.tcl
+	CHECK_DB=$${CHECK_DB:-$(LAYOUT_DIR)/8_final.odb} CHAIN_ECO_FLOPS=$(CHAIN_ECO_FLOPS) $(LAYOUT_CMD) flow/check_floorplan.tcl
 
 check-slvt: finish
 	$(LAYOUT_CMD) flow/check_slvt.tcl

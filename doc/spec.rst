@@ -429,4 +429,5 @@ RTL, with the outputs tied low until stitching.
 From release 1.1, the 14 registers of the cancellation bypass are scan flops too. The ECO joins each to the
 chain of the register it sits beside, just ahead of that register's successor: the eight bus-side registers to
 chain 8, which grows from 652 to 660 flops, and the six core registers to chains 1 and 5, which grow from 1,661
-to 1,665 and 1,663 flops. The longest chain, and so a shift, is four cycles longer than in release 1.0.
+to 1,665 and 1,663 flops. The longest chain, and so a shift, is four cycles longer than in release 1.0. The
+release 1.2 layout, whose chains are stitched by leaf, gives the same lengths.

@@ -339,12 +339,14 @@ verdict [expr {![llength $chain_faults] && $on_chains == $scan_flops}] \
     "13 chains hold all $scan_flops scan flops ($on_chains stitched) [lrange $chain_faults 0 4]"
 
 # Balance and leaf order
-# The eight core_clk chains are slices of one order, so they differ by less than eight flops. After
-# the tree, each leaf's flops of one edge stand together on a chain, so a chain has one run of each
-# leaf and edge it holds.
+# The eight core_clk chains are slices of one order, so they differ by less than eight flops, plus
+# whatever flops an ECO has joined to them (CHAIN_ECO_FLOPS). After the tree, each leaf's flops of one
+# edge stand together on a chain, so a chain has one run of each leaf and edge it holds.
+set eco_flops [expr {[info exists ::env(CHAIN_ECO_FLOPS)] ? $::env(CHAIN_ECO_FLOPS) : 0}]
 set core_lengths [lrange $lengths 0 7]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
-verdict [expr {$spread < 8}] "core_clk chains balanced ($spread flops between the longest and the shortest, under 8)"
+verdict [expr {$spread < 8 + $eco_flops}] \
+    "core_clk chains balanced ($spread flops between the longest and the shortest, under [expr {8 + $eco_flops}])"
 if {$checked_stage ne "5_place"} {
     verdict [expr {$leaf_runs == $chain_leaves}] \
         "every clock leaf's flops of one edge consecutive on their chains ($leaf_runs runs of $chain_leaves leaves and edges)"
