@@ -279,6 +279,15 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 10,800 (sign-off)
+   * - r44
+     - 1cd7d3f (own scan check again at 0380c27)
+     - clean ``make signoff``, both releases: cnc PASS (29), cnc_bypass PASS (30); DEFs equal r41's
+     - +20.0 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,784 (sign-off)
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -345,3 +354,8 @@ SRAMs clocked one stage early and the chains stitched again by leaf (the flow of
 and SLVT recovery, built from the working tree before that commit). r41 adds both and is signed off; r42 is its
 ``--record`` run, which rewrote the cnc rows of runs/signoff.csv. r43 is the ``--record`` run of the bypass ECO
 on r41's routed database (140 cells added, none moved, 305 nets routed again), which rewrote its rows.
+
+r44 (commit 1cd7d3f) is the whole ``make signoff`` of release 1.2 from a clean checkout: SIGNOFF PASS for cnc (29
+checks) and cnc_bypass (30 checks), both final DEFs equal to r41's, and every own script passed but the new scan
+balance verdict on the ECO layout, which the ECO's own six flops broke by design. Commit 0380c27 allows for them
+there, and the scan check then passed on both layouts of the same build. The record is r44_release_1_2.

@@ -27,7 +27,7 @@ review of the plan in doc/design_review.rst. The bypass ECO runs unchanged on th
 Release 1.1 stays buildable from its tag: `git checkout v1.1 && make signoff` rebuilds and signs off 1.0 and 1.1
 from nothing.
 
-| target | bound | 1.1 (r37, commit 26b44a1) | 1.2 (r41, commit 5fe57c4) | state of 1.2 |
+| target | bound | 1.1 (r37, commit 26b44a1) | 1.2 (r44, commit 1cd7d3f; the same layout as r41) | state of 1.2 |
 |---|---|---|---|---|
 | placed instances | at most 62,322 (goal of 1.2) | 65,403 | 62,224 | met |
 | hold buffers: SRAM inputs / shift paths / other | reported | 1,785 / 2,322 / 339 | 882 / 141 / 400 | reported |
@@ -41,8 +41,10 @@ from nothing.
 | lane insertion, worst lane at SS | under 350 ps | 141.8 ps | 142.3 ps (own script) | met |
 | static drop, worst rail | under 3% | 1.11% | 1.00% | met |
 | ECO on the layout: cells added / moved / nets routed again | at most 200 / 0 / 400 | 140 / 0 / 307 | 140 / 0 / 305 (r43) | met |
-| sign-off, cnc | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks (r42, with --record) | met |
-| sign-off, cnc_bypass | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks (r43, with --record) | met |
+| own scripts on both layouts (floorplan and scan, SLVT, skew and insertion, lanes, port registers, equivalence, scan shift, four-state) | pass | pass | pass (r44; the scan check at 0380c27) | met |
+| hand-off views of both layouts, written and read back (`make handoff`) | pass | pass | pass (r44) | met |
+| sign-off, cnc | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (r44) | met |
+| sign-off, cnc_bypass | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks (r44) | met |
 
 ## Release 1.1: cancellation bypass
 
@@ -191,6 +193,7 @@ The tools the project needs are the synthesis, layout, simulation and equivalenc
 | `make ECO=bypass finish` (or any target above) | release 1.1: the ECO on the released layout, in build/eco; `make signoff` runs both releases |
 | `make bench-bypass` | sign-off's lock, design, bench, coverage and mutant checks on the patched sources |
 | `make ECO=bypass equivalence-incremental` | proves the ECO's incremental netlist equal to the patched RTL |
+| `make breakdown` | the layout's added cells by cause and the power by group, from the final netlist and the last sign-off run |
 
 The hand-off views (GDS, abstracts, Liberty at SS, TT and FF, SPEF, flat SDC for both modes, netlists with and
 without supply pins, the lane report) are built by `make handoff` and not committed; doc/integration.rst describes
