@@ -381,4 +381,5 @@ Other effects, read in the reports:
 - The layout is repeatable: a second build of the same commit in another folder gave the same final DEF, and
   its ECO layout added 140 cells, moved none and routed 282 nets again (r37: 140, 0, 307).
 
-Not run at r41: the whole ``make signoff`` from a clean checkout, which follows in the release run.
+The whole ``make signoff`` from a clean checkout followed as r44, with the same layouts, and the release runs as
+r45 and r46 (record r44_release_1_2).

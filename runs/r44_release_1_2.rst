@@ -1,5 +1,5 @@
-r44: release 1.2, whole sign-off from a clean checkout
-=====================================================
+r44 to r46: release 1.2 signed off
+==================================
 
 ``make signoff`` on a clean clone of commit 1cd7d3f, with an empty build folder: synthesis, the 1.2 layout, its
 hand-off views, sign-off of ``signoff/cnc.toml`` and the own checks, then the bypass ECO on the 1.2 routed database,
@@ -128,3 +128,20 @@ Own checks (verdict lines; the release layout first, then the ECO's)::
 Goals of 1.2 in this run: placed instances 62,224 (at most 62,322), hold +7.68 ps at FF (at least +6.2), power
 91.73 mW at TT (at most 92.2), SLVT 5.83% (at most 8.2%). The ECO's goals: 140 cells added (at most 200), none
 moved, 305 nets routed again (at most 400).
+
+r45 and r46: release bars
+-------------------------
+
+On the r44 build, at commit 0380c27 (flow and layout as in r44), ``signoff run signoff/cnc.toml --release`` and
+then ``signoff run signoff/cnc_bypass.toml --release``::
+
+    r45: PASS  goals        5 of 5 items passed, 0 s
+    r45: PASS  record       16 of 16 items passed, 0 s
+    r45: SIGNOFF PASS cnc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    r46: PASS  goals        5 of 5 items passed, 0 s
+    r46: PASS  record       16 of 16 items passed, 0 s
+    r46: SIGNOFF PASS cnc_bypass: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The continuous-integration command of the README passed from a clean clone of a16196e with an empty home folder:
+``ci: 9 passed, 0 failed``.
+

@@ -288,6 +288,24 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 10,784 (sign-off)
+   * - r45
+     - 0380c27
+     - release run of 1.2, cnc (``--release``) on the r44 layout: SIGNOFF PASS, 29 checks
+     - +20.0 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,784 (sign-off)
+   * - r46
+     - 0380c27
+     - release run of 1.2, cnc_bypass (``--release``) on the r44 ECO layout: SIGNOFF PASS, 30 checks
+     - +19.9 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,800 (sign-off)
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -359,3 +377,6 @@ r44 (commit 1cd7d3f) is the whole ``make signoff`` of release 1.2 from a clean c
 checks) and cnc_bypass (30 checks), both final DEFs equal to r41's, and every own script passed but the new scan
 balance verdict on the ECO layout, which the ECO's own six flops broke by design. Commit 0380c27 allows for them
 there, and the scan check then passed on both layouts of the same build. The record is r44_release_1_2.
+
+r45 and r46 (commit 0380c27, on the r44 build) are the release runs of 1.2, ``--release`` with each configuration:
+SIGNOFF PASS with 29 and 30 checks. The record is r44_release_1_2.

@@ -8,11 +8,11 @@ slave and a scan shift mode, delivered as a hard block with its hand-off views.
 
 ![layout](runs/layout.png)
 
-**State: releases 1.0 and 1.1 signed off.** Release 1.0: `make signoff` on a clean checkout gives SIGNOFF PASS
-(run r27, commit 9998fe6; again in r37), and the release bars pass on the same layout (run r28). Release 1.1 (the
-cancellation bypass, an ECO on the 1.0 layout): the same clean `make signoff` gives SIGNOFF PASS for its own
-configuration signoff/cnc_bypass.toml with 30 checks, and every own script passes on both layouts (run r37,
-commit 26b44a1); the release bars pass on the ECO layout (run r39). signoff/pending is empty.
+**State: releases 1.0, 1.1 and 1.2 signed off.** Release 1.2 (main): `make signoff` on a clean checkout gives
+SIGNOFF PASS for signoff/cnc.toml (29 checks) and signoff/cnc_bypass.toml (30 checks), with the goals of the area
+recovery met and every own script passing on both layouts (run r44, commit 1cd7d3f; the scan check as of
+0380c27), and the release bars pass for both (runs r45 and r46). Release 1.0 was signed off in r27 and r28,
+release 1.1 in r37 and r39 (tag v1.1). signoff/pending is empty.
 
 ## Release 1.2: area recovery
 
@@ -45,6 +45,7 @@ from nothing.
 | hand-off views of both layouts, written and read back (`make handoff`) | pass | pass | pass (r44) | met |
 | sign-off, cnc | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (r44) | met |
 | sign-off, cnc_bypass | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks (r44) | met |
+| release bars (`--release`), cnc / cnc_bypass | SIGNOFF PASS | SIGNOFF PASS (r28) / SIGNOFF PASS, 30 checks (r39) | SIGNOFF PASS, 29 checks (r45) / SIGNOFF PASS, 30 checks (r46) | met |
 
 ## Release 1.1: cancellation bypass
 
@@ -118,8 +119,8 @@ SRAM timing and power are estimates (10% derate, 0.8 mW per SRAM).
 ## Closed and open
 
 Closed: every check of the sign-off command and every own check passes on one layout, from a clean checkout.
-The record file runs/signoff.csv, written by the run r26 on the same layout (its cnc_bypass rows by r38 on the ECO
-layout), holds the main figures that later runs are judged against. signoff/pending is empty.
+The record file runs/signoff.csv holds the main figures that later runs are judged against; its cnc rows were
+written by r42 and its cnc_bypass rows by r43, both on the release 1.2 layout. signoff/pending is empty.
 
 Closed in release 1.1: the sign-off's equiv check on the ECO netlist, which left 66 multiplier registers
 undecided in r29 to r34 after three attempts (the patched RTL's own netlist, synthesis built like the release's
