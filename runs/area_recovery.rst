@@ -73,6 +73,9 @@ hold buffers (2.7 an input, against the plan's five) and the shift paths 2,322 (
 together against the plan's 8,100. The largest single cause is setup repair, 2,953 buffers, and the power is
 dominated by the SRAMs and the registers, so hold buffers are worth cells, not power.
 
+The script stops on anything it can't sort: given the final netlist as the synthesized one and the other way
+round, it stopped with "1029 added cells of no known cause" (exit 1).
+
 Goals
 -----
 

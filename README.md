@@ -158,6 +158,14 @@ Open or reported, not failing (release 1.2):
   every bit stays inside +/-120 ps.
 - Hold repair uses the platform's delay cells (HB1xp67 to HB4xp67), which the layout otherwise keeps out with
   the other xp cells; they routed with no violation.
+- The SLVT recovery takes swapped cells back for at most five rounds and does not fail if one is still under its
+  30 ps floor after them; in r41 none was taken back in the first round. The leaf grouping in flow/cts.tcl keeps
+  an unused variable (dbu in leaf_groups).
+- The scan check's balance verdict was added in this release and first ran whole in r44, where it failed on the
+  ECO layout by design; the rerun that passes is of that check alone on the same build, not of a whole make
+  signoff.
+- The integration notes give r41's clock arrivals, drop, power and scan table for 1.2; their timing-view tree
+  paths, lane setup and hold at the pins and interface slacks are still r25's (1.0) and were not re-read.
 
 ## RTL freeze and outline
 
