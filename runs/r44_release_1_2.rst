@@ -145,3 +145,11 @@ then ``signoff run signoff/cnc_bypass.toml --release``::
 The continuous-integration command of the README passed from a clean clone of a16196e with an empty home folder:
 ``ci: 9 passed, 0 failed``.
 
+r47: the whole run again at the release commit
+----------------------------------------------
+
+``make signoff`` on a clean clone of 2f5bee9 took 52 minutes and exited 0: SIGNOFF PASS for cnc (29 checks) and
+cnc_bypass (30 checks), and every own script passed on both layouts, among them "core_clk chains balanced (7 flops
+between the longest and the shortest, under 8)" and, on the ECO layout, "(11 flops ..., under 14)". Both final
+DEFs have the same MD5 sums as r41's and r44's.
+

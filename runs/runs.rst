@@ -380,3 +380,7 @@ there, and the scan check then passed on both layouts of the same build. The rec
 
 r45 and r46 (commit 0380c27, on the r44 build) are the release runs of 1.2, ``--release`` with each configuration:
 SIGNOFF PASS with 29 and 30 checks. The record is r44_release_1_2.
+
+r47 (commit 2f5bee9, "Release 1.2") is the whole ``make signoff`` from a clean checkout again, 52 minutes, exit 0:
+SIGNOFF PASS for cnc (29 checks) and cnc_bypass (30 checks), and every own script passes on both layouts, the
+scan check's balance verdict included (7 flops, under 8; ECO 11, under 14). Both final DEFs equal r41's and r44's.

@@ -10,8 +10,9 @@ slave and a scan shift mode, delivered as a hard block with its hand-off views.
 
 **State: releases 1.0, 1.1 and 1.2 signed off.** Release 1.2 (main): `make signoff` on a clean checkout gives
 SIGNOFF PASS for signoff/cnc.toml (29 checks) and signoff/cnc_bypass.toml (30 checks), with the goals of the area
-recovery met and every own script passing on both layouts (run r44, commit 1cd7d3f; the scan check as of
-0380c27), and the release bars pass for both (runs r45 and r46). Release 1.0 was signed off in r27 and r28,
+recovery met and every own script passing on both layouts (run r47, commit 2f5bee9, exit 0; first in r44 at 1cd7d3f, where the
+then new scan balance verdict failed on the ECO layout by design until 0380c27), and the release bars pass for both
+(runs r45 and r46). Release 1.0 was signed off in r27 and r28,
 release 1.1 in r37 and r39 (tag v1.1). signoff/pending is empty.
 
 ## Release 1.2: area recovery
@@ -161,9 +162,6 @@ Open or reported, not failing (release 1.2):
 - The SLVT recovery takes swapped cells back for at most five rounds and does not fail if one is still under its
   30 ps floor after them; in r41 none was taken back in the first round. The leaf grouping in flow/cts.tcl keeps
   an unused variable (dbu in leaf_groups).
-- The scan check's balance verdict was added in this release and first ran whole in r44, where it failed on the
-  ECO layout by design; the rerun that passes is of that check alone on the same build, not of a whole make
-  signoff.
 - The integration notes give r41's clock arrivals, drop, power and scan table for 1.2; their timing-view tree
   paths, lane setup and hold at the pins and interface slacks are still r25's (1.0) and were not re-read.
 
