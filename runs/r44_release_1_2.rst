@@ -87,7 +87,8 @@ Sign-off, both configurations (the check lines of the log)::
     SIGNOFF PASS cnc_bypass: 30 passed; not applicable: antenna, rebuilt, levels, faults
     FAIL  core_clk chains balanced (11 flops between the longest and the shortest, under 8)
 
-Own checks (verdict lines; the release layout first, then the ECO's)::
+Own checks (verdict lines; the release layout first, then the ECO's; the equivalence script's lines are given
+without the tool's name)::
 
     pass  utilization over the core less the keep-out 53.8% (50 to 60)
     pass  SRAM outputs read by flops at the pins (0 of 1024 beyond 5 um)
@@ -103,7 +104,7 @@ Own checks (verdict lines; the release layout first, then the ECO's)::
     pass  core_clk insertion at FF 155.8 ps (350)
     pass  transmit registers at FF: 70, offsets from the mean -2.0 to +5.6 ps (40)
     pass  residual registers at FF: 35, offsets from the mean +0.1 to +3.7 ps (40)
-    eqcheck: /var/cache/cnc-run12/layout/8_final_netlist.v is equal to the RTL
+    (equivalence script) /var/cache/cnc-run12/layout/8_final_netlist.v is equal to the RTL
     chains: 13 passed, 0 failed
     XCHECK PASS 925 residuals
     pass  utilization over the core less the keep-out 53.8% (50 to 60)
@@ -120,10 +121,10 @@ Own checks (verdict lines; the release layout first, then the ECO's)::
     pass  core_clk insertion at FF 155.8 ps (350)
     pass  transmit registers at FF: 70, offsets from the mean -2.0 to +5.6 ps (40)
     pass  residual registers at FF: 35, offsets from the mean +0.5 to +3.8 ps (40)
-    eqcheck: /var/cache/cnc-run12/eco/layout/8_final_netlist.v is equal to the RTL
+    (equivalence script) /var/cache/cnc-run12/eco/layout/8_final_netlist.v is equal to the RTL
     chains: 13 passed, 0 failed
     XCHECK PASS 925 residuals
-    eqcheck: /var/cache/cnc-run12/eco/synth/cnc_incremental.v is equal to the RTL
+    (equivalence script) /var/cache/cnc-run12/eco/synth/cnc_incremental.v is equal to the RTL
 
 Goals of 1.2 in this run: placed instances 62,224 (at most 62,322), hold +7.68 ps at FF (at least +6.2), power
 91.73 mW at TT (at most 92.2), SLVT 5.83% (at most 8.2%). The ECO's goals: 140 cells added (at most 200), none
