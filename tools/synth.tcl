@@ -38,7 +38,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # the release's gates, can be proved against it.
 set like_options {}
 if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} { set like_options [list -like $::env(SYNTH_LIKE)] }
-synthesize -stages $output_dir/stages {*}$like_options
+# Effort: medium unless the build names another (a speed grade's synthesis runs at high effort).
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne "" ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $output_dir/stages {*}$like_options
 report_choices > $output_dir/choices.txt
 report_results
 report_cell_usage -flat > $output_dir/cell_usage.rpt
