@@ -11,7 +11,31 @@ BUILD        := build
 # and the ECO stage eco/bypass.tcl on the released routed database. Every later stage, check and view is
 # the release's own, in the ECO's folders.
 ECO ?=
-ifeq ($(ECO),)
+# Speed grade
+# GRADE=1100mhz builds the 1.10 GHz grade: release 1.1's function (rtl/ and tb/ with eco/bypass.patch
+# applied, in the grade's own copy) implemented afresh, from synthesis on, at the grade's core period, with
+# its own constraints (constraints/cnc_GRADE_*.sdc), design file, sign-off configuration and build folder.
+# It takes no ECO, and its frozen outline, pins and pin order are those of the 1.00 GHz grade's final DEF.
+GRADE ?=
+ifneq ($(GRADE),)
+ifneq ($(ECO),)
+$(error GRADE and ECO are separate builds: give one of them)
+endif
+GRADE_DIR      := $(BUILD)/grade_$(GRADE)
+SYNTH_DIR      := $(GRADE_DIR)/synth
+LAYOUT_DIR     := $(GRADE_DIR)/layout
+CHECK_DIR      := $(GRADE_DIR)
+DESIGN_FILE    := design_$(GRADE).json
+SIGNOFF_CONFIG := signoff/cnc_$(GRADE).toml
+SDC_PREFIX     := cnc_$(GRADE)
+# The grade's core period (ps), read from its constraints, where alone it is set
+CORE_PERIOD_PS := $(shell sed -n 's/^set cnc_core_func_period \([0-9.]*\).*/\1/p' constraints/cnc_$(GRADE).tcl)
+# Share of SLVT instances that the grade's own check allows: the specification's leakage budget
+SLVT_MAX_PCT   := 25
+# Hold margin of the ECO stage (ps). The grade's goal is +6.2 ps at FF at sign-off, and its first layout
+# (r48) read +6.3 ps in the flow against +5.4 ps at sign-off, on SRAM write-data inputs.
+ECO_HOLD_MARGIN := 8
+else ifeq ($(ECO),)
 SYNTH_DIR      := $(BUILD)/synth
 LAYOUT_DIR     := $(BUILD)/layout
 CHECK_DIR      := $(BUILD)
@@ -25,7 +49,12 @@ CHECK_DIR      := $(ECO_DIR)
 DESIGN_FILE    := eco/design.json
 SIGNOFF_CONFIG := signoff/cnc_$(ECO).toml
 endif
-ECO_SOURCES := $(BUILD)/eco/src
+SDC_PREFIX     ?= cnc
+CORE_PERIOD_PS ?= 1000
+SLVT_MAX_PCT   ?= 8.2
+# Sources patched by eco/bypass.patch: the ECO's under build/eco/src, a grade's in its own folder
+PATCHED := $(or $(ECO),$(GRADE))
+ECO_SOURCES := $(if $(GRADE),$(GRADE_DIR)/src,$(BUILD)/eco/src)
 
 # Sources
 # The RTL list comes from the design file and can be given on the command line instead.
@@ -37,10 +66,15 @@ export BUILD_DIR     := $(LAYOUT_DIR)
 export SYNTH_DIR
 export SYNTH_TOP     := cnc
 export SYNTH_FILES   := $(RTL_FILES)
-export SYNTH_SDC     := constraints/cnc_func.sdc
+export SYNTH_SDC     := constraints/$(SDC_PREFIX)_func.sdc
+export SDC_PREFIX
+export CORE_PERIOD_PS
+export SLVT_MAX_PCT
 export SYNTH_NETLIST := $(SYNTH_DIR)/cnc.v
 # Price of the leakiest threshold in synthesis; raise it if SLVT passes a quarter of the cells.
 SYNTH_LEAK_PRICE := 0.04
+# Synthesis effort, medium when empty. High gave the 1.10 GHz grade the same netlist (its run record).
+SYNTH_EFFORT ?=
 
 # Stage runner
 # A stage runs again when the contents of its inputs or its command line differ from those of its
@@ -83,9 +117,9 @@ SS_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE 
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
-synth: $(if $(ECO),eco-sources release-synth)
+synth: $(if $(ECO),eco-sources release-synth,$(if $(GRADE),eco-sources))
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_FILE) lists no files"; exit 1; }
-	$(call run_stage,$(SYNTH_DIR)/synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIKE),$(if $(SYNTH_LIKE),SYNTH_LIKE=$(SYNTH_LIKE) )SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH_CMD))
+	$(call run_stage,$(SYNTH_DIR)/synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIKE),$(if $(SYNTH_LIKE),SYNTH_LIKE=$(SYNTH_LIKE) )$(if $(SYNTH_EFFORT),SYNTH_EFFORT=$(SYNTH_EFFORT) )SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH_CMD))
 ifneq ($(ECO),)
 # Incremental synthesis of the ECO: the release's netlist with the changed cones of the patched RTL's
 # netlist grafted in. It is the netlist that the ECO layout is proved against, and is itself proved
@@ -184,7 +218,7 @@ checks: check-final check-slvt check-core-clock check-lanes
 
 # Equivalence of a layout netlist with the RTL
 equivalence: place
-	$(EQUIV_CMD) $(LAYOUT_DIR)/5_place.v $(BUILD)/equivalence $(SYNTH_DIR)/stages
+	DESIGN_JSON=$(DESIGN_FILE) $(EQUIV_CMD) $(LAYOUT_DIR)/5_place.v $(CHECK_DIR)/equivalence $(SYNTH_DIR)/stages
 
 equivalence-final: finish
 	DESIGN_JSON=$(DESIGN_FILE) $(EQUIV_CMD) $(LAYOUT_DIR)/8_final_netlist.v $(CHECK_DIR)/equivalence_final $(SYNTH_DIR)/stages
@@ -196,21 +230,21 @@ equivalence-incremental: synth
 
 # Shift through every scan chain
 scan-sim: place
-	$(SCAN_SIM_CMD) $(LAYOUT_DIR)/5_place.v $(BUILD)/scan_sim
+	$(SCAN_SIM_CMD) $(LAYOUT_DIR)/5_place.v $(CHECK_DIR)/scan_sim
 
 scan-sim-final: finish
 	$(SCAN_SIM_CMD) $(LAYOUT_DIR)/8_final_netlist.v $(CHECK_DIR)/scan_sim_final
 
 # Four-state simulation after reset
-xcheck: $(if $(ECO),eco-sources)
+xcheck: $(if $(PATCHED),eco-sources)
 	DESIGN_JSON=$(DESIGN_FILE) $(XCHECK_CMD) $(CHECK_DIR)/xcheck
 
 # Early sign-off of the placed design's constraints and taps
 early: place
-	$(SIGNOFF_CMD) run signoff/cnc.toml --early $(LAYOUT_DIR)/5_place.def --out $(BUILD)/signoff_early
+	$(SIGNOFF_CMD) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_place.def --out $(CHECK_DIR)/signoff_early
 
 # Sign-off's lock, design, bench, coverage and mutant checks; misses listed in signoff/pending leave it open, not failed
-bench: $(if $(ECO),eco-sources)
+bench: $(if $(PATCHED),eco-sources)
 	$(SIGNOFF_CMD) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/signoff_bench
 
 # The same on the sources patched for release 1.1
@@ -324,4 +358,4 @@ endif
 	@echo "wrote $(LAYOUT_DIR)/cnc_layout.png"
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/handoff $(BUILD)/eco
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/handoff $(BUILD)/eco $(BUILD)/grade_*

@@ -1,11 +1,16 @@
 # Clocks for both modes
 
+# Functional core period (ps). A speed grade's constraints set cnc_core_func_period before they source
+# these; the 1.00 GHz grade takes the default. The crossing and reset bounds of one core period follow it
+# in both modes.
+set core_func_period [expr {[info exists cnc_core_func_period] ? $cnc_core_func_period : 1000}]
+
 if {$cnc_mode eq "shift"} {
     set core_period 10000
     set rx_period 10000
     set ahb_period 10000
 } else {
-    set core_period 1000
+    set core_period $core_func_period
     set rx_period 4069
     set ahb_period 4000
 }

@@ -43,7 +43,7 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 set_input_delay {*}$core_outside 0 [required_ports core_rst_n]
 set_input_delay -clock rx_fclk0 0 [required_ports rx_rst_n]
 # Asynchronous input: bounded to one core period from the pin to the first synchronizer stage.
-set_max_delay 1000 -ignore_clock_latency -from [required_ports {core_rst_n rx_rst_n}]
+set_max_delay $core_func_period -ignore_clock_latency -from [required_ports {core_rst_n rx_rst_n}]
 # Asynchronous input: the synchronizer takes either value, so hold is not checked.
 set_false_path -hold -from [required_ports {core_rst_n rx_rst_n}]
 

@@ -15,8 +15,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set share [expr {$counted ? 100.0 * $slvt / $counted : 100.0}]
 
-# Under a quarter by the synthesis setting, and no more than release 1.1's 8.2% since the area recovery.
-set ok [expr {$counted > 0 && $share < 25.0 && $share <= 8.2}]
-puts [format "%s  SLVT %d of %d instances, %.2f%% (under 25%% and at most 8.2%%) in %s" [expr {$ok ? "pass" : "FAIL"}] \
-    $slvt $counted $share $checked_db]
+# Under a quarter by the specification's leakage budget, and in the 1.00 GHz grade no more than release
+# 1.1's 8.2% since the area recovery. A speed grade gives its own bound (SLVT_MAX_PCT).
+set bound [expr {[info exists ::env(SLVT_MAX_PCT)] ? $::env(SLVT_MAX_PCT) : 8.2}]
+set ok [expr {$counted > 0 && $share < 25.0 && $share <= $bound}]
+puts [format "%s  SLVT %d of %d instances, %.2f%% (under 25%% and at most %s%%) in %s" [expr {$ok ? "pass" : "FAIL"}] \
+    $slvt $counted $share $bound $checked_db]
 if {!$ok} { exit 1 }

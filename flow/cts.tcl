@@ -157,7 +157,6 @@ puts "cts: $joined leaf buffers joined their flops' regions, each at the centre 
 # chains of the released lengths, west to east by leaf; hclk and each lane keep a chain of their own,
 # a lane's falling-edge flops first. The ports' buffers stay at both ends of every chain.
 proc leaf_groups {flops} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set members [dict create]
     foreach inst $flops { dict lappend members [[$inst findITerm CLK] getNet] $inst }
     set groups {}

@@ -172,7 +172,9 @@ puts "readback: $checked data pins checked against their clocks, [llength $clock
 # The parent's clocks come from its ports without a tree of their own, so the core_clk paths show the
 # block's insertion delay uncompensated. The lane pin is driven to the specification's window, data
 # valid 300 ps either side of each forwarded edge, and must meet both checks at the pin.
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The core period is the grade's (CORE_PERIOD_PS), 1000 ps unless the make file names another.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1000}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name hclk -period 4000 [get_ports hclk]
 create_clock -name rx_fclk0 -period 4069 [get_ports rx_fclk0]
 set_propagated_clock [all_clocks]

@@ -40,13 +40,20 @@ proc save_stage {name} {
     write_verilog $build_dir/$name.v
 }
 
+# Constraints of a mode
+# The 1.00 GHz grade's by default; a speed grade's build names its own (SDC_PREFIX, such as cnc_1100mhz).
+proc mode_sdc {mode} {
+    set prefix [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "cnc"}]
+    return constraints/${prefix}_$mode.sdc
+}
+
 # Constraints and wires
 # The flow reads the functional constraints with scan_en free, so that repair also sees the
 # shift paths and pads their hold.
 proc read_constraints {} {
     global platform_dir
     set ::scan_enable_free 1
-    read_sdc constraints/cnc_func.sdc
+    read_sdc [mode_sdc func]
     source $platform_dir/setRC.tcl
     # The platform gives M8 and M9 no resistance, which stops the drop analysis of the grid. These
     # are the extraction rules' figures.
@@ -193,7 +200,13 @@ proc recover_threshold {slack_ps floor_ps} {
         incr restored $back
         if {!$back} break
     }
-    puts "threshold recovery: [llength $swapped] SLVT cells now LVT ($restored taken back), setup WNS at SS [format %.1f [sta::worst_slack -max -scene ss]] ps"
+    # The take-back stops after five rounds. Cells still under the floor then stay LVT, and the count is
+    # printed, so that the later repairs and sign-off's slack judge them.
+    set under 0
+    foreach entry $swapped {
+        if {[output_slack [lindex $entry 0]] < $floor_ps} { incr under }
+    }
+    puts "threshold recovery: [llength $swapped] SLVT cells now LVT ($restored taken back, $under still under the $floor_ps ps floor), setup WNS at SS [format %.1f [sta::worst_slack -max -scene ss]] ps"
 }
 
 # Worst setup slack over a cell's outputs and the loaded corners, in ps

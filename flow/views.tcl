@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # their set_driving_cell lines. Otherwise every arc of the view would carry the slow driver's delay,
 # which the parent then counts a second time behind its own driver.
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC_DIR)/cnc_func.sdc
+read_sdc [file join $::env(VIEW_SDC_DIR) [file tail [mode_sdc func]]]
 source $platform_dir/setRC.tcl
 read_spef $build_dir/8_final_$corner.spef
 

@@ -13,7 +13,7 @@ foreach corner $layout_corners {
     read_spef -corner $corner $build_dir/8_final_$corner.spef
 }
 set ::clock_tree_built 1
-read_sdc constraints/cnc_$mode.sdc
+read_sdc [mode_sdc $mode]
 
 write_sdc -digits 4 $handoff_dir/cnc_$mode.sdc
 

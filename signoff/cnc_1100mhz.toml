@@ -1,0 +1,146 @@
+# 1.10 GHz speed grade: release 1.1's function (the released RTL with eco/bypass.patch applied) implemented
+# afresh with core_clk at 0.909 ns in functional mode. The limits are the grade's locked file. Apart from the
+# design file, the constraints, the files, the frozen table and the goals, every entry is the 1.00 GHz
+# configuration's (signoff/cnc.toml).
+include = "signoff/cnc_1100mhz.limits.toml"
+design = "design_1100mhz.json"
+
+# The bypass tests run beside the release's twelve runs, which fill the design's bench list. The bench runs
+# at its own core period of 1.0 ns, as for release 1.1: at the grade's 0.909 ns (+period_ns=0.909) its
+# latency check counts one core cycle short on some sets (README, open items).
+[[extra_bench]]
+top = "cnc_tb"
+files = ["build/grade_1100mhz/src/tb/cnc_model.sv", "build/grade_1100mhz/src/tb/cnc_tb_tests.sv", "build/grade_1100mhz/src/tb/cnc_tb.sv"]
+inc = ["build/grade_1100mhz/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bypass", "+test=bypass_sweep", "+test=bypass_resets"]
+
+[files]
+synth = "build/grade_1100mhz/synth/cnc.v"
+def = "build/grade_1100mhz/layout/8_final.def"
+gds = "build/grade_1100mhz/layout/cnc.gds"
+
+# The SoC floorplan takes either grade: outline, keep-out, pins and pin order are release 1.2's, from the
+# 1.00 GHz grade's final DEF, which make builds first.
+[frozen]
+start = "build/layout/8_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# Goals of the grade (run record: 1.10 GHz grade, Goals). The specification's limits are the locked file's.
+# Power at TT: release 1.2's 91.73 mW times 1.1, so that the energy per cycle does not grow.
+[[goal]]
+figure = "power_mw"
+max = 100.9
+
+# Hold at FF: release 1.0's margin.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0062
+
+# Placed instances: release 1.2's 62,224 plus a tenth, rounded down.
+[[goal]]
+figure = "placed_cells"
+max = 68400
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cnc_1100mhz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cnc_1100mhz_shift.sdc"]
+
+# SRAM macros of the kit
+[[macro]]
+name = "fakeram7_256x32"
+
+# Scan is added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Receive capture flops are timed at the pins
+[[timing.offset]]
+name = ["u_lane*.rise_data_q*", "u_lane*.rise_frame_q*", "u_lane*.fall_data_q*", "u_lane*.fall_frame_q*"]
+reason = "the receive lanes are constrained against the forwarded clock at the pin, and their capture flops sit on their own tree branches"
+
+# Port budgets that the specification's table leaves out
+# hresetn is released on an hclk edge by the fabric and counts as a bus input.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.8]
+
+# The tester drives and samples the chains at a fifth of the period.
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0, 20]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 20]
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = ["rx_data*", "rx_frame*"]
+modes = ["shift"]
+input_ns = [0.300, 1.7345]
+
+[[timing.port]]
+name = ["tx_pre_*", "tx_post_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp"]
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+# AHB-Lite's htrans[0] only tells NONSEQ from SEQ and BUSY from IDLE, which a zero-wait slave treats alike.
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave answers NONSEQ and SEQ alike, and IDLE and BUSY alike, so only htrans[1] is read"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.u_config.acknowledge_q", "u_ahb.u_config.request_q", "u_ahb.u_status.acknowledge_q", "u_ahb.u_status.request_q", "u_lane*.u_fifo.rd_gray_q", "u_lane*.u_fifo.wr_gray_q"]
+reason = "toggle requests and acknowledges of the two handshakes, and Gray-coded FIFO pointers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n"]
+reason = "each asynchronous reset port reaches only the two-flop reset synchronizers of the domains it clears"
+
+# hresetn is released on an hclk edge and used directly by the slave's address phase; only its path into
+# the core domain crosses.
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_bus_rst_sync.stage1_q"]
+reason = "the bus reset reaches the core only through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.u_fifo.storage_q"]
+reason = "FIFO words in the write domain, read at the read pointer only when the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_config.transfer_*"]
+reason = "configuration transfer register, held from the request toggle until the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_status.transfer_*"]
+reason = "status transfer register, held from the request toggle until the synchronized acknowledge"
