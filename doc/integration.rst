@@ -10,10 +10,11 @@ trees are described in the floorplan notes, and the ports and registers in the i
 Unless a figure names another run, it comes from the layout of run r25 (releases 1.0 and 1.1) and from the
 hand-off views written from it, as read back in the run record "Hand-off views: read-back" under Views of r25.
 Release 1.2 has a new layout of the same design with the same outline, pins, grid and lane trees (the run record
-"Area recovery"). The committed flow builds the 1.2 layout, and the figures re-read on it (r41) are given beside
-r25's below: the core_clk arrivals, the scan chains, and the supplies, drop and power. The timing views' tree
-paths, the lanes' setup and hold at the pins and the interface slacks below are r25's and were not re-read on
-1.2; ``make handoff`` writes and reads back the 1.2 views, and its logs hold them.
+"Area recovery"). The committed flow builds the 1.2 layout, and its figures are given beside r25's, marked
+release 1.2 (r41 layout). They cover the clock arrivals and the timing views' tree paths, the lanes, the port
+budgets and the slack inside the block, the scan chains, and the supplies, drop and power. The timing figures come
+from the layout of r41 and from the views that ``make handoff`` writes from it and reads back, taken the same way
+as r25's.
 
 Views
 -----
@@ -78,11 +79,11 @@ Clocks at the boundary
 ----------------------
 
 The parent balances its core clock tree to the block's mean arrival, so that the DFE's transmit registers and the
-uplink's residual registers meet the block's port registers, which lie within 12.6 ps of that mean at both corners.
-The figures below are late arrivals of the active edge at every register and SRAM clock pin, with the constraints'
-5% derate, from the extracted layout of r25, one corner a session (``make check-core-clock`` and
-``make check-lanes``). The port budgets count from the register nearest each clock's mean arrival, midway between
-its early and late arrival, and the hand-off SDC names that register.
+uplink's residual registers meet the block's port registers, which lie within 12.6 ps of that mean at both corners
+(11.8 ps in release 1.2). The figures below are late arrivals of the active edge at every register and SRAM clock
+pin, with the constraints' 5% derate, from the extracted layouts of r25 and r41, one corner a session
+(``make check-core-clock`` and ``make check-lanes``). The port budgets count from the register nearest each
+clock's mean arrival, midway between its early and late arrival, and the hand-off SDC names that register.
 
 .. list-table::
    :header-rows: 1
@@ -105,24 +106,30 @@ its early and late arrival, and the hand-off SDC names that register.
      - 136.6
      - 122.6 to 154.2
      - 107.1, 141.6
-   * - core_clk, release 1.2 (r41)
-     - SS
-     - 13,347
-     - 246.5
-     - 223.2 to 273.6
-     - (not re-read)
-   * - core_clk, release 1.2 (r41)
-     - FF
-     - 13,347
-     - 140.2
-     - 120.8 to 155.8
-     - (not re-read)
    * - core_clk
      - TT
      -
      -
      -
      - 134.8, 178.6
+   * - core_clk, release 1.2 (r41 layout)
+     - SS
+     - 13,347
+     - 246.5
+     - 223.2 to 273.6
+     - 184.2, 239.8
+   * - core_clk, release 1.2 (r41 layout)
+     - FF
+     - 13,347
+     - 140.2
+     - 120.8 to 155.8
+     - 106.9, 142.5
+   * - core_clk, release 1.2 (r41 layout)
+     - TT
+     -
+     -
+     -
+     - 136.4, 177.9
    * - hclk
      - SS
      - 660
@@ -135,6 +142,18 @@ its early and late arrival, and the hand-off SDC names that register.
      - 67.5
      - 63.9 to 70.4
      - 53.8, 63.1
+   * - hclk, release 1.2 (r41 layout)
+     - SS
+     - 660
+     - 118.0
+     - 114.8 to 120.6
+     - 88.2, 100.1
+   * - hclk, release 1.2 (r41 layout)
+     - FF
+     - 660
+     - 67.5
+     - 63.8 to 70.3
+     - 53.9, 63.1
    * - rx_fclk0 to 3
      - SS
      - 602 each
@@ -147,6 +166,18 @@ its early and late arrival, and the hand-off SDC names that register.
      - 78.4 to 81.7
      - 28.7 to 86.3 (two branches)
      - 18.4 to 18.8, 72.2 to 74.2
+   * - rx_fclk0 to 3, release 1.2 (r41 layout)
+     - SS
+     - 602 each
+     - 131.1 to 136.2
+     - 57.6 to 142.3 (two branches)
+     - 29.9 to 30.2, 107.6 to 110.0
+   * - rx_fclk0 to 3, release 1.2 (r41 layout)
+     - FF
+     - 602 each
+     - 79.1 to 82.2
+     - 28.9 to 86.9 (two branches)
+     - 18.5 to 18.7, 72.6 to 74.8
 
 The timing view's tree paths are the delays from the clock pin to the registers at a 20 ps clock transition,
 without the block's driving cell. A parent that times with the views gets the insertion from them, and one that
@@ -155,7 +186,8 @@ balances by hand uses the mean.
 Each lane clock drives two branches from its pin. The capture branch is one buffer in front of the 34 capture flops
 and reaches them 56.8 to 62.3 ps after the pin at SS (28.7 to 30.6 ps at FF). The FIFO branch is the lane's tree and
 reaches the rest 131.9 to 141.8 ps after the pin at SS (79.1 to 86.3 ps at FF), against the 350 ps that the
-specification allows.
+specification allows. In release 1.2 (r41 layout) the capture branch takes 57.6 to 62.2 ps at SS (28.9 to 30.5 ps
+at FF) and the FIFO branch 133.2 to 142.3 ps (79.7 to 86.9 ps at FF).
 
 Receive lanes
 -------------
@@ -194,6 +226,22 @@ clock reaches its last register within the 350 ps that the specification allows:
      - -27.2 to +7.3
      - -18.1 to -0.5
      - 139.3 / 84.3
+   * - 0, release 1.2 (r41 layout)
+     - -51.1 to -7.5
+     - -27.3 to -6.2
+     - 137.6 / 84.0
+   * - 1, release 1.2 (r41 layout)
+     - -51.0 to -8.5
+     - -28.5 to -8.3
+     - 142.3 / 86.9
+   * - 2, release 1.2 (r41 layout)
+     - -50.7 to -5.8
+     - -27.2 to -5.9
+     - 139.0 / 84.8
+   * - 3, release 1.2 (r41 layout)
+     - -47.9 to -6.7
+     - -26.8 to -6.8
+     - 140.2 / 84.9
 
 The timing views give each lane pin a setup and a hold check:
 
@@ -203,26 +251,35 @@ The timing views give each lane pin a setup and a hold check:
    * - corner
      - setup at the pin, worst bit (ps)
      - hold at the pin, worst bit (ps)
+     - release 1.2 (r41 layout), setup at the pin, worst bit (ps)
+     - release 1.2 (r41 layout), hold at the pin, worst bit (ps)
    * - SS
      - 71.5
      - 24.7
+     - 91.5
+     - 7.9
    * - FF
      - 40.3
      - 12.0
+     - 48.8
+     - 5.3
    * - TT
      - 50.6
      - 14.6
+     - 63.8
+     - 2.9
 
 Setup and hold are the timing views' checks against the forwarded clock's edge at the pin, at 20 ps transitions on
-clock and data. Of the 300 ps either side, they leave at least 228.5 ps of setup and 275.3 ps of hold at SS, before
-the parent's own uncertainty. The full table per lane, bit and edge is ``lane_report.txt`` in the hand-off, and
-``make check-lanes`` writes the same table for the layout.
+clock and data. Of the 300 ps either side, they leave at least 228.5 ps of setup and 275.3 ps of hold at SS
+(208.5 ps and 292.1 ps in release 1.2), before the parent's own uncertainty. The full table per lane, bit and
+edge is ``lane_report.txt`` in the hand-off, and ``make check-lanes`` writes the same table for the layout.
 
 Port budgets as built
 ---------------------
 
 Each budget is counted from the mean arrival of the port's clock, except on the lanes. The slack is the worst of
-the interface's ports in the functional mode, from the hand-off netlist, constraints and parasitics of r25.
+the interface's ports in the functional mode, from the hand-off netlist, constraints and parasitics of r25, and
+for release 1.2 from those of the r41 layout.
 
 .. list-table::
    :header-rows: 1
@@ -232,56 +289,75 @@ the interface's ports in the functional mode, from the hand-off netlist, constra
      - budget outside the block
      - setup slack SS / FF (ps)
      - hold slack SS / FF (ps)
+     - release 1.2 (r41 layout), setup slack SS / FF (ps)
+     - release 1.2 (r41 layout), hold slack SS / FF (ps)
    * - ``tx_pre_*``, ``tx_post_*`` (70)
      - core_clk
      - input delay 400 ps max, 0 min
      - 296.9 / 437.8
      - 39.6 / 13.0
+     - 295.6 / 438.9
+     - 42.5 / 16.6
    * - ``res_*`` (35)
      - core_clk
      - output delay 450 ps max, 0 min
      - 137.6 / 326.6
      - 173.9 / 78.4
+     - 141.5 / 331.4
+     - 185.1 / 81.8
    * - AHB inputs (53)
      - hclk
      - input delay 1.8 ns max, 0 min
      - 772.6 / 886.2
      - 49.1 / 14.4
+     - 768.8 / 885.0
+     - 49.3 / 14.5
    * - AHB outputs (34)
      - hclk
      - output delay 1.8 ns max, 0 min
      - 1848.5 / 1984.9
      - 146.8 / 61.2
+     - 1848.7 / 1984.9
+     - 151.4 / 63.0
    * - ``rx_data*``, ``rx_frame*`` (68)
      - rx_fclkN at the pin
      - input delay 1734.5 ps max, 300 ps min, both edges
      - 152.7 / 181.9
      - 264.7 / 279.7
+     - 123.7 / 170.8
+     - 283.8 / 286.5
    * - ``core_rst_n``, ``rx_rst_n``
      - none
      - 1 ns from the pin to the first synchronizer stage
      - 469.7 / 717.0
+     - not checked
+     - 506.7 / 738.3
      - not checked
    * - ``scan_in*`` (13)
      - chain's clock
      - input delay 20% of the period max, 0 min
      - 402.3 / 599.3
      - 35.0 / 11.5
+     - 424.7 / 612.4
+     - 66.7 / 24.6
    * - ``scan_out*`` (13)
      - chain's clock
      - output delay 20% of the period max, 0 min
      - 346.0 / 561.1
      - 192.8 / 85.5
+     - 340.0 / 550.6
+     - 138.9 / 64.4
 
 The AHB inputs include ``hresetn``, whose worst setup is its 2.8 ns bound into the core's reset synchronizer. In
 the shift mode (every clock at 10 ns) the functional ports keep their budgets, and the lane pins count from the
 lane clock's mean arrival like every other port. The worst slack inside the block is +14.3 ps of setup at SS and
-+6.8 ps of hold at FF, both in the core_clk domain.
++6.8 ps of hold at FF, both in the core_clk domain. In release 1.2 they are +11.5 ps and +7.8 ps, again both in
+core_clk.
 
 The timing views describe the same ports as the parent sees them. Read into a parent whose clocks come from its own
 ports without a tree, a transmit input launched by a parent register missed hold by 20.5 ps at SS and 43.9 ps at
-FF, because the block's registers sit one insertion delay behind the pin. A parent that balances its tree to the
-block's mean arrival does not see this.
+FF (4.3 ps and 33.2 ps with the views of release 1.2), because the block's registers sit one insertion delay behind
+the pin. A parent that balances its tree to the block's mean arrival does not see this.
 
 Resets
 ------
