@@ -94,7 +94,7 @@ endef
 .PHONY: synth floorplan pins pdn scan place cts route eco finish check-floor check-final check-slvt \
         check-core-clock check-lanes checks spef clock-tables ir-estimate handoff signoff picture clean \
         equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci eco-sources \
-        bench-bypass release-synth equivalence-incremental breakdown
+        bench-bypass release-synth release-finish equivalence-incremental breakdown
 
 # Patched sources of an ECO, made from rtl/, tb/ and the patch on every call; a copy that is already the
 # same is left in place, so that a run reading it is not disturbed.
@@ -111,6 +111,9 @@ SYNTH_LIKE := $(if $(ECO),$(BUILD)/synth/choices.txt)
 
 release-synth:
 	$(MAKE) ECO= synth
+
+release-finish:
+	$(MAKE) ECO= GRADE= finish
 
 # Liberty at SS of the cells that synthesis uses, for the incremental netlist
 SS_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
@@ -129,7 +132,7 @@ ifneq ($(ECO),)
 endif
 
 floorplan: synth
-	$(call run_stage,$(LAYOUT_DIR)/1_floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl,$(LAYOUT_CMD) flow/floorplan.tcl)
+	$(call run_stage,$(LAYOUT_DIR)/1_floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl,$(if $(GRADE),FLOORPLAN_OUTLINE="$(HANDOFF_OUTLINE)" )$(LAYOUT_CMD) flow/floorplan.tcl)
 
 pins: floorplan
 	$(call run_stage,$(LAYOUT_DIR)/2_pins,$(LAYOUT_DIR)/1_floorplan.odb $(SDC_FILES) flow/setup.tcl flow/pins.tcl,$(LAYOUT_CMD) flow/pins.tcl)
@@ -178,7 +181,9 @@ eco: route
 	$(call run_stage,$(LAYOUT_DIR)/7_eco,$(LAYOUT_DIR)/7_route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl,$(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) )$(LAYOUT_CMD) flow/eco.tcl)
 	@cat $(LAYOUT_DIR)/7_eco_report.txt
 
-finish: eco
+# A speed grade's frozen outline, pins and pin order are judged against the 1.00 GHz grade's final DEF, which
+# its finish builds first.
+finish: eco $(if $(GRADE),release-finish)
 	$(call run_stage,$(LAYOUT_DIR)/8_final,$(LAYOUT_DIR)/7_eco.odb flow/setup.tcl flow/finish.tcl,$(LAYOUT_CMD) flow/finish.tcl)
 	$(call run_stage,$(LAYOUT_DIR)/cnc_gds,$(LAYOUT_DIR)/8_final.def flow/stream.py,$(STREAM_CMD) flow/stream.py -rd def=$(LAYOUT_DIR)/8_final.def -rd gds=$(LAYOUT_DIR)/cnc.gds -rd platform=$(PLATFORM_DIR))
 	@tail -n 1 $(LAYOUT_DIR)/cnc_gds.log
@@ -255,12 +260,18 @@ bench-bypass:
 coefficients:
 	python3 scripts/decimator_coefficients.py --check
 
-# Continuous integration: every part runs, and the target fails if any did.
+# Continuous integration: every part runs, and the target fails if any did. The speed grade goes through
+# placement with its own constraints, floorplan and scan checks, equivalence and early sign-off.
+GRADES        := 1100mhz
+CI_GRADE_JOBS := place check-floor equivalence early
+
 ci:
 	@passed=0; failed=0; \
-	for target in coefficients bench bench-bypass place check-floor equivalence early xcheck scan-sim; do \
+	for target in coefficients bench bench-bypass place check-floor equivalence early xcheck scan-sim \
+			$(foreach grade,$(GRADES),$(addprefix GRADE=$(grade):,$(CI_GRADE_JOBS))); do \
 		echo "== $$target"; \
-		if $(MAKE) $$target; then passed=$$((passed + 1)); else echo "FAILED: $$target"; failed=$$((failed + 1)); fi; \
+		case $$target in GRADE=*) args="$${target%%:*} $${target#*:}";; *) args=$$target;; esac; \
+		if $(MAKE) $$args; then passed=$$((passed + 1)); else echo "FAILED: $$target"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -327,8 +338,9 @@ handoff: clock-tables
 # Cores the sign-off command may use, pinned so that runs repeat.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS   := check-final check-slvt check-core-clock check-lanes equivalence-final scan-sim-final xcheck
-# Everything is rebuilt from nothing: release 1.0, then the 1.1 ECO on its layout. Each is signed off with
-# its own configuration and passes the project's own checks. Every part runs even when an earlier one
+# Everything is rebuilt from nothing: release 1.0, then the 1.1 ECO on its layout, then each speed grade,
+# whose frozen outline is read from the 1.00 GHz layout. Each is signed off with its own configuration and
+# passes the project's own checks. Every part runs even when an earlier one
 # fails, and the target fails if any did.
 signoff: clean
 	status=0; \
@@ -338,6 +350,11 @@ signoff: clean
 	$(MAKE) ECO=bypass finish handoff || status=1; \
 	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) signoff/cnc_bypass.toml || status=1; \
 	for check in $(OWN_CHECKS) equivalence-incremental; do $(MAKE) ECO=bypass $$check || status=1; done; \
+	for grade in $(GRADES); do \
+		$(MAKE) GRADE=$$grade finish handoff || status=1; \
+		$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) signoff/cnc_$$grade.toml || status=1; \
+		for check in $(OWN_CHECKS); do $(MAKE) GRADE=$$grade $$check || status=1; done; \
+	done; \
 	exit $$status
 
 # Layout cells by cause and power by group, from the final netlist and the last sign-off run

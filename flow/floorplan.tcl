@@ -68,6 +68,16 @@ set die_height [expr {ceil($die_width / $aspect / $y_grid) * $y_grid}]
 set keepout_width [expr {ceil(0.2 * $die_width / $x_grid) * $x_grid}]
 set keepout_height [expr {ceil(0.3 * $die_height / 0.54) * 0.54}]
 
+# Frozen outline
+# A speed grade keeps the released die and keep-out (FLOORPLAN_OUTLINE: die width and height, keep-out
+# width and height in um), so that the SoC floorplan takes either grade. Its own synthesized area would
+# give a slightly different die.
+if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
+    puts [format "floorplan: the synthesized area gives a die of %.3f x %.3f um; the frozen outline stands" \
+        $die_width $die_height]
+    lassign $::env(FLOORPLAN_OUTLINE) die_width die_height keepout_width keepout_height
+}
+
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

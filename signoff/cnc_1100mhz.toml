@@ -5,14 +5,14 @@
 include = "signoff/cnc_1100mhz.limits.toml"
 design = "design_1100mhz.json"
 
-# The bypass tests run beside the release's twelve runs, which fill the design's bench list. The bench runs
-# at its own core period of 1.0 ns, as for release 1.1: at the grade's 0.909 ns (+period_ns=0.909) its
-# latency check counts one core cycle short on some sets (README, open items).
+# The bypass tests run beside the release's twelve runs, which fill the design's bench list. Sign-off runs every
+# bench run at the grade's period, 0.909 ns, whose half period needs a precision finer than 1 ps: the design file
+# and these runs take 100 fs, which the testbench's own 1 ps would round to 0.455 ns.
 [[extra_bench]]
 top = "cnc_tb"
 files = ["build/grade_1100mhz/src/tb/cnc_model.sv", "build/grade_1100mhz/src/tb/cnc_tb_tests.sv", "build/grade_1100mhz/src/tb/cnc_tb.sv"]
 inc = ["build/grade_1100mhz/src/tb"]
-timescale = "1ns/1ps"
+timescale = "1ns/100fs"
 plusargs = ["+test=bypass", "+test=bypass_sweep", "+test=bypass_resets"]
 
 [files]
