@@ -262,3 +262,72 @@ hold), the SRAM input setup at SS (490.2 ps), the shift path between two flops o
 28.4 ps median at FF without buffers), the chain ends (12.3 ps and more into the first SI), the lane trees (the
 restitch touches only scan inputs and the SRAM taps only core_clk), and the ECO's queries (no query uses the chain
 order or a buffer's name). It did not run the flow, routing, shift-mode timing, power or sign-off.
+
+1.10 GHz speed grade
+--------------------
+
+The grade's plan (the run record "1.10 GHz speed grade", Plan) was reviewed by working cases on its first layout
+(r48, through the ECO stage and sign-off's slack and electrical checks) and on release 1.2's, with the
+requirements, the specification, the grade's limits, configuration, constraints and flow. The review did not run
+the sign-off command. The last column names the test or run that covers each finding, in the state of r50.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Hold at FF misses the grade's +6.2 ps goal: sign-off read +5.36 ps on r48, on SRAM write-data inputs
+       (``g_ant[1].u_post.u_bank1.u_ram/wd_in[6]`` and four more under 6.2 ps), where the flow reads +6.3 ps. Repair
+       aims at 5 ps at the tree and route stages and the ECO stage at 2 ps, so nothing aims at the goal.
+     - high
+     - The grade's ECO stage repairs hold to an 8 ps margin (Makefile, ``ECO_HOLD_MARGIN``), the goal plus the
+       0.9 ps by which the flow's extraction reads hold better than sign-off's, rounded up.
+     - sign-off hold and goals on the grade; r50
+   * - G2
+     - The SRAM clock tap two tree levels up lands elsewhere on the grade's tree (its leaves sit one level deeper):
+       at FF the SRAM clocks come 8.1 to 22.1 ps (mean 17.8) after their launch registers, against 1.0 to 13.8
+       (mean 9.0) in release 1.2, and at SS 0.0 ps from their read registers on average against -16.0. The two
+       latest SRAMs hold every endpoint of G1.
+     - medium
+     - The tap stays at two levels, since the 1.00 GHz grade's DEFs must not change; the hold floor it leaves is
+       held by G1's margin and its cost in hold buffers is counted. A tap chosen by measured arrival is left open
+       (README).
+     - sign-off hold on the grade and the breakdown's SRAM-input hold buffers; r50
+   * - G3
+     - The plan's fallback for the multipliers' product stage, a later clock taken from the complex-sum stage,
+       has no room: on r48 the stages read +39.3 (pre-sum), +12.1 (product), +26.2 (complex sum) and +24.2 ps
+       (accumulate) at SS, and the product registers already sit at the late end of the tree (34.6 ps of the
+       80 ps skew target left). The loop's 12 cycles allow no stage more.
+     - medium
+     - Repair after the tree closes the product stage (sign-off +21.5 ps on r48), so the fallback is not used.
+       The record gives the stage slacks, and names the product stage and its 45.8 ps shortfall with SLVT alone
+       as the limit if repair ever fails there.
+     - sign-off setup at SS on the grade; r50
+   * - G4
+     - Sign-off runs every bench run at the grade's 0.909 ns. The workload then fails ("11 core cycles after the
+       arrival of set 6 instead of 12"), so power, drop, gate simulation and the mutants can't be judged, and the
+       configuration's comment wrongly said the bench runs at 1.0 ns.
+     - high
+     - The cause is the testbench's 1 ps precision, which rounds its 0.4545 ns half period to 0.455 ns while its
+       reference counts edges at 0.909 ns; the grade's bench runs at 100 fs (design file and configuration), and
+       the workload passes. Four runs still fail at 0.909 ns on the testbench's own 1.00 GHz assumptions (run
+       record, Bench at 0.909 ns), and stay open.
+     - sign-off bench, power and ir on the grade; r50
+   * - G5
+     - The frozen check reads the 1.00 GHz grade's final DEF, which no target of the grade built, and
+       ``make signoff`` did not build or sign off the grade.
+     - medium
+     - The grade's finish builds the 1.00 GHz layout first, and ``make signoff`` builds, signs off and checks the
+       grade after the 1.00 GHz configurations.
+     - ``make signoff`` from a clean checkout
+
+The review found no fault on these cases: the SRAM read path at SS (+559.7 ps with the 239.8 ps derated access)
+and the SRAM input setup (+491 ps), the transmit inputs (+220.8 ps) and residual outputs (+104.3 ps) at SS in
+sign-off, core_clk skew with the SRAM pins (46.0 ps at SS, 26.6 ps at FF), every lane bit inside +/-120 ps, SLVT
+at 7.7%, routing without violations and the pins against release 1.2's. Its estimates of power and drop at the
+grade's current were not conclusive and are not findings.

@@ -510,6 +510,169 @@ figures include the SRAM clock pins, whose arrivals depend on the SRAM model onl
 
 .. include:: lane_pins.rst
 
+1.10 GHz speed grade
+--------------------
+
+The 1.10 GHz grade clocks core_clk at 0.909 ns in the functional mode and every other clock as release 1.2 does.
+It carries release 1.1's function with the bypass, in a layout of its own built by the same flow. Its outline,
+keep-out, pins, pin order and supply grid are exactly release 1.2's, and so are its abstracts, so a parent places
+either grade in the same site and the pin table above holds for both. The lane trees are built as in release 1.2,
+with a root buffer and its leaves for the FIFO side and one buffer in front of the capture flops, which stands where
+release 1.2 has it. The tree builder ran again on the grade's placement, though, and gave 13 to 16 leaves a lane
+where release 1.2 has 14, so each lane's insertion differs from release 1.2's by up to 4.8 ps.
+
+The figures below come from the layout of run r50 and from the views that ``make GRADE=1100mhz handoff`` writes
+from it into ``build/grade_1100mhz/handoff`` and reads back, taken the same way as release 1.2's. The budgets
+outside the block are those under Port budgets as built, except for the bounds of one core period. ``core_rst_n``
+and ``rx_rst_n`` are bounded to 909 ps from the pin to the first synchronizer stage, and ``hresetn`` to 2.709 ns
+into the core's reset synchronizer.
+
+.. list-table:: Clock arrivals and tree paths of the 1.10 GHz grade, r50
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers and SRAMs
+     - mean (ps)
+     - earliest to latest (ps)
+     - timing view, min and max tree path (ps)
+   * - core_clk
+     - SS
+     - 13,353
+     - 242.2
+     - 216.2 to 267.3
+     - 177.7, 239.6
+   * - core_clk
+     - FF
+     - 13,353
+     - 138.5
+     - 124.4 to 155.8
+     - 108.3, 144.5
+   * - core_clk
+     - TT
+     -
+     -
+     -
+     - 133.4, 178.5
+   * - hclk
+     - SS
+     - 668
+     - 119.2
+     - 116.7 to 121.4
+     - 88.8, 100.0
+   * - hclk
+     - FF
+     - 668
+     - 68.5
+     - 65.7 to 70.9
+     - 55.0, 63.2
+   * - rx_fclk0 to 3
+     - SS
+     - 602 each
+     - 131.3 to 139.2
+     - 57.0 to 146.2 (two branches)
+     - 29.8 to 30.2, 106.9 to 114.5
+   * - rx_fclk0 to 3
+     - FF
+     - 602 each
+     - 79.0 to 86.2
+     - 28.9 to 91.7 (two branches)
+     - 18.4 to 18.7, 72.2 to 79.6
+
+The bypass adds 6 registers to core_clk and 8 to hclk. The transmit and residual registers lie within 14.5 ps of
+core_clk's mean arrival at both corners. The capture branch of each lane reaches its flops 57.0 to 61.3 ps after
+the pin at SS (28.9 to 30.3 ps at FF), and the FIFO branch reaches the rest 132.6 to 146.2 ps after it (80.0 to
+91.7 ps at FF).
+
+.. list-table:: Receive lanes of the 1.10 GHz grade, r50
+   :header-rows: 1
+
+   * - lane
+     - clock minus data at SS, every bit (ps)
+     - clock minus data at FF, every bit (ps)
+     - insertion at SS / FF (ps)
+   * - 0
+     - -44.2 to -0.9
+     - -26.3 to -3.1
+     - 137.5 / 83.7
+   * - 1
+     - -43.4 to -0.3
+     - -25.9 to -3.1
+     - 146.2 / 91.7
+   * - 2
+     - -38.7 to -0.4
+     - -21.8 to -2.3
+     - 141.1 / 88.7
+   * - 3
+     - -39.9 to -1.0
+     - -23.0 to -2.7
+     - 137.5 / 83.8
+
+.. list-table:: Lane pin checks of the 1.10 GHz grade's timing views, r50
+   :header-rows: 1
+
+   * - corner
+     - setup at the pin, worst bit (ps)
+     - hold at the pin, worst bit (ps)
+   * - SS
+     - 78.2
+     - 16.9
+   * - FF
+     - 46.4
+     - 9.3
+   * - TT
+     - 57.2
+     - 9.6
+
+Of the 300 ps either side of the edge, the grade's lane pins leave at least 221.8 ps of setup and 283.1 ps of hold
+at SS.
+
+.. list-table:: Port budgets of the 1.10 GHz grade as built, functional mode, r50
+   :header-rows: 1
+
+   * - interface
+     - setup slack SS / FF (ps)
+     - hold slack SS / FF (ps)
+   * - ``tx_pre_*``, ``tx_post_*`` (70)
+     - 232.4 / 357.7
+     - 53.7 / 14.5
+   * - ``res_*`` (35)
+     - 99.6 / 257.6
+     - 159.8 / 74.5
+   * - AHB inputs (53)
+     - 652.1 / 781.7
+     - 56.6 / 17.3
+   * - AHB outputs (34)
+     - 1830.7 / 1973.7
+     - 141.4 / 60.5
+   * - ``rx_data*``, ``rx_frame*`` (68)
+     - 135.2 / 172.9
+     - 274.9 / 283.1
+   * - ``core_rst_n``, ``rx_rst_n``
+     - 372.4 / 629.7
+     - not checked
+   * - ``scan_in*`` (13)
+     - 356.5 / 542.6
+     - 53.5 / 16.7
+   * - ``scan_out*`` (13)
+     - 238.7 / 453.6
+     - 143.9 / 69.6
+
+.. list-table:: Slack inside the block and in a parent without a tree, 1.10 GHz grade, r50
+   :header-rows: 1
+
+   * - figure
+     - slack (ps)
+   * - worst setup inside the block, SS (core_clk)
+     - +9.4
+   * - worst hold inside the block, FF (core_clk)
+     - +8.2
+   * - hold of a transmit input launched by a parent register, parent clocks without a tree, SS / FF / TT
+     - -20.7 / -39.7 / -30.8
+
+The grade's netlist, SDC and SPEF give the layout session's worst slack in every path group at SS, TT and FF in both
+modes, as for release 1.2. These notes give no scan, drop or power figures for the grade.
+
 Release 1.1
 -----------
 

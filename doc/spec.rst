@@ -431,3 +431,18 @@ chain of the register it sits beside, just ahead of that register's successor: t
 chain 8, which grows from 652 to 660 flops, and the six core registers to chains 1 and 5, which grow from 1,661
 to 1,665 and 1,663 flops. The longest chain, and so a shift, is four cycles longer than in release 1.0. The
 release 1.2 layout, whose chains are stitched by leaf, gives the same lengths.
+
+Speed grades
+------------
+
+The 1.10 GHz grade is the same block, with release 1.1's function, for an SoC whose core clock runs faster.
+core_clk runs at 0.909 ns in the ``func`` mode, with the same 30 ps of setup and 8 ps of hold uncertainty, and
+every other clock, mode and budget is the 1.00 GHz grade's. The transmit inputs keep their 400 ps of input delay
+and the residual outputs their 450 ps of output delay, since both are set by the neighbouring blocks, so the
+block's own part of those paths is 91 ps shorter. Every crossing is bounded by the grade's core period.
+
+The grade keeps release 1.2's outline, keep-out, pins and pin order, so the SoC floorplan takes either grade, and
+the clock tree targets above (80 ps skew and 350 ps insertion at both corners, the SRAM clock pins counted, and
+the lane windows). SLVT stays under 25% of the instances. The adaptation loop stays at exactly 12 core cycles
+and the RTL is the released one, so the grade changes the implementation alone: synthesis at the grade's period,
+then the layout flow of the 1.00 GHz grade with its own repair of the paths that need it.
