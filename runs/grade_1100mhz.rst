@@ -1,0 +1,223 @@
+1.10 GHz speed grade
+====================
+
+The 1.10 GHz grade is release 1.1's function (the released RTL with the bypass patch) implemented afresh with
+core_clk at 0.909 ns in the functional mode, on release 1.2's outline, keep-out, pins and pin order. Every other
+clock, budget and target is the 1.00 GHz grade's (specification, Speed grades). This record keeps the measurement
+that opened the job, the grade's goals, the plan that went to review, and the decisive runs.
+
+Setup at 0.909 ns after placement
+---------------------------------
+
+Run r49 synthesized the patched sources at 0.909 ns and placed them on the release floorplan with the released
+flow (``make GRADE=1100mhz place``). ``flow/path_classes.tcl`` then read every core_clk endpoint at SS with 5% OCV,
+ideal clocks and placement parasitics, put each in a class by its endpoint and startpoint, and timed the worst path
+of each class a second time with every cell on it swapped to its SLVT twin (one class at a time, undone after).
+
+.. list-table:: core_clk setup at SS after placement, r49 (ps)
+   :header-rows: 1
+
+   * - class
+     - misses
+     - worst
+     - TNS
+     - depth
+     - L / R / SL on the worst path
+     - worst path with SLVT
+   * - SRAM read and capture
+     - 0
+     - +599.7
+     - 0
+     - 0
+     - 0 / 0 / 0
+     - +599.7
+   * - SRAM inputs
+     - 0
+     - +561.0
+     - 0
+     - 1
+     - 0 / 2 / 0
+     - +676.0
+   * - transmit inputs
+     - 0
+     - +193.3
+     - 0
+     - 4
+     - 0 / 3 / 1
+     - +268.4
+   * - residual outputs
+     - 0
+     - +13.2
+     - 0
+     - 4
+     - 0 / 3 / 2
+     - +132.7
+   * - bus
+     - 0
+     - +156.8
+     - 0
+     - 13
+     - 5 / 3 / 6
+     - +318.6
+   * - coefficient and noise rings into the loop
+     - 0
+     - +659.8
+     - 0
+     - 3
+     - 1 / 1 / 2
+     - +702.5
+   * - adaptation loop stages
+     - 83
+     - -56.3
+     - -1,232.4
+     - 29
+     - 4 / 0 / 26
+     - -48.9
+   * - histories (after the SRAM capture)
+     - 9
+     - -20.5
+     - -70.0
+     - 29
+     - 11 / 2 / 17
+     - +80.2
+   * - decimators
+     - 115
+     - -37.8
+     - -1,791.0
+     - 21
+     - 10 / 2 / 10
+     - +70.3
+   * - power meter
+     - 0
+     - +6.2
+     - 0
+     - 27
+     - 0 / 1 / 27
+     - +45.4
+   * - lane FIFO read side and aligner
+     - 0
+     - +76.7
+     - 0
+     - 9
+     - 3 / 6 / 1
+     - +316.1
+
+207 of 40,666 endpoints miss, for -3,093 ps in all (the stage report). The worst paths are:
+
+- loop stages: ``u_leak.g_column[1].u_cmul.noise_sum_q[3]`` to ``third_product_q[36]``, one of the three real
+  20 x 18 products of a complex multiplier (Schedule and adaptation loop, cycles 1 to 4). 26 of its 30 cells are
+  SLVT already, and with all of them SLVT it still misses by 48.9 ps, so threshold assignment alone can't close
+  this stage.
+- decimators: ``u_rx_dec.u_datapath_q.g_slot[1].read_select_q[1]`` to ``g_slot[0].g_bank[0].state_q[30]``, the
+  select of a slot's coefficient bank into its accumulator. It is mostly LVT and RVT, and SLVT alone gives
+  +70.3 ps.
+- histories miss by up to 20.5 ps with mixed thresholds, and their worst path passes with SLVT alone.
+- the coefficient fan-out from the rings into the multipliers keeps +659.8 ps: it is a register-to-register
+  copy into the multipliers' input registers.
+- the residual outputs keep +13.2 ps with ideal clocks: the 450 ps of output delay leave the last register and
+  the port buffer 459 ps at 0.909 ns.
+
+The synthesis estimate (``synth.log``) gives the same picture: 56,094 cells, the clock missed by 64 ps on the
+accumulator path ``u_leak.pipe[3]`` to ``u_leak.acc_im[40]``. At high effort the synthesis rated its own high
+build 0.9% worse than the medium one, kept medium and wrote the same netlist, byte for byte (run r48).
+
+Goals
+-----
+
+The grade's configuration (``signoff/cnc_1100mhz.toml``) holds the locked limits of the grade and three goals of
+its own, written before the grade's first layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - derivation
+   * - power at TT with the testbench's workload
+     - at most 100.9 mW
+     - release 1.2's 91.73 mW (r44) times 1.1, the ratio of the clock rates, so that the energy per core cycle
+       does not grow; rounded down
+   * - hold slack at FF
+     - at least +6.2 ps
+     - release 1.0's margin at sign-off, which release 1.2 also holds
+   * - placed instances
+     - at most 68,400
+     - release 1.2's 62,224 (r44) plus a tenth, 68,446, rounded down to the hundred
+
+The SLVT share has the specification's bound of 25% in the grade's own check (``make GRADE=1100mhz check-slvt``).
+The 1.00 GHz grade keeps its 8.2%.
+
+Plan
+----
+
+The grade is built by the same scripts as the 1.00 GHz grade, from its own folder (build/grade_1100mhz), design
+file, constraints and configuration. The table above decides what the flow has to do.
+
+1. Synthesis at the grade's period, from the grade's constraints (one variable, ``cnc_core_func_period``, in
+   ``constraints/cnc_1100mhz.tcl``). Medium effort, since high effort gave the same netlist. The threshold price
+   stays at 0.04, which gives 11.4% SLVT at synthesis.
+2. Floorplan, pins, grid, scan, regions and the register placement at the SRAM pins as released: the outline,
+   keep-out and pins are frozen to release 1.2's, and the regions' densities after placement stay at 51 to 59%.
+3. Clock trees as in release 1.2: the same skew bound (40 ps), the SRAM clock buffer two levels above its read
+   registers' leaf (about 28 ps early at FF), the lane trees and capture branches unchanged.
+4. Setup repair after the tree and after global routing, as released. Its threshold swaps and sizing are what the
+   decimators, histories, rings and power meter need (their worst paths pass with SLVT alone). The loop's product
+   stage needs more than thresholds: the repair's sizing and buffering must find it, or, if that fails, a later
+   clock at the product registers taken from the complex-sum stage behind them, inside the 80 ps skew target.
+5. Threshold recovery after global routing as released (SLVT to LVT above 60 ps of setup slack, 30 ps floor), hold
+   repair with the delay cells at a 5 ps margin, and the ECO stage's repair after routing.
+6. Judge at the tree stage and after global routing: the class table again at the tree stage, then the route
+   stage's report, then sign-off's slack and electrical checks before any whole run.
+
+Review
+------
+
+One reviewer who had no part in the plan worked its cases on the first layouts (r48, and release 1.2's for
+comparison) and reported five faults, G1 to G5, which doc/design_review.rst lists with their fixes and the runs
+that cover them. Three changed the job: the hold goal had no repair aimed at it (G1, now an 8 ps ECO margin), the
+SRAM clock tap of release 1.2 lands elsewhere on the grade's tree (G2, counted, not changed), and sign-off runs
+the bench at the grade's period, where the testbench failed (G4, below).
+
+Bench at 0.909 ns
+-----------------
+
+Sign-off runs every bench run with the first clock's period, here 0.909 ns. In r49 all twelve runs failed the
+same way, "11 core cycles after the arrival of set 6 instead of 12", so the power, drop, coverage and mutant
+checks could not run. The testbench declares a 1 ps precision, which rounds its 0.4545 ns half period, while its
+reference model counts core edges at exactly 0.909 ns, so the two part by one edge after some hundreds of cycles.
+At 100 fs, set in the design file's bench and the configuration's bypass runs, the workload passes with the same
+residual rate as at 1.0 ns (245.82 Msps) in the simulator and in sign-off. The testbench itself is unchanged.
+
+Four runs still fail at 0.909 ns, on the testbench's own assumptions of a 1.00 GHz core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sign-off's first message
+     - cause found
+   * - offsets
+     - "window of index 459/459 undecided from the bench timing"
+     - The transmit driver schedules ``(edge * 4000) / 4069`` samples by each core edge, which is 245.76 Msps an
+       antenna only at 1.00 GHz. At 0.909 ns it sends 270 Msps an antenna, beyond the specification's burst
+       allowance of 8 samples, so the histories run ahead of their reads.
+   * - core_reset, all_resets (seed 7)
+     - "BASE ... pairs post sample 657 (from pre 657) with pre sample 656"
+     - The core reset is held 50 ns, but the testbench counts it as ``ceil(50 / period)`` edges, 56 at 0.909 ns
+       where 55 pass, so its epoch starts one edge late and it pairs BASE one sample off.
+   * - convergence
+     - "ant 0 residual power fell only from 468560 to 482035"
+     - Not found. With the two causes above corrected in a scratch copy of the testbench (not committed), the
+       other three runs pass, and convergence passes at 0.909 ns on seeds 2 and 3, at 0.91, 0.95, 0.98 and 1.0 ns
+       on seed 1, and fails on seed 1 at 0.909, 0.92 and 0.93 ns. The RTL matches the reference model bit for bit
+       in every one of these runs; what fails is the run's own criterion, the residual power falling by three
+       times.
+
+The testbench, like the RTL, stays as released for this job, so these four runs stay failing in the grade's
+configuration and open in signoff/pending. The scratch runs above were made with the simulator on a copy in the
+build area and are not part of the project.
+
+Runs
+----
+
+(filled in run by run)

@@ -8,12 +8,76 @@ slave and a scan shift mode, delivered as a hard block with its hand-off views.
 
 ![layout](runs/layout.png)
 
-**State: releases 1.0, 1.1 and 1.2 signed off.** Release 1.2 (main): `make signoff` on a clean checkout gives
-SIGNOFF PASS for signoff/cnc.toml (29 checks) and signoff/cnc_bypass.toml (30 checks), with the goals of the area
-recovery met and every own script passing on both layouts (run r47, commit 2f5bee9, exit 0; first in r44 at 1cd7d3f, where the
-then new scan balance verdict failed on the ECO layout by design until 0380c27), and the release bars pass for both
-(runs r45 and r46). Release 1.0 was signed off in r27 and r28,
-release 1.1 in r37 and r39 (tag v1.1). signoff/pending is empty.
+**State.** Each release is named by its commit, since a clone carries no tags (the tag is given beside it).
+
+- Release 1.0 (commit 0451983, tag v1.0): signed off in runs r27 and r28.
+- Release 1.1 (commit 9390f77, tag v1.1): signed off in runs r37 and r39.
+- Release 1.2 (commit 2f5bee9, tag v1.2): `make signoff` from a clean checkout gave SIGNOFF PASS for
+  signoff/cnc.toml (29 checks) and signoff/cnc_bypass.toml (30 checks), with every own script passing, in run r47;
+  the release bars passed in runs r45 and r46.
+- The 1.10 GHz grade (`make GRADE=1100mhz`): built, with its hand-off views, and **not signed off**. Its layout
+  passes every physical, timing, power and drop check and its goals (run r50), but four of the testbench's twenty
+  runs fail at the grade's 0.909 ns clock on the testbench's own 1.00 GHz assumptions, so sign-off's bench,
+  coverage, mutant and gate-simulation checks stay open in signoff/pending. No release 1.3 is made.
+- signoff/pending holds only the grade's open bench rows; the 1.00 GHz configurations have none.
+
+## 1.10 GHz speed grade
+
+The grade is release 1.1's function, the released RTL with the bypass patch, implemented afresh with core_clk at
+0.909 ns in the functional mode, for an SoC whose core clock runs faster. Every other clock and budget, the
+outline, keep-out, pins and pin order are release 1.2's, so the SoC floorplan takes either grade (doc/spec.rst,
+Speed grades). One checkout builds both: `make GRADE=1100mhz finish` (or any target) builds the grade in
+build/grade_1100mhz from its design file (design_1100mhz.json), constraints (constraints/cnc_1100mhz_*.sdc, the
+period set once in constraints/cnc_1100mhz.tcl) and configuration (signoff/cnc_1100mhz.toml), with the shared flow
+scripts; the 1.00 GHz build still gives release 1.2's final DEFs byte for byte. The measurement, goals, plan,
+review and runs are in runs/grade_1100mhz.rst, and the review's findings in doc/design_review.rst.
+
+The released flow closes the grade's timing without grade-specific settings beyond the frozen outline and an 8 ps
+hold margin in the ECO stage: after placement 207 endpoints miss 0.909 ns by up to 56.3 ps, mostly in the
+decimators and the multipliers' product stage, and repair after the tree (sizing and SLVT where the paths need it)
+closes them.
+
+![1.10 GHz grade, r50](runs/layout_1100mhz.png)
+
+| target | bound | release 1.2 (r44, commit 1cd7d3f) | 1.10 GHz grade (r50, commit e8a7b1d) | state of the grade |
+|---|---|---|---|---|
+| core_clk period, func | 1.000 / 0.909 ns | 1.000 ns | 0.909 ns | |
+| setup at SS, func | slack >= 0 | +20.0 ps | +17.0 ps | met |
+| hold at FF | at least +6.2 ps (goal) | +7.7 ps | +8.1 ps | met |
+| core_clk skew at SS / FF | at most 80 ps | 50.4 / 35.0 ps | 51.1 / 31.4 ps (own script) | met |
+| core_clk insertion at SS / FF | at most 350 ps | 273.6 / 155.8 ps | 267.3 / 155.8 ps (own script) | met |
+| lane clock minus data, every bit, SS and FF | +/-120 ps | -51.1 to -5.8 ps | -44.2 to -0.3 ps (own script) | met |
+| lane insertion, worst lane at SS | under 350 ps | 142.3 ps | 146.2 ps (own script) | met |
+| transmit and residual port registers from the mean, SS and FF | within 40 ps | -8.5 to +10.3 ps (r41) | -11.3 to +14.5 ps (own script) | met |
+| SLVT share | under 25% (grade), 8.2% (1.2 goal) | 5.8% | 9.06% (own script) | met |
+| placed instances | at most 68,400 (grade goal) | 62,224 | 62,629 | met |
+| power at TT with the workload | at most 100.9 mW (grade goal) | 91.7 mW | 98.7 mW | met |
+| static drop, worst rail | under 3% | 1.00% | 1.69% (VSS) | met |
+| frozen ports, pins, pin order, outline against release 1.2 | unchanged | | unchanged | met |
+| DRC, LVS, electrical, equivalence, crossings, rtl, goals (sign-off) | pass | pass | pass | met |
+| own scripts: floorplan and scan, SLVT, skew and insertion, lanes, port registers, equivalence, scan shift, four-state | pass | pass | pass (r50 layout) | met |
+| hand-off views, written and read back | pass | pass | pass | met |
+| bench at the grade's period, 20 runs | pass | pass (1.00 GHz) | 16 pass; offsets, core_reset, all_resets, convergence fail | open |
+| coverage, mutants, gate simulation | pass | pass | not judged: they need every bench run to pass | open |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL in r50 (25 passed; bench, coverage, mutants, gatesim); OPEN with the pending rows | open |
+
+What stays open for the grade:
+- Four bench runs fail at 0.909 ns. Three are the testbench's own 1.00 GHz assumptions: it schedules transmit
+  samples at 4000/4069 a core edge (270 Msps an antenna at 0.909 ns, beyond the specification's burst allowance),
+  and counts the 50 ns core reset in whole periods (one edge too many at 0.909 ns). The convergence run fails on
+  seed 1 at 0.909 ns with the RTL matching the model bit for bit, and its cause was not found. The testbench stays
+  as released, so a bench for the grade's clock ratio is the next step before the grade can be signed off.
+- The bench needs a 100 fs precision at 0.909 ns (set in the grade's design file and configuration), since the
+  testbench's own 1 ps rounds its half period.
+- Release 1.2's SRAM clock tap (two tree levels up) lands at a different point of the grade's tree, so the SRAMs
+  are clocked about 9 ps later against their launch registers at FF than in release 1.2; the grade's hold goal is
+  held by the ECO stage's 8 ps margin (review finding G2).
+- The multipliers' product stage is the limit of the grade's setup: after placement it misses by 56.3 ps, and by
+  48.9 ps even with every cell on it SLVT; repair after the tree closes it, and the 12-cycle loop leaves no stage
+  to add.
+- CI runs the grade through placement with its floorplan and scan checks, equivalence and the early sign-off, and
+  leaves out its bench (the same patched sources' bench runs at 1.00 GHz as `bench-bypass`), layout after
+  placement and sign-off.
 
 ## Release 1.2: area recovery
 
@@ -25,8 +89,8 @@ delay cells, and SLVT cells with 60 ps of setup to spare become LVT. The derivat
 clock schedule, Scan), the breakdown of cells and power, the trials and the runs in runs/area_recovery.rst, and the
 review of the plan in doc/design_review.rst. The bypass ECO runs unchanged on the new routed database.
 
-Release 1.1 stays buildable from its tag: `git checkout v1.1 && make signoff` rebuilds and signs off 1.0 and 1.1
-from nothing.
+Release 1.1 stays buildable from its commit: `git checkout 9390f77 && make signoff` (tag v1.1) rebuilds and signs
+off 1.0 and 1.1 from nothing.
 
 | target | bound | 1.1 (r37, commit 26b44a1) | 1.2 (r44, commit 1cd7d3f; the same layout as r41) | state of 1.2 |
 |---|---|---|---|---|
@@ -191,15 +255,16 @@ The tools the project needs are the synthesis, layout, simulation and equivalenc
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks on the released and the patched sources, the flow through placement with its constraint and supply checks, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state check and a scan shift |
+| `make ci` | the test command: sign-off's lock, design and bench checks on the released and the patched sources, the flow through placement with its constraint and supply checks, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state check and a scan shift; for the 1.10 GHz grade, placement, its checks, equivalence and the early sign-off run |
 | `make route` | RTL to a routed database under build/ |
 | `make finish` | the ECO stage after routing, then fill, supplies, the final database and the merged GDS |
 | `make handoff` | the hand-off views in build/handoff/ from the final database, each read back before the target ends |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the whole sign-off and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the whole sign-off and the project's own checks, for release 1.2, the bypass ECO and the 1.10 GHz grade |
 | `make picture` | the layout picture of the final DEF |
 | `make ECO=bypass finish` (or any target above) | release 1.1: the ECO on the released layout, in build/eco; `make signoff` runs both releases |
 | `make bench-bypass` | sign-off's lock, design, bench, coverage and mutant checks on the patched sources |
 | `make ECO=bypass equivalence-incremental` | proves the ECO's incremental netlist equal to the patched RTL |
+| `make GRADE=1100mhz finish` (or any target above) | the 1.10 GHz grade from synthesis on, in build/grade_1100mhz, after the 1.00 GHz layout whose outline it keeps |
 | `make breakdown` | the layout's added cells by cause and the power by group, from the final netlist and the last sign-off run |
 
 The hand-off views (GDS, abstracts, Liberty at SS, TT and FF, SPEF, flat SDC for both modes, netlists with and
