@@ -169,6 +169,10 @@ file, constraints and configuration. The table above decides what the flow has t
 6. Judge at the tree stage and after global routing: the class table again at the tree stage, then the route
    stage's report, then sign-off's slack and electrical checks before any whole run.
 
+The plan above went to review as written. Since then the grade keeps release 1.2's die through the floorplan's
+frozen outline (the first build derived a die 0.432 um narrower from its own area), the ECO stage repairs hold to
+8 ps (G1), and the bench runs at 100 fs (G4).
+
 Review
 ------
 
@@ -220,4 +224,101 @@ build area and are not part of the project.
 Runs
 ----
 
-(filled in run by run)
+.. list-table:: Runs of the grade (ps at SS with 5% OCV; hold at FF)
+   :header-rows: 1
+
+   * - run
+     - what ran
+     - setup
+     - hold
+     - cells
+     - outcome
+   * - r48
+     - synthesis at 0.909 ns, then the released flow to the final database (commit f486288 state), the die
+       derived from the grade's synthesized area
+     - +12.1 route, +21.5 sign-off
+     - +6.3 route, +5.36 sign-off
+     - 62,983 at route, SLVT 7.7%
+     - setup met with no grade setting; hold under the +6.2 ps goal (G1); die 231.120 um wide, not release 1.2's
+       231.552 (the frozen check would fail)
+   * - r49
+     - the frozen outline (``FLOORPLAN_OUTLINE``), the ECO stage at an 8 ps hold margin (commit e8a7b1d's flow),
+       then sign-off, stopped after 31 minutes
+     - -56.3 place, +8.0 tree, +9.6 route
+     - +7.7 route, +8.2 after the ECO
+     - 62,525 at route, SLVT 9.1%; the ECO added 104 buffers and resized 3, 212 nets routed again
+     - every physical and timing check passed; all twelve bench runs failed at 1 ps precision, so power, drop,
+       coverage and mutants could not run (G4)
+   * - r50
+     - sign-off of r49's layout with the 100 fs bench, ``--record``
+     - +17.0 sign-off
+     - +8.1 sign-off
+     - 62,629 placed, SLVT 9.06%
+     - 25 checks pass, goals included (98.7 mW, drop 1.69%); bench 16 of 20, and coverage, mutants and gate
+       simulation fail on the same four runs (Bench at 0.909 ns)
+
+The tree stage closes the grade: the 207 misses after placement become +8.0 ps after the tree's setup repair,
+which sizes and swaps thresholds on the paths that need them (SLVT 14.1% after placement, 9.1% after the route
+stage's recovery). No grade-specific setting of the tree, repair or placement was needed, so the plan's fallbacks
+(a later clock at the product registers, register placement near the multipliers) were not used.
+
+Sign-off's r50 figures, in its own words::
+
+    PASS  slack        36 of 36 items passed, 536 s
+    PASS  power        8 of 8 items passed, 2042 s
+    PASS  ir           2 of 2 items passed, 2442 s
+    PASS  drc          3 of 3 items passed, 2510 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: bench_residual_msps=245.82 synth_cells=56078 die_area_um2=33510 ... power_mw=98.703 period_ns=0.909
+             setup_slack_ns=0.016969 hold_slack_ns=0.008102
+    SIGNOFF FAIL cnc_1100mhz (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim
+
+    goals: power_mw 98.703 (at most 100.9), hold_slack_ns 0.008102 (at least 0.0062),
+           placed_cells 62629 (at most 68400), die_area_um2 33510 (at most 33510)
+    ir: drop/VDD 0.87271 %, drop/VSS 1.6934 % (at most 3)
+    slack: setup/func/SS 0.016969 ns, u_rx_dec.u_datapath_i.times_1[0] to u_rx_dec.u_datapath_i.g_slot[4].slot_q[27]
+
+The own scripts on r49's layout (``make GRADE=1100mhz check-final check-slvt check-core-clock check-lanes
+equivalence-final scan-sim-final xcheck``) all pass: the floorplan and scan check (13 chains, balance 1 flop),
+SLVT 9.06% (under 25%), core_clk skew 51.1 / 31.4 ps and insertion 267.3 / 155.8 ps at SS / FF, port registers
+-11.3 to +14.5 ps from the mean, every lane bit -44.2 to -0.3 ps with insertion up to 146.2 ps, the final netlist
+equal to the patched RTL, a shift through all 13 chains, and the four-state check. ``make GRADE=1100mhz handoff``
+wrote and read back every view at SS, TT and FF.
+
+Layout cells by cause
+---------------------
+
+``scripts/layout_breakdown.py`` on r49's layout and r50's power table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - release 1.2 (r41)
+     - 1.10 GHz grade (r50)
+   * - synthesized logic cells (SRAMs aside)
+     - 56,682
+     - 56,078
+   * - hold buffers: SRAM inputs / shift paths / other
+     - 882 / 141 / 400
+     - 877 / 156 / 461
+   * - setup repair: buffers / gates rebuilt
+     - 2,884 / 517
+     - 3,512 / 800
+   * - placed instances
+     - 62,224
+     - 62,629
+
+Setup repair grows by 911 cells at the faster clock, and the hold buffers stay where release 1.2 left them, so the
+grade lands 405 cells above release 1.2 and 5,771 under its goal. Of the 98.7 mW, the SRAMs' estimate takes
+62.4 mW, the registers 18.4 mW, other logic 12.2 mW and the clock trees 5.5 mW; leakage is 2.1 mW.
+
+The 1.00 GHz grade
+------------------
+
+The shared scripts gained the grade's settings (the period variable, the SDC prefix, the frozen outline, the SLVT
+bound, the read-back period), and two changes that touch no result (an unused variable in the tree stage and the
+recovery's count of cells left under its floor). A build of the 1.00 GHz grade with them, in build/, gave final
+DEFs for cnc and cnc_bypass byte for byte equal to those of a build of the release 1.2 commit (2f5bee9) in a
+separate checkout, and so did every stage's DEF from placement on (compared with ``cmp``). The GDS files differ
+only in their time stamps (968 bytes of 91 MB, the same size).

@@ -306,6 +306,36 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 10,800 (sign-off)
+   * - r48
+     - f486288
+     - 1.10 GHz grade, first build to the final database, then sign-off's slack and electrical checks; die from the
+       grade's own area
+     - +21.5 (sign-off)
+     - 0
+     - +5.36 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 
+   * - r49
+     - e8a7b1d (flow)
+     - 1.10 GHz grade on the frozen outline, ECO hold margin 8 ps, to the final database; sign-off stopped after 31
+       minutes, every bench run failing at 1 ps precision
+     - +9.6 (route)
+     - 0
+     - +8.2 (ECO stage, FF)
+     - 0
+     - 0 (router)
+     - 
+   * - r50
+     - e8a7b1d
+     - 1.10 GHz grade, sign-off of r49's layout with the bench at 100 fs and ``--record``: 25 checks pass; bench,
+       coverage, mutants and gate simulation fail on four bench runs
+     - +17.0 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,809 (sign-off)
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -384,3 +414,10 @@ SIGNOFF PASS with 29 and 30 checks. The record is r44_release_1_2.
 r47 (commit 2f5bee9, "Release 1.2") is the whole ``make signoff`` from a clean checkout again, 52 minutes, exit 0:
 SIGNOFF PASS for cnc (29 checks) and cnc_bypass (30 checks), and every own script passes on both layouts, the
 scan check's balance verdict included (7 flops, under 8; ECO 11, under 14). Both final DEFs equal r41's and r44's.
+
+r48 to r50 are the 1.10 GHz speed grade, whose record is grade_1100mhz. r48 synthesized the patched sources at
+0.909 ns and ran the released flow unchanged: setup closed after the tree, and sign-off's hold at FF (+5.36 ps)
+missed the grade's +6.2 ps goal. r49 keeps release 1.2's die and repairs hold to 8 ps in the ECO stage. r50 signed
+off r49's layout with the bench at 100 fs and wrote the grade's rows of runs/signoff.csv: every physical, timing,
+power, drop and goal check passes, and four bench runs fail at 0.909 ns on the testbench's 1.00 GHz assumptions,
+open in signoff/pending.
