@@ -212,10 +212,12 @@ Four runs still fail at 0.909 ns, on the testbench's own assumptions of a 1.00 G
    * - convergence
      - "ant 0 residual power fell only from 468560 to 482035"
      - Not found. With the two causes above corrected in a scratch copy of the testbench (not committed), the
-       other three runs pass, and convergence passes at 0.909 ns on seeds 2 and 3, at 0.91, 0.95, 0.98 and 1.0 ns
-       on seed 1, and fails on seed 1 at 0.909, 0.92 and 0.93 ns. The RTL matches the reference model bit for bit
-       in every one of these runs; what fails is the run's own criterion, the residual power falling by three
-       times.
+       other three runs pass. Convergence then fails at 0.909 ns on seeds 1 and 4 of seeds 1 to 7, and on seed 1
+       also at 0.92 and 0.93 ns, while it passes at 0.91, 0.95 and 0.98 ns, and the released testbench at 1.0 ns
+       passes on all of seeds 1 to 8. The late residual power of the 28 antenna runs at 0.909 ns has a median
+       of 39,285, against 25,559 for the 32 at 1.0 ns. The RTL matches the reference model bit for bit in every
+       one of these runs; what fails is the run's own criterion, the residual power falling by three times, so
+       the adaptation converges more slowly at the grade's clock ratio for a reason still to be found.
 
 The testbench, like the RTL, stays as released for this job, so these four runs stay failing in the grade's
 configuration and open in signoff/pending. The scratch runs above were made with the simulator on a copy in the

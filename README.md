@@ -65,7 +65,9 @@ What stays open for the grade:
 - Four bench runs fail at 0.909 ns. Three are the testbench's own 1.00 GHz assumptions: it schedules transmit
   samples at 4000/4069 a core edge (270 Msps an antenna at 0.909 ns, beyond the specification's burst allowance),
   and counts the 50 ns core reset in whole periods (one edge too many at 0.909 ns). The convergence run fails on
-  seed 1 at 0.909 ns with the RTL matching the model bit for bit, and its cause was not found. The testbench stays
+  seed 1 at 0.909 ns with the RTL matching the model bit for bit. With the two testbench causes corrected in a
+  scratch copy, it still fails on 2 of 7 seeds at 0.909 ns (none of 8 at 1.0 ns), and the adaptation's late
+  residual power is about half as high again; the cause was not found. The testbench stays
   as released, so a bench for the grade's clock ratio is the next step before the grade can be signed off.
 - The bench needs a 100 fs precision at 0.909 ns (set in the grade's design file and configuration), since the
   testbench's own 1 ps rounds its half period.
