@@ -287,6 +287,28 @@ SLVT 9.06% (under 25%), core_clk skew 51.1 / 31.4 ps and insertion 267.3 / 155.8
 equal to the patched RTL, a shift through all 13 chains, and the four-state check. ``make GRADE=1100mhz handoff``
 wrote and read back every view at SS, TT and FF.
 
+r51: make signoff from a clean checkout
+---------------------------------------
+
+Run r51 is ``make signoff`` in a fresh clone of commit b1f0e8a with an empty build folder: the 1.00 GHz release
+and the bypass ECO, then the grade, each built to GDS and its hand-off views, signed off and put through the own
+scripts. It ended with exit 0 after 2 hours 46 minutes (a CI run shared the machine for its first 26 minutes).
+Its final DEFs equal those of the release 1.2 build (cnc and cnc_bypass) and of r49 (the grade), by SHA-256::
+
+    SIGNOFF PASS cnc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cnc_bypass: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN cnc_1100mhz (not signed off): 26 passed; open: bench, coverage, mutants, gatesim;
+                 not applicable: antenna, rebuilt, levels, faults
+    figures (cnc_1100mhz): power_mw=98.703 period_ns=0.909 setup_slack_ns=0.016969 hold_slack_ns=0.008102
+
+Every own script passed on all three layouts: the floorplan and scan checks, SLVT (5.83%, 5.82% and 9.06%), core_clk
+skew and insertion and the port registers at SS and FF, every lane bit, the equivalence of each final netlist and
+of the ECO's incremental netlist with their RTL, a shift through all 13 chains of each layout, and the four-state
+check. The grade's record check passed against r50's rows of runs/signoff.csv.
+
+The release bars (``--release``) were not run in this job: the grade's open rows fail them by definition, so no
+release 1.3 is made, and the two 1.00 GHz configurations, whose DEFs are release 1.2's, passed them in r45 and r46.
+
 Layout cells by cause
 ---------------------
 

@@ -336,6 +336,16 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 10,809 (sign-off)
+   * - r51
+     - b1f0e8a
+     - clean ``make signoff`` of all three: cnc PASS (29), cnc_bypass PASS (30), cnc_1100mhz OPEN (26; bench,
+       coverage, mutants, gatesim open); every own script passes; DEFs equal release 1.2's and r49's
+     - +17.0 (sign-off, grade)
+     - 0
+     - +8.1 (sign-off, FF, grade)
+     - 0
+     - 0 (sign-off drc)
+     - 10,809 (sign-off, grade)
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -421,3 +431,8 @@ missed the grade's +6.2 ps goal. r49 keeps release 1.2's die and repairs hold to
 off r49's layout with the bench at 100 fs and wrote the grade's rows of runs/signoff.csv: every physical, timing,
 power, drop and goal check passes, and four bench runs fail at 0.909 ns on the testbench's 1.00 GHz assumptions,
 open in signoff/pending.
+
+r51 (commit b1f0e8a) is the whole ``make signoff`` from a clean checkout with the three configurations, exit 0
+after 2 hours 46 minutes: SIGNOFF PASS for cnc (29 checks) and cnc_bypass (30 checks), SIGNOFF OPEN for
+cnc_1100mhz on its pending bench rows, and every own script passes on the three layouts. The record is
+grade_1100mhz.

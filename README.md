@@ -15,10 +15,14 @@ slave and a scan shift mode, delivered as a hard block with its hand-off views.
 - Release 1.2 (commit 2f5bee9, tag v1.2): `make signoff` from a clean checkout gave SIGNOFF PASS for
   signoff/cnc.toml (29 checks) and signoff/cnc_bypass.toml (30 checks), with every own script passing, in run r47;
   the release bars passed in runs r45 and r46.
+- Main (commit b1f0e8a and later): `make signoff` from a clean checkout exits 0 with SIGNOFF PASS for cnc (29
+  checks) and cnc_bypass (30 checks), their final DEFs still release 1.2's, and every own script passing on all
+  three layouts (run r51).
 - The 1.10 GHz grade (`make GRADE=1100mhz`): built, with its hand-off views, and **not signed off**. Its layout
-  passes every physical, timing, power and drop check and its goals (run r50), but four of the testbench's twenty
-  runs fail at the grade's 0.909 ns clock on the testbench's own 1.00 GHz assumptions, so sign-off's bench,
-  coverage, mutant and gate-simulation checks stay open in signoff/pending. No release 1.3 is made.
+  passes every physical, timing, power and drop check and its goals (runs r50 and r51), but four of the
+  testbench's twenty runs fail at the grade's 0.909 ns clock, three of them on the testbench's own 1.00 GHz
+  assumptions, so sign-off's bench, coverage, mutant and gate-simulation checks stay open in signoff/pending
+  (SIGNOFF OPEN in r51). No release 1.3 is made.
 - signoff/pending holds only the grade's open bench rows; the 1.00 GHz configurations have none.
 
 ## 1.10 GHz speed grade
@@ -59,7 +63,8 @@ closes them.
 | hand-off views, written and read back | pass | pass | pass | met |
 | bench at the grade's period, 20 runs | pass | pass (1.00 GHz) | 16 pass; offsets, core_reset, all_resets, convergence fail | open |
 | coverage, mutants, gate simulation | pass | pass | not judged: they need every bench run to pass | open |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL in r50 (25 passed; bench, coverage, mutants, gatesim); OPEN with the pending rows | open |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN in r51 (26 passed; bench, coverage, mutants, gatesim open) | open |
+| release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS (r45) | not run: the open rows fail them | open |
 
 What stays open for the grade:
 - Four bench runs fail at 0.909 ns. Three are the testbench's own 1.00 GHz assumptions: it schedules transmit
@@ -187,7 +192,9 @@ SRAM timing and power are estimates (10% derate, 0.8 mW per SRAM).
 
 Closed: every check of the sign-off command and every own check passes on one layout, from a clean checkout.
 The record file runs/signoff.csv holds the main figures that later runs are judged against; its cnc rows were
-written by r42 and its cnc_bypass rows by r43, both on the release 1.2 layout. signoff/pending is empty.
+written by r42 and its cnc_bypass rows by r43, both on the release 1.2 layout, and its cnc_1100mhz rows by r50 on
+the grade's layout. signoff/pending has no row for the 1.00 GHz configurations; its rows are the grade's open
+bench runs (see the grade's section).
 
 Closed in release 1.1: the sign-off's equiv check on the ECO netlist, which left 66 multiplier registers
 undecided in r29 to r34 after three attempts (the patched RTL's own netlist, synthesis built like the release's
