@@ -236,8 +236,8 @@ Runs
      - cells
      - outcome
    * - r48
-     - synthesis at 0.909 ns, then the released flow to the final database (commit f486288 state), the die
-       derived from the grade's synthesized area
+     - synthesis at 0.909 ns, then the released flow to the final database (the scripts of commit f486288, but
+       for its 8 ps ECO hold margin, added after this run), the die derived from the grade's synthesized area
      - +12.1 route, +21.5 sign-off
      - +6.3 route, +5.36 sign-off
      - 62,983 at route, SLVT 7.7%
@@ -308,6 +308,13 @@ check. The grade's record check passed against r50's rows of runs/signoff.csv.
 
 The release bars (``--release``) were not run in this job: the grade's open rows fail them by definition, so no
 release 1.3 is made, and the two 1.00 GHz configurations, whose DEFs are release 1.2's, passed them in r45 and r46.
+
+CI
+--
+
+``.ci/run`` from a clean clone of commit 98e4019 with an empty HOME, alone on the machine: 13 parts passed, 0
+failed, in 1,091 s (18.2 minutes), of which the grade's placement, checks, equivalence and early sign-off took
+about 7. An earlier run of commit b1f0e8a beside r51 passed the same 13 parts in 1,555 s.
 
 Layout cells by cause
 ---------------------

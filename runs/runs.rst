@@ -307,7 +307,7 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0 (sign-off drc)
      - 10,800 (sign-off)
    * - r48
-     - f486288
+     - f486288 (ECO hold margin 2 ps)
      - 1.10 GHz grade, first build to the final database, then sign-off's slack and electrical checks; die from the
        grade's own area
      - +21.5 (sign-off)

@@ -84,7 +84,8 @@ What stays open for the grade:
   to add.
 - CI runs the grade through placement with its floorplan and scan checks, equivalence and the early sign-off, and
   leaves out its bench (the same patched sources' bench runs at 1.00 GHz as `bench-bypass`), layout after
-  placement and sign-off.
+  placement and sign-off. A clean clone of commit 98e4019 with an empty HOME passed CI alone on the machine in
+  18.2 minutes (13 passed, 0 failed), close to the 20-minute budget; beside a whole sign-off run it took 26.
 
 ## Release 1.2: area recovery
 
