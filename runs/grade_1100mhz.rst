@@ -306,8 +306,9 @@ skew and insertion and the port registers at SS and FF, every lane bit, the equi
 of the ECO's incremental netlist with their RTL, a shift through all 13 chains of each layout, and the four-state
 check. The grade's record check passed against r50's rows of runs/signoff.csv.
 
-The release bars (``--release``) were not run in this job: the grade's open rows fail them by definition, so no
-release 1.3 is made, and the two 1.00 GHz configurations, whose DEFs are release 1.2's, passed them in r45 and r46.
+r52 is ``signoff run signoff/cnc.toml --release`` on r51's build (commit b1f0e8a): SIGNOFF PASS, 29 checks. The
+release bars were not run for cnc_bypass (its DEF is release 1.2's, which passed them in r46) nor for the grade,
+whose open rows fail them by definition, so no release 1.3 is made.
 
 CI
 --

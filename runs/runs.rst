@@ -436,3 +436,5 @@ r51 (commit b1f0e8a) is the whole ``make signoff`` from a clean checkout with th
 after 2 hours 46 minutes: SIGNOFF PASS for cnc (29 checks) and cnc_bypass (30 checks), SIGNOFF OPEN for
 cnc_1100mhz on its pending bench rows, and every own script passes on the three layouts. The record is
 grade_1100mhz.
+
+r52 (commit b1f0e8a, on the r51 build) is the release run of cnc, ``--release``: SIGNOFF PASS, 29 checks.

@@ -64,7 +64,7 @@ closes them.
 | bench at the grade's period, 20 runs | pass | pass (1.00 GHz) | 16 pass; offsets, core_reset, all_resets, convergence fail | open |
 | coverage, mutants, gate simulation | pass | pass | not judged: they need every bench run to pass | open |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN in r51 (26 passed; bench, coverage, mutants, gatesim open) | open |
-| release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS (r45) | not run: the open rows fail them | open |
+| release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS (r45; cnc again in r52 at b1f0e8a) | not run: the open rows fail them | open |
 
 What stays open for the grade:
 - Four bench runs fail at 0.909 ns. Three are the testbench's own 1.00 GHz assumptions: it schedules transmit
