@@ -346,6 +346,15 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 10,809 (sign-off, grade)
+   * - r52
+     - b1f0e8a
+     - release run of cnc (``--release``) on the r51 layout: SIGNOFF PASS, 29 checks
+     - +20.0 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,784 (sign-off)
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own

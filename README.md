@@ -15,7 +15,7 @@ slave and a scan shift mode, delivered as a hard block with its hand-off views.
 - Release 1.2 (commit 2f5bee9, tag v1.2): `make signoff` from a clean checkout gave SIGNOFF PASS for
   signoff/cnc.toml (29 checks) and signoff/cnc_bypass.toml (30 checks), with every own script passing, in run r47;
   the release bars passed in runs r45 and r46.
-- Main (commit b1f0e8a and later): `make signoff` from a clean checkout exits 0 with SIGNOFF PASS for cnc (29
+- Main (commit b1f0e8a; the later commits change only records): `make signoff` from a clean checkout exits 0 with SIGNOFF PASS for cnc (29
   checks) and cnc_bypass (30 checks), their final DEFs still release 1.2's, and every own script passing on all
   three layouts (run r51).
 - The 1.10 GHz grade (`make GRADE=1100mhz`): built, with its hand-off views, and **not signed off**. Its layout
@@ -23,7 +23,8 @@ slave and a scan shift mode, delivered as a hard block with its hand-off views.
   testbench's twenty runs fail at the grade's 0.909 ns clock, three of them on the testbench's own 1.00 GHz
   assumptions, so sign-off's bench, coverage, mutant and gate-simulation checks stay open in signoff/pending
   (SIGNOFF OPEN in r51). No release 1.3 is made.
-- signoff/pending holds only the grade's open bench rows; the 1.00 GHz configurations have none.
+- signoff/pending holds only the grade's rows: its four failing bench runs, and the coverage, mutant and
+  gate-simulation checks that fail on those runs. The 1.00 GHz configurations have none.
 
 ## 1.10 GHz speed grade
 
