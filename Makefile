@@ -13,8 +13,9 @@ BUILD        := build
 ECO ?=
 # Speed grade
 # GRADE=1100mhz builds the 1.10 GHz grade: release 1.1's function (rtl/ and tb/ with eco/bypass.patch
-# applied, in the grade's own copy) implemented afresh, from synthesis on, at the grade's core period, with
-# its own constraints (constraints/cnc_GRADE_*.sdc), design file, sign-off configuration and build folder.
+# applied, in the grade's own copy, whose testbench also takes grades/GRADE_bench.patch) implemented
+# afresh, from synthesis on, at the grade's core period, with its own constraints
+# (constraints/cnc_GRADE_*.sdc), design file, sign-off configuration and build folder.
 # It takes no ECO, and its frozen outline, pins and pin order are those of the 1.00 GHz grade's final DEF.
 GRADE ?=
 ifneq ($(GRADE),)
@@ -97,12 +98,14 @@ endef
         bench-bypass release-synth release-finish equivalence-incremental breakdown
 
 # Patched sources of an ECO, made from rtl/, tb/ and the patch on every call; a copy that is already the
-# same is left in place, so that a run reading it is not disturbed.
+# same is left in place, so that a run reading it is not disturbed. A grade's testbench also takes the
+# grade's own patch (grades/GRADE_bench.patch), which makes it run at the grade's core period.
 eco-sources:
 	rm -rf $(ECO_SOURCES).new
 	mkdir -p $(ECO_SOURCES).new
 	cp -r rtl tb $(ECO_SOURCES).new/
 	patch -d $(ECO_SOURCES).new -p1 --quiet --no-backup-if-mismatch < eco/$(or $(ECO),bypass).patch
+	$(if $(GRADE),patch -d $(ECO_SOURCES).new -p1 --quiet --no-backup-if-mismatch < grades/$(GRADE)_bench.patch)
 	if diff -r -q $(ECO_SOURCES).new $(ECO_SOURCES) > /dev/null 2>&1; then rm -rf $(ECO_SOURCES).new; \
 	else rm -rf $(ECO_SOURCES) && mv $(ECO_SOURCES).new $(ECO_SOURCES); fi
 
