@@ -264,17 +264,35 @@ coefficients:
 	python3 scripts/decimator_coefficients.py --check
 
 # Continuous integration: every part runs, and the target fails if any did. The speed grade goes through
-# placement with its own constraints, floorplan and scan checks, equivalence and early sign-off.
+# placement with its own constraints, floorplan and scan checks, equivalence, early sign-off and its bench.
+# The 1.00 GHz parts and the grade's run side by side, each in order, since they share no build folder;
+# each part's output goes to its own log, printed when both are done.
 GRADES        := 1100mhz
-CI_GRADE_JOBS := place check-floor equivalence early
+CI_GRADE_JOBS := place check-floor equivalence early bench
+CI_MAIN       := coefficients bench bench-bypass place check-floor equivalence early xcheck scan-sim
+CI_LOGS       := $(BUILD)/ci
 
 ci:
-	@passed=0; failed=0; \
-	for target in coefficients bench bench-bypass place check-floor equivalence early xcheck scan-sim \
-			$(foreach grade,$(GRADES),$(addprefix GRADE=$(grade):,$(CI_GRADE_JOBS))); do \
-		echo "== $$target"; \
-		case $$target in GRADE=*) args="$${target%%:*} $${target#*:}";; *) args=$$target;; esac; \
-		if $(MAKE) $$args; then passed=$$((passed + 1)); else echo "FAILED: $$target"; failed=$$((failed + 1)); fi; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	run_parts() { \
+		for target in "$$@"; do \
+			case $$target in GRADE=*) args="$${target%%:*} $${target#*:}";; *) args=$$target;; esac; \
+			log=$(CI_LOGS)/$$(echo "$$target" | tr ':=' '__').log; \
+			echo "== $$target: started $$(date +%T)"; \
+			if $(MAKE) $$args > $$log 2>&1; then echo "passed $$target" >> $$log.result; \
+			else echo "FAILED $$target" >> $$log.result; fi; \
+			echo "== $$target: $$(cat $$log.result) at $$(date +%T)"; \
+		done; \
+	}; \
+	run_parts $(CI_MAIN) & \
+	run_parts $(foreach grade,$(GRADES),$(addprefix GRADE=$(grade):,$(CI_GRADE_JOBS))) & \
+	wait; \
+	passed=0; failed=0; \
+	for target in $(CI_MAIN) $(foreach grade,$(GRADES),$(addprefix GRADE=$(grade):,$(CI_GRADE_JOBS))); do \
+		log=$(CI_LOGS)/$$(echo "$$target" | tr ':=' '__').log; \
+		echo "== $$target"; cat $$log; \
+		if grep -q '^passed' $$log.result 2>/dev/null; then passed=$$((passed + 1)); \
+		else echo "FAILED: $$target"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -340,6 +358,8 @@ handoff: clock-tables
 # Sign-off
 # Cores the sign-off command may use, pinned so that runs repeat.
 SIGNOFF_JOBS ?= 8
+# More options of each whole sign-off run of the signoff target: --release for a release's run
+SIGNOFF_FLAGS ?=
 OWN_CHECKS   := check-final check-slvt check-core-clock check-lanes equivalence-final scan-sim-final xcheck
 # Everything is rebuilt from nothing: release 1.0, then the 1.1 ECO on its layout, then each speed grade,
 # whose frozen outline is read from the 1.00 GHz layout. Each is signed off with its own configuration and
@@ -348,14 +368,14 @@ OWN_CHECKS   := check-final check-slvt check-core-clock check-lanes equivalence-
 signoff: clean
 	status=0; \
 	$(MAKE) ECO= finish handoff || status=1; \
-	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) signoff/cnc.toml || status=1; \
+	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/cnc.toml || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) ECO= $$check || status=1; done; \
 	$(MAKE) ECO=bypass finish handoff || status=1; \
-	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) signoff/cnc_bypass.toml || status=1; \
+	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/cnc_bypass.toml || status=1; \
 	for check in $(OWN_CHECKS) equivalence-incremental; do $(MAKE) ECO=bypass $$check || status=1; done; \
 	for grade in $(GRADES); do \
 		$(MAKE) GRADE=$$grade finish handoff || status=1; \
-		$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) signoff/cnc_$$grade.toml || status=1; \
+		$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/cnc_$$grade.toml || status=1; \
 		for check in $(OWN_CHECKS); do $(MAKE) GRADE=$$grade $$check || status=1; done; \
 	done; \
 	exit $$status
