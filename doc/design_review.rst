@@ -315,9 +315,11 @@ the sign-off command. The last column names the test or run that covers each fin
      - high
      - The cause is the testbench's 1 ps precision, which rounds its 0.4545 ns half period to 0.455 ns while its
        reference counts edges at 0.909 ns; the grade's bench runs at 100 fs (design file and configuration), and
-       the workload passes. Four runs still fail at 0.909 ns on the testbench's own 1.00 GHz assumptions (run
-       record, Bench at 0.909 ns), and stay open.
-     - sign-off bench, power and ir on the grade; r50
+       the workload passes. Four more runs failed at 0.909 ns on the testbench's own assumptions (run record,
+       Bench at 0.909 ns): its transmit rate and core reset length, its leakage lag taken from the transmit
+       count at each lane sample, and its edge count from an unrounded first edge. The grade's testbench
+       patch (grades/1100mhz_bench.patch) corrects the four, and every run passes.
+     - sign-off bench, power and ir on the grade; r50; r53 with the grade's testbench
    * - G5
      - The frozen check reads the 1.00 GHz grade's final DEF, which no target of the grade built, and
        ``make signoff`` did not build or sign off the grade.

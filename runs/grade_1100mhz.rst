@@ -192,14 +192,15 @@ reference model counts core edges at exactly 0.909 ns, so the two part by one ed
 At 100 fs, set in the design file's bench and the configuration's bypass runs, the workload passes with the same
 residual rate as at 1.0 ns (245.82 Msps) in the simulator and in sign-off. The testbench itself is unchanged.
 
-Four runs still fail at 0.909 ns, on the testbench's own assumptions of a 1.00 GHz core clock:
+With the released testbench, four runs still fail at 0.909 ns, on its own assumptions of a 1.00 GHz core clock
+(r50, r51):
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - sign-off's first message
-     - cause found
+     - cause
    * - offsets
      - "window of index 459/459 undecided from the bench timing"
      - The transmit driver schedules ``(edge * 4000) / 4069`` samples by each core edge, which is 245.76 Msps an
@@ -211,17 +212,72 @@ Four runs still fail at 0.909 ns, on the testbench's own assumptions of a 1.00 G
        where 55 pass, so its epoch starts one edge late and it pairs BASE one sample off.
    * - convergence
      - "ant 0 residual power fell only from 468560 to 482035"
-     - Not found. With the two causes above corrected in a scratch copy of the testbench (not committed), the
-       other three runs pass. Convergence then fails at 0.909 ns on seeds 1 and 4 of seeds 1 to 7, and on seed 1
-       also at 0.92 and 0.93 ns, while it passes at 0.91, 0.95 and 0.98 ns, and the released testbench at 1.0 ns
-       passes on all of seeds 1 to 8. The late residual power of the 28 antenna runs at 0.909 ns has a median
-       of 39,285, against 25,559 for the 32 at 1.0 ns. The RTL matches the reference model bit for bit in every
-       one of these runs; what fails is the run's own criterion, the residual power falling by three times, so
-       the adaptation converges more slowly at the grade's clock ratio for a reason still to be found.
+     - The testbench's leakage path, below.
 
-The testbench, like the RTL, stays as released for this job, so these four runs stay failing in the grade's
-configuration and open in signoff/pending. The scratch runs above were made with the simulator on a copy in the
-build area and are not part of the project.
+The convergence run's cause, found after r51: the testbench makes each lane sample's leakage from the
+pre sample ``pre_log[a].size() - 32`` (and ``- 36``), the number of samples of the antenna sent by the time the
+lane sample is made. Where the antenna's transmit slots fall within a core period of the lane's edges, that count
+steps between two values from one lane sample to the next, so the leakage lag alternates by one sample. The
+canceller pairs each set with a fixed history index after its load (specification, Read index and noise), as a
+real converter path would, so an alternating lag is a channel that no fixed filter cancels. A scratch copy of the
+testbench that printed ``pre_log[a].size()`` minus the lane index for every lane sample showed it on seed 1: at
+0.909 ns antennas 0, 1 and 3 alternated (809/3,123, 2,359/1,574 and 917/3,015 samples of the last 16 us at each
+value) and antenna 2 held one value; the two that failed the run's criterion were antennas 1 and 3, and
+antenna 2 settled lowest (39,285). At 1.0 ns on the same seed only antenna 2 alternated (2,114/1,819), and it
+settled at 92,727 against about 25,000 for the others, which still passed the criterion by 4.3 times. Whether an
+antenna alternates depends on the phases of the clocks, so on the period and the seed; this fits the earlier
+scratch runs in which seed 1 failed at 0.909, 0.92 and 0.93 ns and passed at 0.91, 0.95 and 0.98 ns, though the
+lag was not printed for those.
+
+With the three causes corrected, one more run failed, convergence with seed 11 at 0.909 ns: "ant 0 output 906
+... 13 core cycles after the arrival of set 3630 instead of 12", once on each antenna, 909 sets apart, which is
+the beat of the lane and core clocks (909 x 4.069 ns = 4,069 x 0.909 ns). The testbench's model counts core
+edges from its chosen phase ``core_start_ns``, but the simulator rounds that delay to the 100 fs precision, up
+to 50 fs away. Where a lane edge meets a core edge in the simulation, the core's synchronizer takes the old write
+pointer, and the model, 50 fs off, put the edge after the write. At 1.0 ns and 1 ps every phase is on the grid,
+so the released testbench never meets this.
+
+The grade's testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade's testbench is the released one with the bypass patch and a patch of its own, grades/1100mhz_bench.patch,
+which ``make GRADE=1100mhz eco-sources`` applies to the grade's copy; tb/ is unchanged and the 1.00 GHz grades
+still run the released testbench. The patch:
+
+- schedules 4 transmit samples each 4.069 ns from the core period, 245.76 Msps an antenna at any period;
+- holds a core reset for the whole number of edges by which it plans the reset, at least 50 ns;
+- counts core edges from the first edge as simulated;
+- keeps each antenna's leakage lag in samples (transmit count minus lane index) and takes it again only when the
+  count has moved by two or more (a pump, a burst, a pause of the streams), not by the one-sample steps above.
+
+At a 1.0 ns period and 1 ps precision the first three give the released stimulus and checks unchanged; the fourth
+changes the leakage data of the runs with leakage, not their checks. The checks, the reference model and every
+criterion are the released ones, including convergence's threefold fall of the residual power.
+
+Scratch runs of the patched testbench in the simulator (build area, not part of the project), every run with the
+signoff's plusargs and more seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - runs
+     - result
+   * - the fifteen runs of the configuration (twelve of the design file, three bypass runs), at 0.909 and at 1.0 ns
+     - 30
+     - all pass
+   * - convergence, seeds 1 to 30 at 0.909 ns and 1 to 12 at 1.0 ns
+     - 43
+     - all pass; early over late residual power at least 4.99 (median 9.98) over 124 antenna runs at 0.909 ns,
+       at least 6.29 (median 11.16) over 52 at 1.0 ns
+   * - offsets, core_reset, all_resets, bursts, lanes, freeze, workload, bypass_resets, seeds 3 to 6, 8 and 9, at
+       0.909 ns
+     - 48
+     - all pass
+
+For comparison, the testbench with only the first two corrections gave at least 1.30 (five antenna runs under
+3) over seeds 1 to 12 at 0.909 ns, and the released stimulus at 1.0 ns at least 3.47 over seeds 1 to 12, with a
+worst late power of 113,071 where the patched testbench's is 47,710.
 
 Runs
 ----

@@ -22,7 +22,7 @@ cnc_1100mhz,exceptions,7
 cnc_1100mhz,hold_slack_ns,0.008102
 cnc_1100mhz,max_delays_ns,3.618
 cnc_1100mhz,period_ns,0.909
-cnc_1100mhz,power_mw,98.7033
+cnc_1100mhz,power_mw,98.5113
 cnc_1100mhz,setup_slack_ns,0.016969
 cnc_1100mhz,synth_cells,56078
 cnc_1100mhz,timed_endpoints,66970

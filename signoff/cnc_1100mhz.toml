@@ -7,7 +7,8 @@ design = "design_1100mhz.json"
 
 # The bypass tests run beside the release's twelve runs, which fill the design's bench list. Sign-off runs every
 # bench run at the grade's period, 0.909 ns, whose half period needs a precision finer than 1 ps: the design file
-# and these runs take 100 fs, which the testbench's own 1 ps would round to 0.455 ns.
+# and these runs take 100 fs, which the testbench's own 1 ps would round to 0.455 ns. The testbench is the
+# grade's copy, with grades/1100mhz_bench.patch applied for the grade's clock ratio.
 [[extra_bench]]
 top = "cnc_tb"
 files = ["build/grade_1100mhz/src/tb/cnc_model.sv", "build/grade_1100mhz/src/tb/cnc_tb_tests.sv", "build/grade_1100mhz/src/tb/cnc_tb.sv"]
