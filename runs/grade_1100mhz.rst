@@ -279,6 +279,21 @@ For comparison, the testbench with only the first two corrections gave at least 
 3) over seeds 1 to 12 at 0.909 ns, and the released stimulus at 1.0 ns at least 3.47 over seeds 1 to 12, with a
 worst late power of 113,071 where the patched testbench's is 47,710.
 
+Mutants at 0.909 ns
+~~~~~~~~~~~~~~~~~~~
+
+r53's mutant check passed (86.7% of the draw of 30, 85.0% of the control draw of 20, by the design's own bench),
+with seven survivors where cnc_bypass, the same patched RTL at 1.0 ns, has six (r51). The six are the same
+mutants (6, 8 and 11 of the draw, 91, 103 and 108 of the control draw; doc/verification.rst gives the bound that
+keeps each from the ports). The seventh, mutant 17, sets bit 1 of the reset value of the first stage of lane 1's
+read-pointer synchronizer (cnc_sync.sv, line 15, in u_lane1.u_fifo.u_sync_rd_ptr): after a lane reset the write
+side then sees a read pointer three ahead for one lane cycle. At 1.0 ns the lanes run catches it ("FIFO overflow
+behind lane 1, pass 2: STATUS sticky bits 0010, expected 1010"). Sign-off's mutant build run again by hand at
+0.909 ns: the lanes run passes with it on seeds 1, 3 and 5 and catches it on seeds 2, 4 and 6 with the same
+message, so whether the wrong value reaches the overflow status depends on the phase of the lane reset against
+the clocks. The grade's design file therefore adds a lanes run with seed 2, which passes without a mutant (in the
+simulator and in sign-off) and leaves the six known survivors as they were.
+
 Runs
 ----
 

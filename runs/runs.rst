@@ -355,6 +355,16 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 10,784 (sign-off)
+   * - r53
+     - 5913010
+     - 1.10 GHz grade, whole sign-off of the r49 layout with the grade's testbench and ``--record``: SIGNOFF PASS,
+       29 checks
+     - +17.0 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,809 (sign-off)
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -447,3 +457,9 @@ cnc_1100mhz on its pending bench rows, and every own script passes on the three 
 grade_1100mhz.
 
 r52 (commit b1f0e8a, on the r51 build) is the release run of cnc, ``--release``: SIGNOFF PASS, 29 checks.
+
+r53 (the tree of commit 5913010, committed as the run began, on the build of r49's layout) is the grade's whole sign-off with its own testbench
+(grades/1100mhz_bench.patch) and ``--record``: SIGNOFF PASS with 29 checks, the bench, coverage, mutant and
+gate-simulation checks included, in 53 minutes beside a CI run. It renewed the grade's power row of
+runs/signoff.csv (98.51 mW, from the workload's new leakage data); every other figure equals r50's. The record is
+grade_1100mhz.

@@ -5,10 +5,13 @@
 include = "signoff/cnc_1100mhz.limits.toml"
 design = "design_1100mhz.json"
 
-# The bypass tests run beside the release's twelve runs, which fill the design's bench list. Sign-off runs every
+# The bypass tests run beside the design's bench list. Sign-off runs every
 # bench run at the grade's period, 0.909 ns, whose half period needs a precision finer than 1 ps: the design file
 # and these runs take 100 fs, which the testbench's own 1 ps would round to 0.455 ns. The testbench is the
-# grade's copy, with grades/1100mhz_bench.patch applied for the grade's clock ratio.
+# grade's copy, with grades/1100mhz_bench.patch applied for the grade's clock ratio. The design file's list adds
+# a lanes run with seed 2 to the release's twelve: at 0.909 ns the default seed's lane reset falls where a wrong
+# reset value of a FIFO's read-pointer synchronizer does not reach the overflow status, and seed 2's does (run
+# record, Mutants at 0.909 ns).
 [[extra_bench]]
 top = "cnc_tb"
 files = ["build/grade_1100mhz/src/tb/cnc_model.sv", "build/grade_1100mhz/src/tb/cnc_tb_tests.sv", "build/grade_1100mhz/src/tb/cnc_tb.sv"]
