@@ -291,8 +291,10 @@ side then sees a read pointer three ahead for one lane cycle. At 1.0 ns the lane
 behind lane 1, pass 2: STATUS sticky bits 0010, expected 1010"). Sign-off's mutant build run again by hand at
 0.909 ns: the lanes run passes with it on seeds 1, 3 and 5 and catches it on seeds 2, 4 and 6 with the same
 message, so whether the wrong value reaches the overflow status depends on the phase of the lane reset against
-the clocks. The grade's design file therefore adds a lanes run with seed 2, which passes without a mutant (in the
-simulator and in sign-off) and leaves the six known survivors as they were.
+the clocks. The grade's configuration therefore adds a lanes run with seed 2 to its extra runs, which passes
+without a mutant (in the simulator and in sign-off), catches mutant 17 (r55) and leaves the six known survivors as
+they were. It stood first in the design file's bench list (commit edc974e), which the specification's limits hold
+to 12 runs, and r55's design check failed on it; it moved to the configuration's extra runs.
 
 Runs
 ----
@@ -380,6 +382,45 @@ check. The grade's record check passed against r50's rows of runs/signoff.csv.
 r52 is ``signoff run signoff/cnc.toml --release`` on r51's build (commit b1f0e8a): SIGNOFF PASS, 29 checks. The
 release bars were not run for cnc_bypass (its DEF is release 1.2's, which passed them in r46) nor for the grade,
 whose open rows fail them by definition, so no release 1.3 is made.
+
+r53 to r55: the grade signed off
+--------------------------------
+
+r53 is the grade's whole sign-off on r49's layout (the build of r51's DEF) with the grade's testbench and
+``--record``, at the tree of commit 5913010: SIGNOFF PASS with 29 checks in 53 minutes, beside a CI run::
+
+    PASS  bench        20 of 20 items passed
+    PASS  coverage     3 of 3 items passed      lines 97.8%, branches 96.8% by the design's own bench
+    PASS  mutants      2 of 2 items passed      86.7% of the draw, 85.0% of the control draw
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        5 of 5 items passed
+    figures: bench_residual_msps=245.82 power_mw=98.511 period_ns=0.909 setup_slack_ns=0.016969 hold_slack_ns=0.008102
+    SIGNOFF PASS cnc_1100mhz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its one renewed record row is the power, 98.51 mW against r50's 98.70 mW: the leakage data of the workload changed
+with the testbench's steady lag. Its seventh mutant survivor led to the lanes run with seed 2 (Mutants at 0.909
+ns).
+
+r54 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 5361b57, 98 minutes: SIGNOFF PASS with
+the release bars for cnc (29 checks) and cnc_bypass (30 checks); the three final DEFs equal r51's by SHA-256; every
+own script passed on the three layouts (floorplan and scan, SLVT 5.83% and 9.06% for the 1.00 GHz and grade
+layouts, core_clk skew and insertion, port registers, every lane bit, equivalence of each final netlist and of the
+ECO's incremental netlist, a shift through all 13 chains, the four-state check with 925 residuals). The lanes run
+with seed 2 (commit edc974e) was pulled into r54's checkout about three minutes after the grade's own sign-off had
+started there, so that run was stopped, and make ended with status 2 for it.
+
+r55 is ``signoff run signoff/cnc_1100mhz.toml --release`` on r54's build, at commit edc974e::
+
+    FAIL  design       13 of 14 items passed
+            fail bench/runs: 13 runs (at most 12)
+    PASS  bench        21 of 21 items passed
+    PASS  gatesim      26 of 26 items passed
+    PASS  mutants      2 of 2 items passed      mutant 17 caught by test=lanes,seed=2; six survivors
+    SIGNOFF FAIL cnc_1100mhz (not signed off): 29 passed; failed: design
+
+Every other check passed. The thirteenth run moved from the design file to the configuration's extra runs, where
+the bypass runs stand, and the design check then passed on its own (``--only lock,design``). The release run is
+made again as r56 on the same build.
 
 CI
 --

@@ -365,6 +365,26 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 10,809 (sign-off)
+   * - r54
+     - 5361b57
+     - clean ``make signoff SIGNOFF_FLAGS=--release``: cnc PASS (29), cnc_bypass PASS (30) with the release bars;
+       the grade's own sign-off stopped (see below); every own script passes on the three layouts; DEFs equal r51's
+     - +20.0 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,784 (sign-off)
+   * - r55
+     - edc974e
+     - 1.10 GHz grade, ``--release`` on the r54 build: SIGNOFF FAIL on one design item, 13 bench runs in the
+       design file where at most 12 are allowed; 29 checks pass
+     - +17.0 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,809 (sign-off)
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -463,3 +483,13 @@ r53 (the tree of commit 5913010, committed as the run began, on the build of r49
 gate-simulation checks included, in 53 minutes beside a CI run. It renewed the grade's power row of
 runs/signoff.csv (98.51 mW, from the workload's new leakage data); every other figure equals r50's. The record is
 grade_1100mhz.
+
+r54 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 5361b57 with an empty build folder, 98
+minutes: SIGNOFF PASS with the release bars for cnc (29 checks) and cnc_bypass (30 checks), and every own script
+passing on the three layouts, whose final DEFs equal r51's by SHA-256. Commit edc974e, which adds a lanes run to the
+grade's design file, was pulled into the clone about three minutes after the grade's own sign-off had started, and
+may have read the design file before or after the change; it was stopped, and make exits with status 2 for
+it. The grade's own scripts ran after it on the unchanged layout and passed. r55 is the grade's sign-off with the
+release bars on r54's build at commit edc974e: SIGNOFF FAIL on one item of the design check, the thirteenth
+bench run that edc974e put into the design file (at most 12); every other check passed, mutant 17 caught by the
+new run. The run moved to the configuration's extra runs. The record is grade_1100mhz.

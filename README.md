@@ -15,16 +15,15 @@ slave and a scan shift mode, delivered as a hard block with its hand-off views.
 - Release 1.2 (commit 2f5bee9, tag v1.2): `make signoff` from a clean checkout gave SIGNOFF PASS for
   signoff/cnc.toml (29 checks) and signoff/cnc_bypass.toml (30 checks), with every own script passing, in run r47;
   the release bars passed in runs r45 and r46.
-- Main (commit b1f0e8a; the later commits change only records): `make signoff` from a clean checkout exits 0 with SIGNOFF PASS for cnc (29
-  checks) and cnc_bypass (30 checks), their final DEFs still release 1.2's, and every own script passing on all
-  three layouts (run r51).
-- The 1.10 GHz grade (`make GRADE=1100mhz`): built, with its hand-off views, and **not signed off**. Its layout
-  passes every physical, timing, power and drop check and its goals (runs r50 and r51), but four of the
-  testbench's twenty runs fail at the grade's 0.909 ns clock, three of them on the testbench's own 1.00 GHz
-  assumptions, so sign-off's bench, coverage, mutant and gate-simulation checks stay open in signoff/pending
-  (SIGNOFF OPEN in r51). No release 1.3 is made.
-- signoff/pending holds only the grade's rows: its four failing bench runs, and the coverage, mutant and
-  gate-simulation checks that fail on those runs. The 1.00 GHz configurations have none.
+- Main: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 5361b57 (run r54) gave SIGNOFF PASS
+  with the release bars for cnc (29 checks) and cnc_bypass (30 checks), their final DEFs still release 1.2's, and
+  every own script passed on all three layouts. make ended r54 with status 2, because its own sign-off of the
+  grade was stopped when commit edc974e (one more bench run for the grade) was pulled into its checkout.
+- The 1.10 GHz grade: SIGNOFF PASS with 29 checks in r53, with the grade's testbench (commit 5913010). Its release
+  run r55 (commit edc974e, on r54's build) passed every check but one item of the design check: edc974e had put a
+  thirteenth run into the grade's design file, which holds at most 12. The run now stands in the configuration's
+  extra runs; the grade's release run is being made again on the same build, and release 1.3 waits for it.
+- signoff/pending is empty: no configuration has an open item.
 
 ## 1.10 GHz speed grade
 
@@ -37,6 +36,15 @@ period set once in constraints/cnc_1100mhz.tcl) and configuration (signoff/cnc_1
 scripts; the 1.00 GHz build still gives release 1.2's final DEFs byte for byte. The measurement, goals, plan,
 review and runs are in runs/grade_1100mhz.rst, and the review's findings in doc/design_review.rst.
 
+The grade's testbench is the released one (tb/, unchanged) with the bypass patch and the grade's own patch,
+grades/1100mhz_bench.patch, applied in the grade's build folder. The released testbench assumes a 1.00 GHz core
+clock in four ways, each of which fails a run at 0.909 ns: its transmit rate (4000 samples each 4069 core edges),
+its core reset length, its edge count from an unrounded first edge, and a leakage lag taken from the transmit
+count at each lane sample, which alternates by one sample with the clocks' phase and kept the convergence run from
+converging (runs/grade_1100mhz.rst, Bench at 0.909 ns). The patch corrects the four and changes no check or
+criterion; the grade's bench list adds one lanes run (seed 2), which catches a mutant that the twelve runs let
+through at 0.909 ns.
+
 The released flow closes the grade's timing without grade-specific settings beyond the frozen outline and an 8 ps
 hold margin in the ECO stage: after placement 207 endpoints miss 0.909 ns by up to 56.3 ps, mostly in the
 decimators and the multipliers' product stage, and repair after the tree (sizing and SLVT where the paths need it)
@@ -44,7 +52,7 @@ closes them.
 
 ![1.10 GHz grade, r50](runs/layout_1100mhz.png)
 
-| target | bound | release 1.2 (r44, commit 1cd7d3f) | 1.10 GHz grade (r50, commit e8a7b1d) | state of the grade |
+| target | bound | release 1.2 (r44, commit 1cd7d3f) | 1.10 GHz grade (r53, commit 5913010; r55, commit edc974e) | state of the grade |
 |---|---|---|---|---|
 | core_clk period, func | 1.000 / 0.909 ns | 1.000 ns | 0.909 ns | |
 | setup at SS, func | slack >= 0 | +20.0 ps | +17.0 ps | met |
@@ -56,25 +64,29 @@ closes them.
 | transmit and residual port registers from the mean, SS and FF | within 40 ps | -8.5 to +10.3 ps (r41) | -11.3 to +14.5 ps (own script) | met |
 | SLVT share | under 25% (grade), 8.2% (1.2 goal) | 5.8% | 9.06% (own script) | met |
 | placed instances | at most 68,400 (grade goal) | 62,224 | 62,629 | met |
-| power at TT with the workload | at most 100.9 mW (grade goal) | 91.7 mW | 98.7 mW | met |
+| power at TT with the workload | at most 100.9 mW (grade goal) | 91.7 mW | 98.5 mW (r53; 98.7 mW in r50 with the released testbench's leakage data) | met |
 | static drop, worst rail | under 3% | 1.00% | 1.69% (VSS) | met |
 | frozen ports, pins, pin order, outline against release 1.2 | unchanged | | unchanged | met |
 | DRC, LVS, electrical, equivalence, crossings, rtl, goals (sign-off) | pass | pass | pass | met |
 | own scripts: floorplan and scan, SLVT, skew and insertion, lanes, port registers, equivalence, scan shift, four-state | pass | pass | pass (r50 layout) | met |
 | hand-off views, written and read back | pass | pass | pass | met |
-| bench at the grade's period, 20 runs | pass | pass (1.00 GHz) | 16 pass; offsets, core_reset, all_resets, convergence fail | open |
-| coverage, mutants, gate simulation | pass | pass | not judged: they need every bench run to pass | open |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN in r51 (26 passed; bench, coverage, mutants, gatesim open) | open |
-| release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS (r45; cnc again in r52 at b1f0e8a) | not run: the open rows fail them | open |
+| bench at the grade's period | pass | pass (1.00 GHz) | every run passes with the grade's testbench (r53: 15 runs, 20 items; r55: 16 runs, 21 items) | met |
+| coverage, lines / branches | 90% | 98.1% / 97.1% (1.0) | 97.8% / 96.8% (r53) | met |
+| mutants, draw / control | 85% / 70% | 90% / 85% (1.0) | 86.7% / 85.0% by the design's own bench in r53 (seven survivors) and r55 (six, the added lanes run catching the seventh) | met |
+| gate simulation | pass | pass | pass, 24 items (r53) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (r53) | met |
+| release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS (r45; r54 at 5361b57) | r55: SIGNOFF FAIL on one design item (13 bench runs in the design file, at most 12), every other check passing; run again | open |
 
-What stays open for the grade:
-- Four bench runs fail at 0.909 ns. Three are the testbench's own 1.00 GHz assumptions: it schedules transmit
-  samples at 4000/4069 a core edge (270 Msps an antenna at 0.909 ns, beyond the specification's burst allowance),
-  and counts the 50 ns core reset in whole periods (one edge too many at 0.909 ns). The convergence run fails on
-  seed 1 at 0.909 ns with the RTL matching the model bit for bit. With the two testbench causes corrected in a
-  scratch copy, it still fails on 2 of 7 seeds at 0.909 ns (none of 8 at 1.0 ns), and the adaptation's late
-  residual power is about half as high again; the cause was not found. The testbench stays
-  as released, so a bench for the grade's clock ratio is the next step before the grade can be signed off.
+Open or reported for the grade (not failing):
+- The released testbench (tb/) at 0.909 ns still fails four runs (offsets, core_reset, all_resets seed 7,
+  convergence; r51) for the reasons above. The grade signs off with its own patched testbench; the released one
+  is not run at 0.909 ns by any target.
+- The released testbench's leakage lag alternates at 1.0 ns too, on the seeds and antennas whose clock phases
+  fall that way: over seeds 1 to 12 at 1.0 ns its convergence run's residual power fell at least 3.47 times (the
+  criterion is 3), with a worst late power of 113,071 against 47,710 with the grade's patch. It passes, and tb/
+  stays as released.
+- Seven mutants survived r53 where cnc_bypass has six at 1.0 ns; the seventh (a reset value of lane 1's
+  read-pointer synchronizer) is caught by the added lanes run (r55); the six are those of doc/verification.rst.
 - The bench needs a 100 fs precision at 0.909 ns (set in the grade's design file and configuration), since the
   testbench's own 1 ps rounds its half period.
 - Release 1.2's SRAM clock tap (two tree levels up) lands at a different point of the grade's tree, so the SRAMs
@@ -83,10 +95,11 @@ What stays open for the grade:
 - The multipliers' product stage is the limit of the grade's setup: after placement it misses by 56.3 ps, and by
   48.9 ps even with every cell on it SLVT; repair after the tree closes it, and the 12-cycle loop leaves no stage
   to add.
-- CI runs the grade through placement with its floorplan and scan checks, equivalence and the early sign-off, and
-  leaves out its bench (the same patched sources' bench runs at 1.00 GHz as `bench-bypass`), layout after
-  placement and sign-off. A clean clone of commit 98e4019 with an empty HOME passed CI alone on the machine in
-  18.2 minutes (13 passed, 0 failed), close to the 20-minute budget; beside a whole sign-off run it took 26.
+- CI runs the 1.00 GHz parts and the grade's side by side, and takes the grade through placement with its
+  floorplan and scan checks, equivalence, the early sign-off and its bench with coverage and mutants; it leaves out
+  the grade's layout after placement and its whole sign-off. A clean clone of commit 5913010 with an empty HOME
+  passed CI in 24.2 minutes (14 passed, 0 failed) beside the grade's whole sign-off r53, over the 20-minute
+  budget on a shared machine; it has not yet been timed alone (the grade's parts ended after 20.4 minutes there).
 
 ## Release 1.2: area recovery
 
@@ -195,8 +208,7 @@ SRAM timing and power are estimates (10% derate, 0.8 mW per SRAM).
 Closed: every check of the sign-off command and every own check passes on one layout, from a clean checkout.
 The record file runs/signoff.csv holds the main figures that later runs are judged against; its cnc rows were
 written by r42 and its cnc_bypass rows by r43, both on the release 1.2 layout, and its cnc_1100mhz rows by r50 on
-the grade's layout. signoff/pending has no row for the 1.00 GHz configurations; its rows are the grade's open
-bench runs (see the grade's section).
+the grade's layout, with the power row renewed by r53 on the grade's testbench. signoff/pending is empty.
 
 Closed in release 1.1: the sign-off's equiv check on the ECO netlist, which left 66 multiplier registers
 undecided in r29 to r34 after three attempts (the patched RTL's own netlist, synthesis built like the release's
@@ -266,7 +278,7 @@ The tools the project needs are the synthesis, layout, simulation and equivalenc
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks on the released and the patched sources, the flow through placement with its constraint and supply checks, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state check and a scan shift; for the 1.10 GHz grade, placement, its checks, equivalence and the early sign-off run |
+| `make ci` | the test command: sign-off's lock, design and bench checks on the released and the patched sources, the flow through placement with its constraint and supply checks, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state check and a scan shift; for the 1.10 GHz grade, beside them, placement, its checks, equivalence, the early sign-off run and its bench |
 | `make route` | RTL to a routed database under build/ |
 | `make finish` | the ECO stage after routing, then fill, supplies, the final database and the merged GDS |
 | `make handoff` | the hand-off views in build/handoff/ from the final database, each read back before the target ends |
