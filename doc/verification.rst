@@ -333,3 +333,27 @@ check was seen to refuse a bad input: a graft that leaves ``hrdata_q[9]`` with t
 The first ECO sign-off runs named the patched RTL's own synthesized netlist instead. Its arithmetic in front of
 two multipliers was mapped unlike the release netlist that the ECO layout keeps, and the check left 66 of their
 product registers undecided (runs r29 to r34).
+
+The 1.10 GHz grade
+------------------
+
+The grade runs the release 1.1 testbench (the released one with the bypass patch) at a 0.909 ns core period, with
+a 100 fs precision and one more patch, grades/1100mhz_bench.patch, applied in the grade's build folder. The
+released testbench assumes a 1.0 ns core period in four places, and at 0.909 ns each makes a run fail without a
+fault in the design (the grade's run record, Bench at 0.909 ns):
+
+- the transmit driver's rate, 4000 samples each 4069 core edges, which is 245.76 Msps an antenna only at 1.0 ns;
+- the core reset's length, 50 ns, against the whole number of edges by which the testbench plans it;
+- the model's first core edge, taken from the chosen phase before the simulator rounds it to the precision;
+- the leakage lag, taken from the number of transmit samples sent by each lane sample's time, which alternates
+  by one sample where the antenna's transmit slots fall within a core period of the lane's edges, so that the
+  leakage is no fixed channel and the convergence run need not converge.
+
+The patch corrects the four; the reference model, every check and every criterion are the released ones. The
+configuration adds a lanes run with seed 2, which catches a mutant of lane 1's read-pointer synchronizer reset
+value (mutant 17 of the draw) that the default seed's lane reset misses at 0.909 ns. The six other survivors are
+those above (6, 8, 11 and 91, and 103 and 108 in the patched design's numbering for 102 and 107).
+
+The leakage lag also alternates with the released testbench at 1.0 ns on some seeds and antennas: its
+convergence run then settles higher (a late residual power up to 113,071 over seeds 1 to 12, against 47,710 with
+the patch) but still falls more than three times. tb/ stays as released.
