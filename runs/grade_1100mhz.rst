@@ -292,8 +292,8 @@ behind lane 1, pass 2: STATUS sticky bits 0010, expected 1010"). Sign-off's muta
 0.909 ns: the lanes run passes with it on seeds 1, 3 and 5 and catches it on seeds 2, 4 and 6 with the same
 message, so whether the wrong value reaches the overflow status depends on the phase of the lane reset against
 the clocks. The grade's configuration therefore adds a lanes run with seed 2 to its extra runs, which passes
-without a mutant (in the simulator and in sign-off), catches mutant 17 (r55) and leaves the six known survivors as
-they were. It stood first in the design file's bench list (commit edc974e), which the specification's limits hold
+without a mutant (in the simulator and in sign-off), catches mutant 17 (r55, and by hand) and leaves the six known
+survivors as they were. It stood first in the design file's bench list (commit edc974e), which the specification's limits hold
 to 12 runs, and r55's design check failed on it; it moved to the configuration's extra runs.
 
 Runs
@@ -383,7 +383,7 @@ r52 is ``signoff run signoff/cnc.toml --release`` on r51's build (commit b1f0e8a
 release bars were not run for cnc_bypass (its DEF is release 1.2's, which passed them in r46) nor for the grade,
 whose open rows fail them by definition, so no release 1.3 is made.
 
-r53 to r55: the grade signed off
+r53 to r56: the grade signed off
 --------------------------------
 
 r53 is the grade's whole sign-off on r49's layout (the build of r51's DEF) with the grade's testbench and
@@ -422,12 +422,34 @@ Every other check passed. The thirteenth run moved from the design file to the c
 the bypass runs stand, and the design check then passed on its own (``--only lock,design``). The release run is
 made again as r56 on the same build.
 
+r56 is that release run, at commit 55ece39 on r54's build::
+
+    PASS  design       14 of 14 items passed
+    PASS  bench        20 of 20 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed      survivors 6, 8, 11, 17 of the draw, 91, 103, 108 of the control
+    PASS  goals        5 of 5 items passed
+    PASS  record       16 of 16 items passed
+    figures: power_mw=98.511 period_ns=0.909 setup_slack_ns=0.016969 hold_slack_ns=0.008102
+    SIGNOFF PASS cnc_1100mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Mutant 17 survives r56, although the seed-2 lanes run catches it: with the run among the configuration's extra
+runs, sign-off's mutant check did not count it, so that check appears to draw on the design file's list alone. Swapping the two lanes runs between the lists (seed 2 in the design
+file, the default seed among the extra runs) would let the check see it; that change and its run were not made
+for release 1.3. The release rests on r54 (the 1.00 GHz configurations with the release bars, and every own script
+on the three layouts) and r56.
+
 CI
 --
 
 ``.ci/run`` from a clean clone of commit 98e4019 with an empty HOME, alone on the machine: 13 parts passed, 0
 failed, in 1,091 s (18.2 minutes), of which the grade's placement, checks, equivalence and early sign-off took
 about 7. An earlier run of commit b1f0e8a beside r51 passed the same 13 parts in 1,555 s.
+
+From commit 5278619 CI runs the 1.00 GHz parts and the grade's side by side, and adds the grade's bench (lock,
+design, bench, coverage and mutants at 0.909 ns). From a clean clone of commit 592a3f4 with an empty HOME, alone on
+the machine: 14 parts passed, 0 failed, in 1,098 s (18.3 minutes); the grade's parts ended after 14.3 minutes. A
+clean clone of commit 5913010 beside the grade's whole sign-off r53 passed the same 14 parts in 24.2 minutes.
 
 Layout cells by cause
 ---------------------

@@ -15,14 +15,15 @@ slave and a scan shift mode, delivered as a hard block with its hand-off views.
 - Release 1.2 (commit 2f5bee9, tag v1.2): `make signoff` from a clean checkout gave SIGNOFF PASS for
   signoff/cnc.toml (29 checks) and signoff/cnc_bypass.toml (30 checks), with every own script passing, in run r47;
   the release bars passed in runs r45 and r46.
-- Main: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 5361b57 (run r54) gave SIGNOFF PASS
-  with the release bars for cnc (29 checks) and cnc_bypass (30 checks), their final DEFs still release 1.2's, and
-  every own script passed on all three layouts. make ended r54 with status 2, because its own sign-off of the
-  grade was stopped when commit edc974e (one more bench run for the grade) was pulled into its checkout.
-- The 1.10 GHz grade: SIGNOFF PASS with 29 checks in r53, with the grade's testbench (commit 5913010). Its release
-  run r55 (commit edc974e, on r54's build) passed every check but one item of the design check: edc974e had put a
-  thirteenth run into the grade's design file, which holds at most 12. The run now stands in the configuration's
-  extra runs; the grade's release run is being made again on the same build, and release 1.3 waits for it.
+- Release 1.3 (the commit "Release 1.3", tag v1.3): the 1.10 GHz speed grade beside release 1.2, built from the
+  same checkout. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 5361b57 (run r54) gave
+  SIGNOFF PASS with the release bars for cnc (29 checks) and cnc_bypass (30 checks), their final DEFs still
+  release 1.2's, and every own script passed on all three layouts. The grade's `signoff run
+  signoff/cnc_1100mhz.toml --release` on r54's build at commit 55ece39 (run r56) gave SIGNOFF PASS with 30 checks.
+  The release commit differs from 5361b57 only in the grade's configuration and in records, none of which the
+  1.00 GHz configurations read. make ended r54 with status 2, because its own sign-off of the grade was stopped
+  when a change to the grade's bench list was pulled into its checkout; r55 and r56 are the grade's release runs
+  on that build (r55 failed on that change, r56 passed).
 - signoff/pending is empty: no configuration has an open item.
 
 ## 1.10 GHz speed grade
@@ -42,8 +43,8 @@ clock in four ways, each of which fails a run at 0.909 ns: its transmit rate (40
 its core reset length, its edge count from an unrounded first edge, and a leakage lag taken from the transmit
 count at each lane sample, which alternates by one sample with the clocks' phase and kept the convergence run from
 converging (runs/grade_1100mhz.rst, Bench at 0.909 ns). The patch corrects the four and changes no check or
-criterion; the grade's bench list adds one lanes run (seed 2), which catches a mutant that the twelve runs let
-through at 0.909 ns.
+criterion; the grade's configuration adds one lanes run (seed 2), which catches a mutant that the twelve runs let
+through at 0.909 ns (see the open items below).
 
 The released flow closes the grade's timing without grade-specific settings beyond the frozen outline and an 8 ps
 hold margin in the ECO stage: after placement 207 endpoints miss 0.909 ns by up to 56.3 ps, mostly in the
@@ -52,7 +53,7 @@ closes them.
 
 ![1.10 GHz grade, r50](runs/layout_1100mhz.png)
 
-| target | bound | release 1.2 (r44, commit 1cd7d3f) | 1.10 GHz grade (r53, commit 5913010; r55, commit edc974e) | state of the grade |
+| target | bound | release 1.2 (r44, commit 1cd7d3f) | 1.10 GHz grade (r53, commit 5913010; r56, commit 55ece39) | state of the grade |
 |---|---|---|---|---|
 | core_clk period, func | 1.000 / 0.909 ns | 1.000 ns | 0.909 ns | |
 | setup at SS, func | slack >= 0 | +20.0 ps | +17.0 ps | met |
@@ -70,12 +71,12 @@ closes them.
 | DRC, LVS, electrical, equivalence, crossings, rtl, goals (sign-off) | pass | pass | pass | met |
 | own scripts: floorplan and scan, SLVT, skew and insertion, lanes, port registers, equivalence, scan shift, four-state | pass | pass | pass (r50 layout) | met |
 | hand-off views, written and read back | pass | pass | pass | met |
-| bench at the grade's period | pass | pass (1.00 GHz) | every run passes with the grade's testbench (r53: 15 runs, 20 items; r55: 16 runs, 21 items) | met |
+| bench at the grade's period | pass | pass (1.00 GHz) | every run passes with the grade's testbench (r53, r56: 20 items; r55: 21) | met |
 | coverage, lines / branches | 90% | 98.1% / 97.1% (1.0) | 97.8% / 96.8% (r53) | met |
-| mutants, draw / control | 85% / 70% | 90% / 85% (1.0) | 86.7% / 85.0% by the design's own bench in r53 (seven survivors) and r55 (six, the added lanes run catching the seventh) | met |
+| mutants, draw / control | 85% / 70% | 90% / 85% (1.0) | 86.7% / 85.0% by the design's own bench (r53, r56: seven survivors; r55: six) | met |
 | gate simulation | pass | pass | pass, 24 items (r53) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (r53) | met |
-| release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS (r45; r54 at 5361b57) | r55: SIGNOFF FAIL on one design item (13 bench runs in the design file, at most 12), every other check passing; run again | open |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (r53) and 30 with the release bars (r56) | met |
+| release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS (r45; r54 at 5361b57) | SIGNOFF PASS, 30 checks (r56, commit 55ece39; r55 failed one design item) | met |
 
 Open or reported for the grade (not failing):
 - The released testbench (tb/) at 0.909 ns still fails four runs (offsets, core_reset, all_resets seed 7,
@@ -85,8 +86,14 @@ Open or reported for the grade (not failing):
   fall that way: over seeds 1 to 12 at 1.0 ns its convergence run's residual power fell at least 3.47 times (the
   criterion is 3), with a worst late power of 113,071 against 47,710 with the grade's patch. It passes, and tb/
   stays as released.
-- Seven mutants survived r53 where cnc_bypass has six at 1.0 ns; the seventh (a reset value of lane 1's
-  read-pointer synchronizer) is caught by the added lanes run (r55); the six are those of doc/verification.rst.
+- Seven mutants survive the grade's mutant check where cnc_bypass has six at 1.0 ns; the six are those of
+  doc/verification.rst. The seventh (mutant 17, a reset value of lane 1's read-pointer synchronizer) is caught by a
+  lanes run with seed 2, by hand and in r55's mutant check, where that run stood in the design file's bench list.
+  That list holds at most 12 runs, so the run now stands in the configuration's extra runs; sign-off's bench
+  runs it there, but its mutant check did not catch 17 with it in r56 (86.7% of the draw), so that check appears
+  to draw on the design file's list alone. Putting the seed-2 lanes run
+  into the design's list in place of the default-seed one, which would move to the extra runs, is the next step;
+  it was not made for this release.
 - The bench needs a 100 fs precision at 0.909 ns (set in the grade's design file and configuration), since the
   testbench's own 1 ps rounds its half period.
 - Release 1.2's SRAM clock tap (two tree levels up) lands at a different point of the grade's tree, so the SRAMs
@@ -97,9 +104,9 @@ Open or reported for the grade (not failing):
   to add.
 - CI runs the 1.00 GHz parts and the grade's side by side, and takes the grade through placement with its
   floorplan and scan checks, equivalence, the early sign-off and its bench with coverage and mutants; it leaves out
-  the grade's layout after placement and its whole sign-off. A clean clone of commit 5913010 with an empty HOME
-  passed CI in 24.2 minutes (14 passed, 0 failed) beside the grade's whole sign-off r53, over the 20-minute
-  budget on a shared machine; it has not yet been timed alone (the grade's parts ended after 20.4 minutes there).
+  the grade's layout after placement and its whole sign-off. A clean clone of commit 592a3f4 with an empty HOME
+  passed CI alone on the machine in 18.3 minutes (14 passed, 0 failed; the grade's parts ended after 14.3), inside
+  the 20-minute budget; beside the grade's whole sign-off r53 (commit 5913010) it took 24.2.
 
 ## Release 1.2: area recovery
 
