@@ -507,4 +507,4 @@ new run. The run moved to the configuration's extra runs. The record is grade_11
 r56 (commit 55ece39, on r54's build) is the grade's release run again, with the seed-2 lanes run among the
 configuration's extra runs: SIGNOFF PASS with 30 checks in 40 minutes, the record check passing against r53's
 rows. Mutant 17 survives its mutant check (86.7% of the draw, as in r53): with the seed-2 lanes run among the
-extra runs, the check did not count it. The commit "Release 1.3" names r54 and r56.
+extra runs, the check did not count it. The commit "Release 1.3" (41b07ff) names r54 and r56.

@@ -15,7 +15,7 @@ slave and a scan shift mode, delivered as a hard block with its hand-off views.
 - Release 1.2 (commit 2f5bee9, tag v1.2): `make signoff` from a clean checkout gave SIGNOFF PASS for
   signoff/cnc.toml (29 checks) and signoff/cnc_bypass.toml (30 checks), with every own script passing, in run r47;
   the release bars passed in runs r45 and r46.
-- Release 1.3 (the commit "Release 1.3", tag v1.3): the 1.10 GHz speed grade beside release 1.2, built from the
+- Release 1.3 (commit 41b07ff, tag v1.3): the 1.10 GHz speed grade beside release 1.2, built from the
   same checkout. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 5361b57 (run r54) gave
   SIGNOFF PASS with the release bars for cnc (29 checks) and cnc_bypass (30 checks), their final DEFs still
   release 1.2's, and every own script passed on all three layouts. The grade's `signoff run
