@@ -8,16 +8,17 @@ design = "design_1100mhz.json"
 # The bypass tests run beside the design's bench list. Sign-off runs every
 # bench run at the grade's period, 0.909 ns, whose half period needs a precision finer than 1 ps: the design file
 # and these runs take 100 fs, which the testbench's own 1 ps would round to 0.455 ns. The testbench is the
-# grade's copy, with grades/1100mhz_bench.patch applied for the grade's clock ratio. A lanes run with seed 2 joins
-# them: at 0.909 ns the default seed's lane reset falls where a wrong reset value of a FIFO's read-pointer
-# synchronizer does not reach the overflow status, and seed 2's does (run record, Mutants at 0.909 ns). It stands
-# here, since the design's list holds at most 12 runs.
+# grade's copy, with grades/1100mhz_bench.patch applied for the grade's clock ratio. The design's list runs the
+# lanes test with seed 2 and the default-seed lanes run stands here: at 0.909 ns the default seed's lane reset
+# falls where a wrong reset value of a FIFO's read-pointer synchronizer does not reach the overflow status, and
+# seed 2's does (run record, Mutants at 0.909 ns). The design's list holds at most 12 runs, and the mutant check
+# counts only that list.
 [[extra_bench]]
 top = "cnc_tb"
 files = ["build/grade_1100mhz/src/tb/cnc_model.sv", "build/grade_1100mhz/src/tb/cnc_tb_tests.sv", "build/grade_1100mhz/src/tb/cnc_tb.sv"]
 inc = ["build/grade_1100mhz/src/tb"]
 timescale = "1ns/100fs"
-plusargs = ["+test=bypass", "+test=bypass_sweep", "+test=bypass_resets", "+test=lanes +seed=2"]
+plusargs = ["+test=bypass", "+test=bypass_sweep", "+test=bypass_resets", "+test=lanes"]
 
 [files]
 synth = "build/grade_1100mhz/synth/cnc.v"
