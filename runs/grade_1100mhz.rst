@@ -435,8 +435,9 @@ r56 is that release run, at commit 55ece39 on r54's build::
 
 Mutant 17 survives r56, although the seed-2 lanes run catches it: with the run among the configuration's extra
 runs, sign-off's mutant check did not count it, so that check appears to draw on the design file's list alone. Swapping the two lanes runs between the lists (seed 2 in the design
-file, the default seed among the extra runs) would let the check see it; that change and its run were not made
-for release 1.3. The release rests on r54 (the 1.00 GHz configurations with the release bars, and every own script
+file, the default seed among the extra runs) would let the check see it; that change came after release 1.3
+(commit 45dfd77), and r57, the grade's release run on r54's build with it, gave SIGNOFF PASS with 30 checks and
+caught mutant 17 with the seed-2 lanes run; six survivors remain. The release rests on r54 (the 1.00 GHz configurations with the release bars, and every own script
 on the three layouts) and r56.
 
 CI

@@ -395,6 +395,16 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 10,809 (sign-off)
+   * - r57
+     - 45dfd77
+     - 1.10 GHz grade, ``--release`` on the r54 build, the seed-2 lanes run in the design's list: SIGNOFF PASS, 30
+       checks, mutant 17 caught
+     - +17.0 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,809 (sign-off)
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -508,3 +518,8 @@ r56 (commit 55ece39, on r54's build) is the grade's release run again, with the 
 configuration's extra runs: SIGNOFF PASS with 30 checks in 40 minutes, the record check passing against r53's
 rows. Mutant 17 survives its mutant check (86.7% of the draw, as in r53): with the seed-2 lanes run among the
 extra runs, the check did not count it. The commit "Release 1.3" (41b07ff) names r54 and r56.
+
+r57 (commit 45dfd77, after release 1.3, on r54's build) is the grade's release run with the seed-2 lanes run in
+the design file's list and the default-seed one among the extra runs: SIGNOFF PASS with 30 checks in 45 minutes;
+the mutant check caught mutant 17 with the seed-2 lanes run, and six survivors remain, those of
+doc/verification.rst.

@@ -86,14 +86,14 @@ Open or reported for the grade (not failing):
   fall that way: over seeds 1 to 12 at 1.0 ns its convergence run's residual power fell at least 3.47 times (the
   criterion is 3), with a worst late power of 113,071 against 47,710 with the grade's patch. It passes, and tb/
   stays as released.
-- Seven mutants survive the grade's mutant check where cnc_bypass has six at 1.0 ns; the six are those of
-  doc/verification.rst. The seventh (mutant 17, a reset value of lane 1's read-pointer synchronizer) is caught by a
+- In release 1.3 (r56) seven mutants survive the grade's mutant check where cnc_bypass has six at 1.0 ns; the
+  six are those of doc/verification.rst. The seventh (mutant 17, a reset value of lane 1's read-pointer synchronizer) is caught by a
   lanes run with seed 2, by hand and in r55's mutant check, where that run stood in the design file's bench list.
-  That list holds at most 12 runs, so the run now stands in the configuration's extra runs; sign-off's bench
-  runs it there, but its mutant check did not catch 17 with it in r56 (86.7% of the draw), so that check appears
-  to draw on the design file's list alone. Putting the seed-2 lanes run
-  into the design's list in place of the default-seed one, which would move to the extra runs, is the next step;
-  it was not made for this release.
+  That list holds at most 12 runs, so in release 1.3 the run stands in the configuration's extra runs; sign-off's
+  bench runs it there, but its mutant check did not catch 17 with it in r56 (86.7% of the draw), so that check appears
+  to draw on the design file's list alone. After the release, commit 45dfd77 put the seed-2 lanes run into the
+  design's list and moved the default-seed one to the extra runs; the grade's release run r57 on r54's build then
+  caught 17 (SIGNOFF PASS, 30 checks, six survivors).
 - The bench needs a 100 fs precision at 0.909 ns (set in the grade's design file and configuration), since the
   testbench's own 1 ps rounds its half period.
 - Release 1.2's SRAM clock tap (two tree levels up) lands at a different point of the grade's tree, so the SRAMs
