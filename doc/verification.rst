@@ -350,8 +350,9 @@ fault in the design (the grade's run record, Bench at 0.909 ns):
   leakage is no fixed channel and the convergence run need not converge.
 
 The patch corrects the four; the reference model, every check and every criterion are the released ones. The
-configuration adds a lanes run with seed 2, which catches a mutant of lane 1's read-pointer synchronizer reset
-value (mutant 17 of the draw) that the default seed's lane reset misses at 0.909 ns. The six other survivors are
+grade's design file runs the lanes test with seed 2, and its configuration runs the default-seed one among its
+extra runs: seed 2 catches a mutant of lane 1's read-pointer synchronizer reset value (mutant 17 of the draw)
+that the default seed's lane reset misses at 0.909 ns. The six other survivors are
 those above (6, 8, 11 and 91, and 103 and 108 in the patched design's numbering for 102 and 107).
 
 The leakage lag also alternates with the released testbench at 1.0 ns on some seeds and antennas: its

@@ -291,10 +291,12 @@ side then sees a read pointer three ahead for one lane cycle. At 1.0 ns the lane
 behind lane 1, pass 2: STATUS sticky bits 0010, expected 1010"). Sign-off's mutant build run again by hand at
 0.909 ns: the lanes run passes with it on seeds 1, 3 and 5 and catches it on seeds 2, 4 and 6 with the same
 message, so whether the wrong value reaches the overflow status depends on the phase of the lane reset against
-the clocks. The grade's configuration therefore adds a lanes run with seed 2 to its extra runs, which passes
-without a mutant (in the simulator and in sign-off), catches mutant 17 (r55, and by hand) and leaves the six known
-survivors as they were. It stood first in the design file's bench list (commit edc974e), which the specification's limits hold
-to 12 runs, and r55's design check failed on it; it moved to the configuration's extra runs.
+the clocks. A lanes run with seed 2 passes without a mutant (in the simulator and in sign-off), catches mutant
+17 (r55, r57 and by hand) and leaves the six known survivors as they were. It first stood in the design file's
+bench list as a thirteenth run (commit edc974e), and r55's design check, whose bar is at most 12 runs (sign-off's
+own, not the specification's limits), failed on it. In release 1.3 (commit 55ece39, r56) it stands among the
+configuration's extra runs, where the mutant check did not count it; from commit 45dfd77 (r57) it replaces the
+default-seed lanes run in the design file, and that one runs among the extra runs.
 
 Runs
 ----

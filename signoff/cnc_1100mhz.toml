@@ -12,7 +12,7 @@ design = "design_1100mhz.json"
 # lanes test with seed 2 and the default-seed lanes run stands here: at 0.909 ns the default seed's lane reset
 # falls where a wrong reset value of a FIFO's read-pointer synchronizer does not reach the overflow status, and
 # seed 2's does (run record, Mutants at 0.909 ns). The design's list holds at most 12 runs, and the mutant check
-# counts only that list.
+# caught that mutant only while the seed-2 run stood in it (r55, r57; not r56, with the run here).
 [[extra_bench]]
 top = "cnc_tb"
 files = ["build/grade_1100mhz/src/tb/cnc_model.sv", "build/grade_1100mhz/src/tb/cnc_tb_tests.sv", "build/grade_1100mhz/src/tb/cnc_tb.sv"]
