@@ -109,7 +109,8 @@ Open or reported for the grade (not failing):
   floorplan and scan checks, equivalence, the early sign-off and its bench with coverage and mutants; it leaves out
   the grade's layout after placement and its whole sign-off. A clean clone of commit 592a3f4 with an empty HOME
   passed CI alone on the machine in 18.3 minutes (14 passed, 0 failed; the grade's parts ended after 14.3), inside
-  the 20-minute budget; beside the grade's whole sign-off r53 (commit 5913010) it took 24.2.
+  the 20-minute budget; a clean clone of commit 269e988, also alone, took 21.2 minutes (14 passed), over it, so
+  CI sits at the budget's edge and is open; beside the grade's whole sign-off r53 (commit 5913010) it took 24.2.
 
 ## Release 1.2: area recovery
 
