@@ -265,11 +265,14 @@ coefficients:
 
 # Continuous integration: every part runs, and the target fails if any did. The speed grade goes through
 # placement with its own constraints, floorplan and scan checks, equivalence, early sign-off and its bench.
-# The 1.00 GHz parts and the grade's run side by side, each in order, since they share no build folder;
-# each part's output goes to its own log, printed when both are done.
+# Three chains run side by side, each part of a chain in order: the 1.00 GHz benches, the 1.00 GHz
+# layout parts and the grade's parts. No two chains share a build folder. Each part's output goes to its
+# own log, printed when all are done.
 GRADES        := 1100mhz
 CI_GRADE_JOBS := place check-floor equivalence early bench
-CI_MAIN       := coefficients bench bench-bypass place check-floor equivalence early xcheck scan-sim
+CI_BENCH      := coefficients bench bench-bypass
+CI_LAYOUT     := place check-floor equivalence early xcheck scan-sim
+CI_GRADE      := $(foreach grade,$(GRADES),$(addprefix GRADE=$(grade):,$(CI_GRADE_JOBS)))
 CI_LOGS       := $(BUILD)/ci
 
 ci:
@@ -284,11 +287,12 @@ ci:
 			echo "== $$target: $$(cat $$log.result) at $$(date +%T)"; \
 		done; \
 	}; \
-	run_parts $(CI_MAIN) & \
-	run_parts $(foreach grade,$(GRADES),$(addprefix GRADE=$(grade):,$(CI_GRADE_JOBS))) & \
+	run_parts $(CI_BENCH) & \
+	run_parts $(CI_LAYOUT) & \
+	run_parts $(CI_GRADE) & \
 	wait; \
 	passed=0; failed=0; \
-	for target in $(CI_MAIN) $(foreach grade,$(GRADES),$(addprefix GRADE=$(grade):,$(CI_GRADE_JOBS))); do \
+	for target in $(CI_BENCH) $(CI_LAYOUT) $(CI_GRADE); do \
 		log=$(CI_LOGS)/$$(echo "$$target" | tr ':=' '__').log; \
 		echo "== $$target"; cat $$log; \
 		if grep -q '^passed' $$log.result 2>/dev/null; then passed=$$((passed + 1)); \
