@@ -454,6 +454,13 @@ design, bench, coverage and mutants at 0.909 ns). From a clean clone of commit 5
 the machine: 14 parts passed, 0 failed, in 1,098 s (18.3 minutes); the grade's parts ended after 14.3 minutes. A
 clean clone of commit 5913010 beside the grade's whole sign-off r53 passed the same 14 parts in 24.2 minutes.
 
+A clean clone of commit 269e988, alone, passed the same 14 parts in 21.2 minutes, over the 20-minute budget: the
+1.00 GHz chain (two benches, then placement, checks and early sign-off) was the long one, and the grade's parts
+ended after 15.6 minutes. From commit daa5a58 the 1.00 GHz parts run as two chains, the benches in one and the
+layout parts in the other, beside the grade's. A clean clone of daa5a58 with an empty HOME, alone on the machine:
+14 parts passed, 0 failed, in 14.6 minutes; the 1.00 GHz layout parts ended after 8.4, the benches after 12.7, and
+the grade's bench last.
+
 Layout cells by cause
 ---------------------
 

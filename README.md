@@ -105,12 +105,13 @@ Open or reported for the grade (not failing):
 - The multipliers' product stage is the limit of the grade's setup: after placement it misses by 56.3 ps, and by
   48.9 ps even with every cell on it SLVT; repair after the tree closes it, and the 12-cycle loop leaves no stage
   to add.
-- CI runs the 1.00 GHz parts and the grade's side by side, and takes the grade through placement with its
-  floorplan and scan checks, equivalence, the early sign-off and its bench with coverage and mutants; it leaves out
-  the grade's layout after placement and its whole sign-off. A clean clone of commit 592a3f4 with an empty HOME
-  passed CI alone on the machine in 18.3 minutes (14 passed, 0 failed; the grade's parts ended after 14.3), inside
-  the 20-minute budget; a clean clone of commit 269e988, also alone, took 21.2 minutes (14 passed), over it, so
-  CI sits at the budget's edge and is open; beside the grade's whole sign-off r53 (commit 5913010) it took 24.2.
+- CI runs three chains side by side (the 1.00 GHz benches, the 1.00 GHz layout parts and the grade's parts), and
+  takes the grade through placement with its floorplan and scan checks, equivalence, the early sign-off and its
+  bench with coverage and mutants; it leaves out the grade's layout after placement and its whole sign-off. With
+  two chains, a clean clone of commit 269e988 took 21.2 minutes alone on the machine, over the 20-minute budget.
+  With three, a clean clone of commit daa5a58 with an empty HOME passed CI alone on the machine in 14.6 minutes
+  (14 passed, 0 failed; the last part, the grade's bench, ended after 14.6), inside the budget. Beside a whole
+  sign-off it takes longer (24.2 minutes beside r53, with two chains).
 
 ## Release 1.2: area recovery
 
