@@ -442,6 +442,26 @@ file, the default seed among the extra runs) would let the check see it; that ch
 caught mutant 17 with the seed-2 lanes run; six survivors remain. The release rests on r54 (the 1.00 GHz configurations with the release bars, and every own script
 on the three layouts) and r56.
 
+r58: one make signoff for the three configurations
+--------------------------------------------------
+
+Run r58 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 6214c8d with an empty build folder,
+alone on the machine, uninterrupted, 2 hours 50 minutes, make exit 0. It synthesized and laid out the three
+configurations afresh and gave, in its own words::
+
+    SIGNOFF PASS cnc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cnc_bypass: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cnc_1100mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+all three with the release bars. The grade's figures equal r53's: setup at SS +17.0 ps, hold at FF +8.1 ps, 62,629
+placed instances, 98.51 mW at TT with the workload, 1.69% static drop, the record check passing against r53's rows;
+its mutant check caught mutant 17 (90.0% of the draw, 85.0% of the control draw; survivors 6, 8, 11, 91, 103 and
+108, those of doc/verification.rst). Every own script passed on each of the three layouts: floorplan and scan,
+SLVT (5.83%, 5.82% and 9.06%), core_clk skew and insertion at SS and FF, every lane bit at SS and FF, port
+registers, equivalence of each final netlist with its RTL, scan shift through all 13 chains, and four-state.
+``make handoff`` ran for each configuration inside the target and read its views back. The final DEFs equal
+r51's and r54's by SHA-256. The excerpt of its log is runs/r58_signoff.txt.
+
 CI
 --
 

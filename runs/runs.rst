@@ -405,6 +405,17 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 10,809 (sign-off)
+   * - r58
+     - 6214c8d
+     - clean ``make signoff SIGNOFF_FLAGS=--release``, uninterrupted: SIGNOFF PASS with the release bars for cnc
+       (29), cnc_bypass (30) and cnc_1100mhz (30); every own script passes on the three layouts; DEFs equal r51's;
+       make exit 0
+     - +20.0 / +17.0 (sign-off, cnc / grade)
+     - 0
+     - +7.7 / +8.1 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,784 / 10,809 (sign-off)
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -523,3 +534,11 @@ r57 (commit 45dfd77, after release 1.3, on r54's build) is the grade's release r
 the design file's list and the default-seed one among the extra runs: SIGNOFF PASS with 30 checks in 45 minutes;
 the mutant check caught mutant 17 with the seed-2 lanes run, and six survivors remain, those of
 doc/verification.rst.
+
+r58 (commit 6214c8d) is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build folder,
+alone on the machine from 18:01 to 20:51 (2 hours 50 minutes), uninterrupted, make exit 0. It built every layout
+afresh and gave SIGNOFF PASS with the release bars for cnc (29 checks), cnc_bypass (30 checks) and cnc_1100mhz (30
+checks, the record check passing against r53's rows, mutant 17 caught, mutants 90.0% / 85.0%), and every own
+script passed on the three layouts (floorplan and scan, SLVT, core_clk skew and insertion, lane bits, port
+registers, equivalence, scan shift through 13 chains, four-state). The three final DEFs equal r51's and r54's by
+SHA-256 (cnc b1066059..., cnc_bypass dd8119d7..., grade a5d79e05...). The excerpt is r58_signoff.txt.

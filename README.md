@@ -24,9 +24,12 @@ slave and a scan shift mode, delivered as a hard block with its hand-off views.
   1.00 GHz configurations read. make ended r54 with status 2, because its own sign-off of the grade was stopped
   when a change to the grade's bench list was pulled into its checkout; r55 and r56 are the grade's release runs
   on that build (r55 failed on that change, r56 passed).
-- Main (commit 45dfd77 and the records after it): the grade's design file runs the lanes test with seed 2 and
-  its configuration the default-seed one, so that sign-off's mutant check sees the run that catches mutant 17;
-  the grade's release run r57 on r54's build gave SIGNOFF PASS with 30 checks. Nothing else differs from 1.3.
+- Release 1.3.1 (the commit "Release 1.3.1", tag v1.3.1): release 1.3 with the grade's lanes run of seed 2 in its
+  design file (commit 45dfd77) and CI in three chains (commit daa5a58). `make signoff SIGNOFF_FLAGS=--release`
+  from a clean checkout of commit 6214c8d, uninterrupted (run r58, make exit 0), gave SIGNOFF PASS with the
+  release bars for cnc (29 checks), cnc_bypass (30 checks) and cnc_1100mhz (30 checks), every own script passing
+  on all three layouts; the three final DEFs equal release 1.3's (r51, r54) by SHA-256. The release commit
+  differs from 6214c8d only in records.
 - signoff/pending is empty: no configuration has an open item.
 
 ## 1.10 GHz speed grade
@@ -56,7 +59,7 @@ closes them.
 
 ![1.10 GHz grade, r50](runs/layout_1100mhz.png)
 
-| target | bound | release 1.2 (r44, commit 1cd7d3f) | 1.10 GHz grade (r53, commit 5913010; r56, commit 55ece39) | state of the grade |
+| target | bound | release 1.2 (r44, commit 1cd7d3f) | 1.10 GHz grade (r53, commit 5913010; r56, commit 55ece39; r58, commit 6214c8d, equal figures) | state of the grade |
 |---|---|---|---|---|
 | core_clk period, func | 1.000 / 0.909 ns | 1.000 ns | 0.909 ns | |
 | setup at SS, func | slack >= 0 | +20.0 ps | +17.0 ps | met |
@@ -72,14 +75,14 @@ closes them.
 | static drop, worst rail | under 3% | 1.00% | 1.69% (VSS) | met |
 | frozen ports, pins, pin order, outline against release 1.2 | unchanged | | unchanged | met |
 | DRC, LVS, electrical, equivalence, crossings, rtl, goals (sign-off) | pass | pass | pass | met |
-| own scripts: floorplan and scan, SLVT, skew and insertion, lanes, port registers, equivalence, scan shift, four-state | pass | pass | pass (r50 layout) | met |
+| own scripts: floorplan and scan, SLVT, skew and insertion, lanes, port registers, equivalence, scan shift, four-state | pass | pass | pass (r50 layout; r58) | met |
 | hand-off views, written and read back | pass | pass | pass | met |
-| bench at the grade's period | pass | pass (1.00 GHz) | every run passes with the grade's testbench (r53, r56: 20 items; r55: 21) | met |
+| bench at the grade's period | pass | pass (1.00 GHz) | every run passes with the grade's testbench (r53, r56, r58: 20 items; r55: 21) | met |
 | coverage, lines / branches | 90% | 98.1% / 97.1% (1.0) | 97.8% / 96.8% (r53) | met |
-| mutants, draw / control | 85% / 70% | 90% / 85% (1.0) | 86.7% / 85.0% (r53, r56: seven survivors); 90.0% / 85.0% (r55, and r57 at commit 45dfd77: six) | met |
-| gate simulation | pass | pass | pass, 24 items (r53) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (r53) and 30 with the release bars (r56) | met |
-| release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS (r45; r54 at 5361b57) | SIGNOFF PASS, 30 checks (r56, commit 55ece39; r55 failed one design item) | met |
+| mutants, draw / control | 85% / 70% | 90% / 85% (1.0) | 86.7% / 85.0% (r53, r56: seven survivors); 90.0% / 85.0% (r55; r57 at commit 45dfd77 and r58: six) | met |
+| gate simulation | pass | pass | pass, 24 items (r53, r58) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (r53) and 30 with the release bars (r56, r58) | met |
+| release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS (r45; r54 at 5361b57) | SIGNOFF PASS, 30 checks (r56, commit 55ece39; r58, commit 6214c8d, in one `make signoff` with both 1.00 GHz configurations; r55 failed one design item) | met |
 
 Open or reported for the grade (not failing):
 - The released testbench (tb/) at 0.909 ns still fails four runs (offsets, core_reset, all_resets seed 7,
@@ -90,13 +93,12 @@ Open or reported for the grade (not failing):
   criterion is 3), with a worst late power of 113,071 against 47,710 with the grade's patch. It passes, and tb/
   stays as released.
 - In release 1.3 (r56) seven mutants survive the grade's mutant check where cnc_bypass has six at 1.0 ns; the
-  six are those of doc/verification.rst. The seventh (mutant 17, a reset value of lane 1's read-pointer synchronizer) is caught by a
-  lanes run with seed 2, by hand and in r55's mutant check, where that run stood in the design file's bench list.
-  That list holds at most 12 runs, so in release 1.3 the run stands in the configuration's extra runs; sign-off's
-  bench runs it there, but its mutant check did not catch 17 with it in r56 (86.7% of the draw), so that check appears
-  to draw on the design file's list alone. After the release, commit 45dfd77 put the seed-2 lanes run into the
-  design's list and moved the default-seed one to the extra runs; the grade's release run r57 on r54's build then
-  caught 17 (SIGNOFF PASS, 30 checks, six survivors).
+  six are those of doc/verification.rst. The seventh (mutant 17, a reset value of lane 1's read-pointer
+  synchronizer) is caught by a lanes run with seed 2. The design file's list holds at most 12 runs, so in release
+  1.3 that run stood in the configuration's extra runs, which sign-off's bench runs but its mutant check did not
+  count in r56 (86.7% of the draw): that check appears to draw on the design file's list alone. Release 1.3.1
+  puts the seed-2 lanes run into the design's list and the default-seed one among the extra runs; r57 and r58
+  caught 17 (six survivors).
 - The bench needs a 100 fs precision at 0.909 ns (set in the grade's design file and configuration), since the
   testbench's own 1 ps rounds its half period.
 - Release 1.2's SRAM clock tap (two tree levels up) lands at a different point of the grade's tree, so the SRAMs
