@@ -24,7 +24,7 @@ slave and a scan shift mode, delivered as a hard block with its hand-off views.
   1.00 GHz configurations read. make ended r54 with status 2, because its own sign-off of the grade was stopped
   when a change to the grade's bench list was pulled into its checkout; r55 and r56 are the grade's release runs
   on that build (r55 failed on that change, r56 passed).
-- Release 1.3.1 (the commit "Release 1.3.1", tag v1.3.1): release 1.3 with the grade's lanes run of seed 2 in its
+- Release 1.3.1 (commit b473046, tag v1.3.1): release 1.3 with the grade's lanes run of seed 2 in its
   design file (commit 45dfd77) and CI in three chains (commit daa5a58). `make signoff SIGNOFF_FLAGS=--release`
   from a clean checkout of commit 6214c8d, uninterrupted (run r58, make exit 0), gave SIGNOFF PASS with the
   release bars for cnc (29 checks), cnc_bypass (30 checks) and cnc_1100mhz (30 checks), every own script passing
