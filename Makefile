@@ -266,8 +266,8 @@ coefficients:
 # Continuous integration: every part runs, and the target fails if any did. The speed grade goes through
 # placement with its own constraints, floorplan and scan checks, equivalence, early sign-off and its bench.
 # Three chains run side by side, each part of a chain in order: the 1.00 GHz benches, the 1.00 GHz
-# layout parts and the grade's parts. No two chains share a build folder. Each part's output goes to its
-# own log, printed when all are done.
+# layout parts and the grade's parts. No two chains write the same folder under the build folder. Each
+# part's output goes to its own log, printed when all are done.
 GRADES        := 1100mhz
 CI_GRADE_JOBS := place check-floor equivalence early bench
 CI_BENCH      := coefficients bench bench-bypass

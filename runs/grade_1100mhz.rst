@@ -446,8 +446,9 @@ r58: one make signoff for the three configurations
 --------------------------------------------------
 
 Run r58 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 6214c8d with an empty build folder,
-alone on the machine, uninterrupted, 2 hours 50 minutes, make exit 0. It synthesized and laid out the three
-configurations afresh and gave, in its own words::
+alone on the machine, uninterrupted, 2 hours 50 minutes, make exit 0. It built the three layouts from nothing (cnc
+through synthesis and layout, cnc_bypass by its ECO on cnc's routed database, the grade through its own synthesis
+and layout) and gave, in its own words::
 
     SIGNOFF PASS cnc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS cnc_bypass: 30 passed; not applicable: antenna, rebuilt, levels, faults
@@ -479,7 +480,8 @@ A clean clone of commit 269e988, alone, passed the same 14 parts in 21.2 minutes
 ended after 15.6 minutes. From commit daa5a58 the 1.00 GHz parts run as two chains, the benches in one and the
 layout parts in the other, beside the grade's. A clean clone of daa5a58 with an empty HOME, alone on the machine:
 14 parts passed, 0 failed, in 14.6 minutes; the 1.00 GHz layout parts ended after 8.4, the benches after 12.7, and
-the grade's bench last.
+the grade's bench last. A clean clone of d1a02c8 (release 1.3.1 and its naming record), the same way: 14 passed, 0
+failed, in 15.3 minutes, the layout parts ending after 9.1, the benches after 10.9 and the grade's bench last.
 
 Layout cells by cause
 ---------------------

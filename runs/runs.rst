@@ -536,8 +536,8 @@ the mutant check caught mutant 17 with the seed-2 lanes run, and six survivors r
 doc/verification.rst.
 
 r58 (commit 6214c8d) is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build folder,
-alone on the machine from 18:01 to 20:51 (2 hours 50 minutes), uninterrupted, make exit 0. It built every layout
-afresh and gave SIGNOFF PASS with the release bars for cnc (29 checks), cnc_bypass (30 checks) and cnc_1100mhz (30
+alone on the machine from 18:01 to 20:51 (2 hours 50 minutes), uninterrupted, make exit 0. It built the three layouts
+from nothing (the bypass ECO on cnc's) and gave SIGNOFF PASS with the release bars for cnc (29 checks), cnc_bypass (30 checks) and cnc_1100mhz (30
 checks, the record check passing against r53's rows, mutant 17 caught, mutants 90.0% / 85.0%), and every own
 script passed on the three layouts (floorplan and scan, SLVT, core_clk skew and insertion, lane bits, port
 registers, equivalence, scan shift through 13 chains, four-state). The three final DEFs equal r51's and r54's by

@@ -111,8 +111,8 @@ Open or reported for the grade (not failing):
   takes the grade through placement with its floorplan and scan checks, equivalence, the early sign-off and its
   bench with coverage and mutants; it leaves out the grade's layout after placement and its whole sign-off. With
   two chains, a clean clone of commit 269e988 took 21.2 minutes alone on the machine, over the 20-minute budget.
-  With three, a clean clone of commit daa5a58 with an empty HOME passed CI alone on the machine in 14.6 minutes
-  (14 passed, 0 failed; the last part, the grade's bench, ended after 14.6), inside the budget. Beside a whole
+  With three, clean clones with an empty HOME, alone on the machine, passed all 14 parts in 14.6 minutes (commit
+  daa5a58) and 15.3 minutes (commit d1a02c8), inside the budget; the grade's bench ends last. Beside a whole
   sign-off it takes longer (24.2 minutes beside r53, with two chains).
 
 ## Release 1.2: area recovery
