@@ -146,8 +146,13 @@ pdn: pins
 scan: pdn
 	$(call run_stage,$(LAYOUT_DIR)/4_scan,$(LAYOUT_DIR)/3_pdn.odb flow/setup.tcl flow/scan_swap.tcl,$(LAYOUT_CMD) flow/scan_swap.tcl)
 
+# Spare cells for metal-only changes: the 1.00 GHz base has them, the speed grade's base has none
+# (floorplan notes, Spare cells).
+SPARE_CELLS := $(if $(GRADE),0,1)
+export SPARE_CELLS
+
 place: scan
-	$(call run_stage,$(LAYOUT_DIR)/5_place,$(LAYOUT_DIR)/4_scan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl,$(LAYOUT_CMD) flow/place.tcl)
+	$(call run_stage,$(LAYOUT_DIR)/5_place,$(LAYOUT_DIR)/4_scan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl $(if $(filter 1,$(SPARE_CELLS)),flow/spares.tcl),$(if $(filter 1,$(SPARE_CELLS)),SPARE_CELLS=1 )$(LAYOUT_CMD) flow/place.tcl)
 	$(call run_stage,$(LAYOUT_DIR)/5_place_report,$(LAYOUT_DIR)/5_place.odb $(SDC_FILES) flow/setup.tcl flow/report.tcl,$(LAYOUT_CMD) flow/report.tcl)
 	@cat $(LAYOUT_DIR)/5_place_report.txt
 

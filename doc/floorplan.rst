@@ -272,3 +272,77 @@ and cut into the eight chains, so that a leaf can be split only at a cut. Within
 through their centres in bands 10 um tall, and each group's flops a snake in bands 2.16 um (eight rows) tall. The ports' buffers
 stay at both ends of every chain, and buffers that served only the old order are removed. The scan check then
 finds one run of each leaf and edge on every chain, and the eight core_clk chains within 8 flops of each other.
+
+Spare cells
+-----------
+
+From release 1.4 the 1.00 GHz base carries spare cells, so that a late change can be made in metal alone on a
+committed base. A metal-only change can add no cell, so the spares must hold every gate that a change is likely
+to need, including the buffers and delay cells that would otherwise come from slew and hold repair. The speed
+grade's base was released without spares and stays so, and a change to the grade needs a new base.
+
+Each cluster holds the cells below, all RVT, whose inputs are tied through the cluster's own TIEHI and TIELO cells
+and whose outputs are left open. Inputs of the NAND-like cells go to the high tie and all others to the low tie,
+so that a NAND3 or an AOI can serve as a smaller gate with its spare inputs left on the tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - for
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - address and field decode, enables, the OR and AND of a widened condition
+   * - NAND3x1, NOR3x1
+     - 1 each
+     - three-term decode, such as a 5-bit zero compare with a NOR2 and a NAND2
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 1 each
+     - a mux bit or a qualified set or clear in one cell
+   * - XNOR2x1
+     - 1
+     - an equality compare bit
+   * - INVx1
+     - 2
+     - polarity of any of the above
+   * - BUFx2
+     - 1
+     - a long or loaded new net, since repair cannot add a buffer afterwards
+   * - HB1xp67, HB4xp67
+     - 1 each
+     - hold delay on a new short path (about 15 and 40 ps at FF, light load, 20 ps input slew)
+   * - SDFHx1 on core_clk
+     - 1
+     - a new register or a state bit, D tied low
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - the ties
+
+That is 18 cells and 2.0 um2 a cluster. The spare flops clock from the core_clk root when they are placed, so the
+tree builder takes them as leaves and they count in the tree's skew and in the hold of their neighbours. They join
+the scan chains like every other core_clk flop, with SE on scan_en. A register that a change builds from one is
+then scan-tested like the rest, the chains keep their length and order when one is used, and an unused spare
+still shifts, so the chain check and the shift simulation see it. The cost is a few flops more on each core_clk
+chain (47 clusters give about six a chain).
+
+Clusters are placed by query after global placement (flow/spares.tcl). The standard cells are counted in bins of
+2.16 um, and points on a 4.32 um grid outside the keep-out and at least 3 um from every SRAM are candidates, each
+covering the bins within 26 um (Manhattan). The point that covers most uncovered cells is taken until every bin
+with cells is covered, and then points whose bins the others cover as well are dropped. The 26 um leave 4 um of
+the 30 um allowed to every cell for the cluster's own width and for legalization. Five more clusters go to the
+centres of the units where register changes land: the bus slave, the configuration and status transfers, the
+lane aligner and the power meters. A cluster that falls in a region joins the region's group. Its cells are
+placed side by side on two rows and legalized with the rest, then fixed, and every spare except the flop is
+dont_touch from the start. The flops become dont_touch once the tree is built, since the tree builder stops on a
+dont_touch flop. Every spare and its tie nets carry the prefix ``spare_`` (``spare_N_nand2_0``, ``spare_N_low``).
+
+On the placed layout of release 1.2 (r58) the plan gives 42 clusters for the cover and 5 for the units, 846
+cells and 93.9 um2. That is 0.87% of the 10,783.5 um2 of standard cells of that layout, inside the 1% allowed,
+and no cell is farther than 27.9 um from a spare of any type once the clusters are legalized. The spares are
+counted apart from the design's size in every report, and the base's goal on placed instances allows for them.
+
+The floorplan and scan check judges the spares on every 1.00 GHz layout: the count of each type in every
+cluster, the area share against 1%, every spare fixed and dont_touch, every unused spare tied within its cluster
+(a spare counts as used once its output drives a net), and the 30 um cover of every standard cell by each type.
+The layout picture marks the clusters.

@@ -205,7 +205,12 @@ The slave answers AHB-Lite with zero wait states. A transfer is taken when ``hse
 
 - A transfer whose ``hsize`` is not 3'b010 (word) or whose ``haddr[1:0]`` is not zero gets the two-cycle ERROR
   response (``hresp`` high with ``hreadyout`` low, then with ``hreadyout`` high) and has no effect.
-- A write to a read-only or unmapped address is ignored with OKAY. A read of an unmapped address returns zero.
+- From release 1.4, a read or write of an unmapped word and a write to a read-only register (LOAD, BASE, POWER)
+  get the same ERROR response and have no effect. The unmapped words are every word from 0x080 up and the unused
+  words 0x024 to 0x02C and 0x044 to 0x04C. A read during the ERROR returns zero, as outside any read.
+- Up to release 1.3.1, a write to a read-only or unmapped address was ignored with OKAY, and a read of an unmapped
+  address returned zero with OKAY.
+- A write to STATUS gets OKAY and clears the bits written as one, in every release.
 - ``hrdata`` is zero except in the data phase of a read.
 - A read in the transfer right after a write to the same register returns the value that the write leaves in the
   register (saturated, or with the written ones cleared for STATUS). The write data is forwarded into the read path.

@@ -366,6 +366,152 @@ while {[llength $queue]} {
 }
 verdict [expr {$largest <= 25}] "scan_en drives a buffer tree (largest fan-out $largest, 25)"
 
+# Spare cells
+# Judged where the base has them (SPARE_CELLS). A spare counts as used once its output drives a net,
+# and the cover is judged over all spares, used ones included, since it is a property of the base.
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
+    set spares [dict create]
+    set spare_area 0.0
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [fill_cell $inst] || [string match TAPCELL* [$master getName]]} continue
+        set cell_area [expr {$cell_area + [master_area $master]}]
+        if {[regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> cluster]} {
+            dict lappend spares $cluster $inst
+            set spare_area [expr {$spare_area + [master_area $master]}]
+        }
+    }
+    set clusters [dict size $spares]
+
+    # Count by type
+    set missing {}
+    foreach cluster [dict keys $spares] {
+        set expected [list TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R]
+        foreach {master count tie} $spare_mix { lappend expected {*}[lrepeat $count $master] }
+        set found [lsort [lmap inst [dict get $spares $cluster] { [$inst getMaster] getName }]]
+        if {$found ne [lsort $expected]} { lappend missing $cluster }
+    }
+    set per_cluster [expr {2 + [tcl::mathop::+ {*}[lmap {master count tie} $spare_mix { set count }]]}]
+    verdict [expr {$clusters > 0 && ![llength $missing]}] \
+        "spare cells: $clusters clusters of $per_cluster cells, [expr {$clusters * $per_cluster}] in all, each of the planned mix (short: [lrange $missing 0 4])"
+
+    # Area share
+    set share [expr {100.0 * $spare_area / $cell_area}]
+    verdict [expr {$share <= 1.0}] [format "spare area %.1f um2, %.2f%% of %.0f um2 of standard cells (1%%)" $spare_area $share $cell_area]
+
+    # Placement and dont_touch
+    # The spare flops are kept only once the tree has taken them.
+    set loose {}
+    foreach cluster [dict keys $spares] {
+        foreach inst [dict get $spares $cluster] {
+            set kept [expr {[$inst isDoNotTouch] || ($checked_stage eq "5_place" && [[$inst getMaster] isSequential])}]
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED} || !$kept} { lappend loose [$inst getName] }
+        }
+    }
+    verdict [expr {![llength $loose]}] "every spare fixed and dont_touch (not: [lrange $loose 0 4])"
+
+    # Tie-offs
+    # An unused spare has its output open and every input on its own cluster's tie of the planned level;
+    # the flop has its D tied low, its clock from core_clk and its SE on the scan_en tree. A used one
+    # has no input left floating. Each tie drives only its own cluster's spares.
+    set tie_faults {}
+    set used {}
+    foreach cluster [dict keys $spares] {
+        set levels [dict create]
+        foreach {master count tie} $spare_mix { dict set levels $master $tie }
+        foreach inst [dict get $spares $cluster] {
+            set master [[$inst getMaster] getName]
+            if {[regexp {^TIE(HI|LO)} $master -> level]} {
+                set net [[$inst findITerm [expr {$level eq "HI" ? "H" : "L"}]] getNet]
+                if {$net eq "NULL" || [$net getName] ne "${spare_prefix}${cluster}_[expr {$level eq "HI" ? "high" : "low"}]"} {
+                    lappend tie_faults "[$inst getName] drives no tie net of its cluster"
+                    continue
+                }
+                foreach iterm [$net getITerms] {
+                    set load [$iterm getInst]
+                    if {$load ne $inst && ![string match ${spare_prefix}${cluster}_* [$load getName]]} {
+                        lappend tie_faults "[$net getName] reaches [$load getName]"
+                    }
+                }
+                continue
+            }
+            set is_used [expr {![[$inst getMaster] isSequential] && [[$inst findITerm Y] getNet] ne "NULL"}]
+            set tie_net ${spare_prefix}${cluster}_[dict get $levels $master]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    lappend tie_faults "[$inst getName]/$pin floating"
+                } elseif {$pin eq "CLK"} {
+                    if {[clock_source $net] ne "core_clk"} { lappend tie_faults "[$inst getName]/CLK not on core_clk" }
+                } elseif {$pin in {SE SI}} {
+                } elseif {$pin eq "D" && [$net getName] ne $tie_net} {
+                    set is_used 1
+                } elseif {!$is_used && [$net getName] ne $tie_net} {
+                    lappend tie_faults "[$inst getName]/$pin on [$net getName], not $tie_net"
+                }
+            }
+            if {$is_used} { lappend used [$inst getName] }
+        }
+    }
+    verdict [expr {![llength $tie_faults]}] \
+        "every unused spare tied off within its cluster, [llength $used] spares used (faults: [lrange $tie_faults 0 4])"
+
+    # Cover
+    # Every standard cell within 30 um, Manhattan between centres, of a spare of each type. Clusters
+    # out of reach of a cell are skipped by their extent.
+    set reach [expr {30.0 * $dbu}]
+    set centres {}
+    foreach cluster [dict keys $spares] {
+        set cells {}
+        set extent 0
+        set anchor [lindex [dict get $spares $cluster] 0]
+        set anchor_x [expr {([[$anchor getBBox] xMin] + [[$anchor getBBox] xMax]) / 2}]
+        set anchor_y [expr {([[$anchor getBBox] yMin] + [[$anchor getBBox] yMax]) / 2}]
+        foreach inst [dict get $spares $cluster] {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set extent [expr {max($extent, abs($x - $anchor_x) + abs($y - $anchor_y))}]
+            set type [[$inst getMaster] getName]
+            if {![string match TIE* $type]} { lappend cells $type $x $y }
+        }
+        lappend centres [list $anchor_x $anchor_y $extent $cells]
+    }
+    set types [lsort -unique [lmap {master count tie} $spare_mix { set master }]]
+    set uncovered 0
+    set worst 0.0
+    set worst_cell ""
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [fill_cell $inst] || [string match TAPCELL* [$master getName]]} continue
+        if {[string match ${spare_prefix}* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest [dict create]
+        foreach centre $centres {
+            lassign $centre anchor_x anchor_y extent cells
+            if {abs($x - $anchor_x) + abs($y - $anchor_y) > $reach + $extent} continue
+            foreach {type spare_x spare_y} $cells {
+                set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+                if {![dict exists $nearest $type] || $distance < [dict get $nearest $type]} { dict set nearest $type $distance }
+            }
+        }
+        set farthest 0
+        foreach type $types {
+            set distance [expr {[dict exists $nearest $type] ? [dict get $nearest $type] : 1e12}]
+            set farthest [expr {max($farthest, $distance)}]
+        }
+        if {$farthest > $reach} { incr uncovered }
+        if {$farthest > $worst} { set worst $farthest; set worst_cell [$inst getName] }
+    }
+    verdict [expr {$uncovered == 0}] [format "every standard cell within 30 um of a spare of each type (%d not, farthest %.1f um at %s)" \
+        $uncovered [microns [expr {$worst > 1e11 ? 0 : $worst}]] $worst_cell]
+}
+
 if {$failures} {
     puts "check_floorplan: $failures checks failed on $checked_db"
     exit 1

@@ -300,5 +300,11 @@ detailed_placement
 hold_sram_registers PLACED
 check_placement -verbose
 
+# Spare flops
+# The tree builder stops on a dont_touch flop, so the spare flops are kept only once they are leaves.
+foreach inst [$block getInsts] {
+    if {[string match ${::spare_prefix}* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 report_clock_skew
 save_stage 6_cts

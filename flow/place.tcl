@@ -10,6 +10,11 @@ set dbu [$block getDbUnitsPerMicron]
 # Global placement
 global_placement -density 0.62 -timing_driven
 
+# Spare cells
+# Only a base that is to take metal-only changes gets them (floorplan notes, Spare cells).
+set spare_cells [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)}]
+if {$spare_cells} { source flow/spares.tcl }
+
 # Registers at pins
 # The flops behind each SRAM output, and those that drive its inputs (with the inverter that
 # synthesis may put behind a QN), move to the SRAM's pin edge. Each lane's capture flops move to
@@ -158,6 +163,11 @@ repair_design
 
 # Legalization
 detailed_placement
+if {$spare_cells} {
+    foreach inst [$block getInsts] {
+        if {[string match ${::spare_prefix}* [$inst getName]]} { $inst setPlacementStatus FIRM }
+    }
+}
 check_placement -verbose
 
 save_stage 5_place

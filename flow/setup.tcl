@@ -85,6 +85,28 @@ proc master_area {master} {
     expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
 
+# Spare cells
+# Each cluster's cells: master, count, and the tie of its inputs. NAND-like inputs are tied high and
+# the rest low, so that a NAND3 or an AOI serves as a smaller gate with its unused inputs left on the
+# tie. The flop's SE and SI join scan_en and its chain, and its clock pin the core_clk root, so the
+# tree takes it as a leaf.
+set spare_prefix spare_
+set spare_mix {
+    INVx1_ASAP7_75t_R   2 low
+    BUFx2_ASAP7_75t_R   1 low
+    HB1xp67_ASAP7_75t_R 1 low
+    HB4xp67_ASAP7_75t_R 1 low
+    NAND2x1_ASAP7_75t_R 2 high
+    NOR2x1_ASAP7_75t_R  2 low
+    NAND3x1_ASAP7_75t_R 1 high
+    NOR3x1_ASAP7_75t_R  1 low
+    AOI21x1_ASAP7_75t_R 1 high
+    OAI21x1_ASAP7_75t_R 1 low
+    AOI22x1_ASAP7_75t_R 1 high
+    XNOR2x1_ASAP7_75t_R 1 low
+    SDFHx1_ASAP7_75t_R  1 low
+}
+
 # Routing layers
 # Signals and clocks stay on M2 to M7, and M8 and M9 carry only the supplies.
 set signal_layers {M2 M7}

@@ -6,11 +6,12 @@ synth = "build/synth/cnc.v"
 def = "build/layout/8_final.def"
 gds = "build/layout/cnc.gds"
 
-# Goals of release 1.2, the area recovery, from the breakdown of the released layout (run record: Area
-# recovery, Goals). The specification's limits are unchanged.
+# Goals of the base with spare cells, release 1.4 (run record: Base with spare cells, Goals): release
+# 1.2's 62,224 placed instances, the 846 planned spares and 1% for the changed placement, rounded down to
+# the hundred; hold and power as in release 1.1. The specification's limits are unchanged.
 [[goal]]
 figure = "placed_cells"
-max = 62322
+max = 63600
 
 [[goal]]
 figure = "hold_slack_ns"

@@ -39,6 +39,20 @@ max = 0
 figure = "nets_rerouted"
 max = 400
 
+# Goals of the base with spare cells, release 1.4 (run record: Base with spare cells, Goals): the base's
+# bound on placed instances plus the 200 cells that the ECO may add; hold and power as for the base.
+[[goal]]
+figure = "placed_cells"
+max = 63800
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0062
+
+[[goal]]
+figure = "power_mw"
+max = 92.2
+
 # Modes
 [[mode]]
 name = "func"
