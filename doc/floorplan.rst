@@ -308,10 +308,11 @@ so that a NAND3 or an AOI can serve as a smaller gate with its spare inputs left
      - polarity of any of the above
    * - BUFx2
      - 1
-     - a long or loaded new net, since repair cannot add a buffer afterwards
-   * - HB1xp67, HB4xp67
-     - 1 each
-     - hold delay on a new short path (about 15 and 40 ps at FF, light load, 20 ps input slew)
+     - a long or loaded new net, since repair cannot add a buffer afterwards, or a short delay
+       (about 15 ps at FF)
+   * - HB4xp67
+     - 1
+     - hold delay on a new short path (about 40 ps at FF, light load, 20 ps input slew)
    * - SDFHx1 on core_clk
      - 1
      - a new register or a state bit, D tied low
@@ -319,27 +320,33 @@ so that a NAND3 or an AOI can serve as a smaller gate with its spare inputs left
      - 1 each
      - the ties
 
-That is 18 cells and 2.0 um2 a cluster. The spare flops clock from the core_clk root when they are placed, so the
+That is 17 cells and 1.94 um2 a cluster. The spare flops clock from the core_clk root when they are placed, so the
 tree builder takes them as leaves and they count in the tree's skew and in the hold of their neighbours. They join
 the scan chains like every other core_clk flop, with SE on scan_en. A register that a change builds from one is
 then scan-tested like the rest, the chains keep their length and order when one is used, and an unused spare
 still shifts, so the chain check and the shift simulation see it. The cost is a few flops more on each core_clk
-chain (47 clusters give about six a chain).
+chain (48 clusters give six a chain).
 
-Clusters are placed by query after global placement (flow/spares.tcl). The standard cells are counted in bins of
-2.16 um, and points on a 4.32 um grid outside the keep-out and at least 3 um from every SRAM are candidates, each
-covering the bins within 26 um (Manhattan). The point that covers most uncovered cells is taken until every bin
-with cells is covered, and then points whose bins the others cover as well are dropped. The 26 um leave 4 um of
-the 30 um allowed to every cell for the cluster's own width and for legalization. Five more clusters go to the
+Clusters are placed by query after global placement (flow/spares.tcl). Distances are Manhattan between cell
+centres, since that is the least wire a change can need. The standard cells are counted in bins of 2.16 um, with
+each port's pin counted as a cell, because port buffers and the lane capture flops are put at the pins later in
+the stage. Points on a 4.32 um grid outside the keep-out and at least 3 um from every SRAM are candidates, each
+covering the bins within 26 um. The point that covers most uncovered cells is taken until every bin with cells is
+covered, and then points whose bins the others cover as well are dropped. A bin leaves a cell up to 2 um farther
+from the point than its centre, so every cell and pin is then measured from the points, and one beyond 27 um
+gets the open point that reaches most such. The last 3 um of the 30 um allowed are for the cluster's own width
+and for legalization. Five more clusters go to the
 centres of the units where register changes land: the bus slave, the configuration and status transfers, the
 lane aligner and the power meters. A cluster that falls in a region joins the region's group. Its cells are
 placed side by side on two rows and legalized with the rest, then fixed, and every spare except the flop is
 dont_touch from the start. The flops become dont_touch once the tree is built, since the tree builder stops on a
 dont_touch flop. Every spare and its tie nets carry the prefix ``spare_`` (``spare_N_nand2_0``, ``spare_N_low``).
 
-On the placed layout of release 1.2 (r58) the plan gives 42 clusters for the cover and 5 for the units, 846
-cells and 93.9 um2. That is 0.87% of the 10,783.5 um2 of standard cells of that layout, inside the 1% allowed,
-and no cell is farther than 27.9 um from a spare of any type once the clusters are legalized. The spares are
+On the placed layout of release 1.2 (r58) the plan gives 43 clusters for the cover and 5 for the units, 816
+cells and 93.1 um2. That is 0.87% of the 10,650 um2 of standard cells placed there, inside the 1% allowed, and
+no cell is farther than 27.9 um from a spare of any type once the clusters are legalized. A first plan with the
+bins alone, no pins and an HB1xp67 in each cluster left 33 cells beyond 30 um after placement (run record: Base
+with spare cells). The spares are
 counted apart from the design's size in every report, and the base's goal on placed instances allows for them.
 
 The floorplan and scan check judges the spares on every 1.00 GHz layout: the count of each type in every

@@ -482,6 +482,7 @@ if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
     }
     set types [lsort -unique [lmap {master count tie} $spare_mix { set master }]]
     set uncovered 0
+    set far_cells {}
     set worst 0.0
     set worst_cell ""
     foreach inst [$block getInsts] {
@@ -505,11 +506,14 @@ if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
             set distance [expr {[dict exists $nearest $type] ? [dict get $nearest $type] : 1e12}]
             set farthest [expr {max($farthest, $distance)}]
         }
-        if {$farthest > $reach} { incr uncovered }
+        if {$farthest > $reach} {
+            incr uncovered
+            if {[llength $far_cells] < 5} { lappend far_cells [format "%s at %.1f %.1f" [$inst getName] [microns $x] [microns $y]] }
+        }
         if {$farthest > $worst} { set worst $farthest; set worst_cell [$inst getName] }
     }
-    verdict [expr {$uncovered == 0}] [format "every standard cell within 30 um of a spare of each type (%d not, farthest %.1f um at %s)" \
-        $uncovered [microns [expr {$worst > 1e11 ? 0 : $worst}]] $worst_cell]
+    set farthest_text [expr {$worst > 1e11 ? "a type out of reach" : [format "farthest %.1f um" [microns $worst]]}]
+    verdict [expr {$uncovered == 0}] "every standard cell within 30 um of a spare of each type ($uncovered not, $farthest_text at $worst_cell; [join $far_cells {, }])"
 }
 
 if {$failures} {

@@ -94,7 +94,6 @@ set spare_prefix spare_
 set spare_mix {
     INVx1_ASAP7_75t_R   2 low
     BUFx2_ASAP7_75t_R   1 low
-    HB1xp67_ASAP7_75t_R 1 low
     HB4xp67_ASAP7_75t_R 1 low
     NAND2x1_ASAP7_75t_R 2 high
     NOR2x1_ASAP7_75t_R  2 low

@@ -1,7 +1,7 @@
 # Spare cells for metal-only changes, placed after global placement
 
 # Cover radius of the plan, Manhattan from the cluster's point (um). The check allows 30 um to each
-# spare, and a cluster spreads about 2 um once legalized.
+# spare, and the bins, a cluster's width and legalization take up to 6 um of that.
 set spare_radius 26.0
 
 # Units that get a cluster of their own on top of the cover, at their registers' centre
@@ -51,6 +51,17 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set key [expr {int(($x - [$core xMin]) / $bin)}],[expr {int(($y - [$core yMin]) / $bin)}]
     dict incr weight $key
+}
+
+# Port buffers and the lane capture flops are put at the pins only after this, so the pins count
+# as cells too.
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1)}]
+        dict incr weight [expr {int(($x - [$core xMin]) / $bin)}],[expr {int(($y - [$core yMin]) / $bin)}]
+    }
 }
 
 # Candidate points
@@ -111,6 +122,55 @@ foreach point $chosen {
     if {!$needed} { set points $others }
 }
 set points [lmap point $points { lrange $point 0 2 }]
+
+# Exact cover
+# The bins leave a cell up to 2 um farther than its bin's centre, so every cell and pin is measured
+# from the points as well, within 27 um, and one that is out of reach gets the open point that
+# reaches most such.
+set targets {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set box [$inst getBBox]
+    lappend targets [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend targets [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}] \
+            [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    }
+}
+set limit [expr {($spare_radius + 1.0) * $dbu}]
+proc spare_far {targets points limit} {
+    set far {}
+    foreach {x y} $targets {
+        set reached 0
+        foreach point $points {
+            if {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) <= $limit} { set reached 1; break }
+        }
+        if {!$reached} { lappend far $x $y }
+    }
+    return $far
+}
+set far [spare_far $targets $points $limit]
+while {[llength $far]} {
+    lassign $far first_x first_y
+    set best ""
+    set best_gain 0
+    foreach candidate $candidates {
+        lassign $candidate x y
+        if {abs($x - $first_x) + abs($y - $first_y) > $limit} continue
+        set gain 0
+        foreach {far_x far_y} $far {
+            if {abs($x - $far_x) + abs($y - $far_y) <= $limit} { incr gain }
+        }
+        if {$gain > $best_gain} { set best_gain $gain; set best [list $x $y] }
+    }
+    if {$best eq ""} { error "spares: no open point within reach of [expr {$first_x / $dbu}] [expr {$first_y / $dbu}]" }
+    lappend points [list {*}$best cover]
+    set far [spare_far $far $points $limit]
+}
 set cover_clusters [llength $points]
 
 # Focus clusters

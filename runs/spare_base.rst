@@ -19,8 +19,9 @@ spares. The specification's limits are unchanged.
      - derivation
    * - placed instances, cnc
      - at most 63,600
-     - release 1.2's 62,224, plus the 846 planned spares (47 clusters of 18 cells, on the placed layout of r58),
-       plus 1% of 62,224 (622) for the changed placement, is 63,692, rounded down to the hundred
+     - release 1.2's 62,224, plus the 846 spares of the first plan (47 clusters of 18 cells on the placed
+       layout of r58), plus 1% of 62,224 (622) for the changed placement, is 63,692, rounded down to the
+       hundred. The revised plan has 816 spares (48 clusters of 17 cells), which gives 63,662 and the same bound
    * - placed instances, cnc_bypass
      - at most 63,800
      - the base's bound plus the 200 cells that the bypass ECO may add (its own goal)

@@ -7,7 +7,7 @@ def = "build/layout/8_final.def"
 gds = "build/layout/cnc.gds"
 
 # Goals of the base with spare cells, release 1.4 (run record: Base with spare cells, Goals): release
-# 1.2's 62,224 placed instances, the 846 planned spares and 1% for the changed placement, rounded down to
+# 1.2's 62,224 placed instances, the 816 planned spares and 1% for the changed placement, rounded down to
 # the hundred; hold and power as in release 1.1. The specification's limits are unchanged.
 [[goal]]
 figure = "placed_cells"
