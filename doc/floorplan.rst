@@ -327,10 +327,10 @@ then scan-tested like the rest, the chains keep their length and order when one 
 still shifts, so the chain check and the shift simulation see it. The cost is a few flops more on each core_clk
 chain (48 clusters give six a chain).
 
-Clusters are placed by query after global placement (flow/spares.tcl). Distances are Manhattan between cell
-centres, since that is the least wire a change can need. The standard cells are counted in bins of 2.16 um, with
-each port's pin counted as a cell, because port buffers and the lane capture flops are put at the pins later in
-the stage. Points on a 4.32 um grid outside the keep-out and at least 3 um from every SRAM are candidates, each
+Clusters are placed by query after global placement, once the registers at the SRAM and lane pins have been
+moved there (flow/spares.tcl). Distances are Manhattan between cell centres, since that is the least wire a
+change can need. The standard cells are counted in bins of 2.16 um, with each port's pin counted as a cell,
+because the port buffers are put at the pins later in the stage. Points on a 4.32 um grid outside the keep-out and at least 3 um from every SRAM are candidates, each
 covering the bins within 26 um. The point that covers most uncovered cells is taken until every bin with cells is
 covered, and then points whose bins the others cover as well are dropped. A bin leaves a cell up to 2 um farther
 from the point than its centre, so every cell and pin is then measured from the points, and one beyond 27 um
@@ -345,8 +345,9 @@ dont_touch flop. Every spare and its tie nets carry the prefix ``spare_`` (``spa
 On the placed layout of release 1.2 (r58) the plan gives 43 clusters for the cover and 5 for the units, 816
 cells and 93.1 um2. That is 0.87% of the 10,650 um2 of standard cells placed there, inside the 1% allowed, and
 no cell is farther than 27.9 um from a spare of any type once the clusters are legalized. A first plan with the
-bins alone, no pins and an HB1xp67 in each cluster left 33 cells beyond 30 um after placement (run record: Base
-with spare cells). The spares are
+bins alone, no pins and an HB1xp67 in each cluster left 33 cells beyond 30 um after placement, and a second
+placed before the registers moved to the SRAM pins left 4 of them at up to 30.8 um (run record: Base with spare
+cells). The spares are
 counted apart from the design's size in every report, and the base's goal on placed instances allows for them.
 
 The floorplan and scan check judges the spares on every 1.00 GHz layout: the count of each type in every

@@ -10,11 +10,6 @@ set dbu [$block getDbUnitsPerMicron]
 # Global placement
 global_placement -density 0.62 -timing_driven
 
-# Spare cells
-# Only a base that is to take metal-only changes gets them (floorplan notes, Spare cells).
-set spare_cells [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)}]
-if {$spare_cells} { source flow/spares.tcl }
-
 # Registers at pins
 # The flops behind each SRAM output, and those that drive its inputs (with the inverter that
 # synthesis may put behind a QN), move to the SRAM's pin edge. Each lane's capture flops move to
@@ -63,6 +58,12 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "place: $moved cells moved to their pins"
+
+# Spare cells
+# Only a base that is to take metal-only changes gets them (floorplan notes, Spare cells). They are
+# placed once the registers stand at their pins, and before the chains are stitched.
+set spare_cells [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)}]
+if {$spare_cells} { source flow/spares.tcl }
 
 # Scan chains
 # Flops are grouped by clock and edge, and each group is ordered by location (snake). Chains 0 to 7
