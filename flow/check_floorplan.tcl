@@ -446,6 +446,11 @@ if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
                     lappend tie_faults "[$inst getName]/$pin floating"
                 } elseif {$pin eq "CLK"} {
                     if {[clock_source $net] ne "core_clk"} { lappend tie_faults "[$inst getName]/CLK not on core_clk" }
+                    for {set depth 0} {$depth < 16 && ![llength [$net getBTerms]]} {incr depth} {
+                        set driver [[$net getFirstOutput] getInst]
+                        if {[string match ICG* [[$driver getMaster] getName]]} { lappend tie_faults "[$inst getName]/CLK behind a clock gate"; break }
+                        set net [[$driver findITerm A] getNet]
+                    }
                 } elseif {$pin in {SE SI}} {
                 } elseif {$pin eq "D" && [$net getName] ne $tie_net} {
                     set is_used 1
@@ -457,7 +462,9 @@ if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
         }
     }
     verdict [expr {![llength $tie_faults]}] \
-        "every unused spare tied off within its cluster, [llength $used] spares used (faults: [lrange $tie_faults 0 4])"
+        "every unused spare tied off within its cluster (faults: [lrange $tie_faults 0 4])"
+    set expected_used [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : 0}]
+    verdict [expr {[llength $used] == $expected_used}] "[llength $used] spares used by ECOs ($expected_used expected: [lrange $used 0 11])"
 
     # Cover
     # Every standard cell within 30 um, Manhattan between centres, of a spare of each type. Clusters
