@@ -10,6 +10,9 @@ BUILD        := build
 # ECO=bypass builds release 1.1: the patch in eco/ applied to copies of rtl/ and tb/ under build/eco/src,
 # and the ECO stage eco/bypass.tcl on the released routed database. Every later stage, check and view is
 # the release's own, in the ECO's folders.
+# ECO=bus_error builds release 1.4's change on top of it: both patches applied in build/eco_bus_error/src,
+# and the metal-only stage eco/bus_error.tcl on the bypass ECO's final database, which no later stage may
+# add a cell to.
 ECO ?=
 # Speed grade
 # GRADE=1100mhz builds the 1.10 GHz grade: release 1.1's function (rtl/ and tb/ with eco/bypass.patch
@@ -43,19 +46,23 @@ CHECK_DIR      := $(BUILD)
 DESIGN_FILE    := design.json
 SIGNOFF_CONFIG := signoff/cnc.toml
 else
-ECO_DIR        := $(BUILD)/eco
+# The ECO that this one builds on, if any
+ECO_BASE       := $(if $(filter bus_error,$(ECO)),bypass)
+ECO_DIR        := $(BUILD)/$(if $(ECO_BASE),eco_$(ECO),eco)
 SYNTH_DIR      := $(ECO_DIR)/synth
 LAYOUT_DIR     := $(ECO_DIR)/layout
 CHECK_DIR      := $(ECO_DIR)
-DESIGN_FILE    := eco/design.json
+DESIGN_FILE    := eco/design$(if $(ECO_BASE),_$(ECO)).json
 SIGNOFF_CONFIG := signoff/cnc_$(ECO).toml
 endif
 SDC_PREFIX     ?= cnc
 CORE_PERIOD_PS ?= 1000
 SLVT_MAX_PCT   ?= 8.2
-# Sources patched by eco/bypass.patch: the ECO's under build/eco/src, a grade's in its own folder
+# Sources patched by eco/bypass.patch, and by the ECOs built on it: each ECO's under its folder's src,
+# a grade's in its own folder
 PATCHED := $(or $(ECO),$(GRADE))
-ECO_SOURCES := $(if $(GRADE),$(GRADE_DIR)/src,$(BUILD)/eco/src)
+ECO_SOURCES := $(if $(GRADE),$(GRADE_DIR)/src,$(ECO_DIR)/src)
+ECO_PATCHES := $(or $(ECO_BASE),bypass) $(if $(ECO_BASE),$(ECO))
 
 # Sources
 # The RTL list comes from the design file and can be given on the command line instead.
@@ -104,16 +111,20 @@ eco-sources:
 	rm -rf $(ECO_SOURCES).new
 	mkdir -p $(ECO_SOURCES).new
 	cp -r rtl tb $(ECO_SOURCES).new/
-	patch -d $(ECO_SOURCES).new -p1 --quiet --no-backup-if-mismatch < eco/$(or $(ECO),bypass).patch
+	for name in $(ECO_PATCHES); do patch -d $(ECO_SOURCES).new -p1 --quiet --no-backup-if-mismatch < eco/$$name.patch || exit 1; done
 	$(if $(GRADE),patch -d $(ECO_SOURCES).new -p1 --quiet --no-backup-if-mismatch < grades/$(GRADE)_bench.patch)
 	if diff -r -q $(ECO_SOURCES).new $(ECO_SOURCES) > /dev/null 2>&1; then rm -rf $(ECO_SOURCES).new; \
 	else rm -rf $(ECO_SOURCES) && mv $(ECO_SOURCES).new $(ECO_SOURCES); fi
 
 # An ECO's synthesis builds its operators as the release's synthesis did, from that run's choices.
 SYNTH_LIKE := $(if $(ECO),$(BUILD)/synth/choices.txt)
+# Netlist that an ECO's changed cones are grafted into. The bus-error change rewrites the slave's logic
+# and adds no register, so the slave's registers take the new cones by name.
+GRAFT_BASE := $(if $(ECO_BASE),$(BUILD)/eco/synth/cnc_incremental.v,$(BUILD)/synth/cnc.v)
+GRAFT_TAKE := $(if $(filter bus_error,$(ECO)), --take 'u_ahb.u_slave.*' --prefix eco_bus_error_)
 
 release-synth:
-	$(MAKE) ECO= synth
+	$(MAKE) ECO=$(ECO_BASE) synth
 
 release-finish:
 	$(MAKE) ECO= GRADE= finish
@@ -127,10 +138,10 @@ synth: $(if $(ECO),eco-sources release-synth,$(if $(GRADE),eco-sources))
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_FILE) lists no files"; exit 1; }
 	$(call run_stage,$(SYNTH_DIR)/synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIKE),$(if $(SYNTH_LIKE),SYNTH_LIKE=$(SYNTH_LIKE) )$(if $(SYNTH_EFFORT),SYNTH_EFFORT=$(SYNTH_EFFORT) )SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH_CMD))
 ifneq ($(ECO),)
-# Incremental synthesis of the ECO: the release's netlist with the changed cones of the patched RTL's
-# netlist grafted in. It is the netlist that the ECO layout is proved against, and is itself proved
-# equal to the patched RTL (equivalence-incremental).
-	$(call run_stage,$(SYNTH_DIR)/incremental,$(BUILD)/synth/cnc.v $(SYNTH_DIR)/cnc.v scripts/graft_cones.py,python3 scripts/graft_cones.py --base $(BUILD)/synth/cnc.v --patched $(SYNTH_DIR)/cnc.v --liberty $(SS_LIBERTY) -o $(SYNTH_DIR)/cnc_incremental.v --report $(SYNTH_DIR)/incremental.rpt)
+# Incremental synthesis of the ECO: the netlist that it starts from (the release's, or that of the ECO it
+# builds on) with the changed cones of the patched RTL's netlist grafted in. It is the netlist that the
+# ECO layout is proved against, and is itself proved equal to the patched RTL (equivalence-incremental).
+	$(call run_stage,$(SYNTH_DIR)/incremental,$(GRAFT_BASE) $(SYNTH_DIR)/cnc.v scripts/graft_cones.py,python3 scripts/graft_cones.py --base $(GRAFT_BASE) --patched $(SYNTH_DIR)/cnc.v --liberty $(SS_LIBERTY) -o $(SYNTH_DIR)/cnc_incremental.v --report $(SYNTH_DIR)/incremental.rpt$(GRAFT_TAKE))
 	@head -n 8 $(SYNTH_DIR)/incremental.rpt
 endif
 
@@ -175,18 +186,23 @@ route: cts
 	@head -n 4 $(LAYOUT_DIR)/7_route_clock_slew.txt
 else
 # The ECO starts from the release's routed database after its own ECO stage, the one that its finish
-# stage reads.
+# stage reads. One built on another ECO starts from that one's final database, fill included, since it
+# changes metal only.
+ECO_START := $(if $(ECO_BASE),$(BUILD)/eco/layout/8_final.odb,$(BUILD)/layout/7_eco.odb)
 route: synth
-	$(MAKE) ECO= finish
-	$(call run_stage,$(LAYOUT_DIR)/7_route,$(BUILD)/layout/7_eco.odb $(SDC_FILES) flow/setup.tcl eco/$(ECO).tcl,ECO_START=$(BUILD)/layout/7_eco.odb $(LAYOUT_CMD) eco/$(ECO).tcl)
+	$(MAKE) ECO=$(ECO_BASE) finish
+	$(call run_stage,$(LAYOUT_DIR)/7_route,$(ECO_START) $(SDC_FILES) flow/setup.tcl eco/$(ECO).tcl $(if $(ECO_BASE),eco/route_held.tcl),ECO_START=$(ECO_START) $(if $(ECO_BASE),ECO_LAYOUT_CMD="$(LAYOUT_CMD)" )$(LAYOUT_CMD) eco/$(ECO).tcl)
 	@cat $(LAYOUT_DIR)/7_route_report.txt
 endif
 
 # Hold margin of the ECO after routing (ps). Left empty, the script's own applies.
 ECO_HOLD_MARGIN ?=
 
+# A metal-only ECO may add no cell, so there the stage only reports, and fails on anything to repair.
+ECO_METAL_ONLY := $(if $(ECO_BASE),1)
+
 eco: route
-	$(call run_stage,$(LAYOUT_DIR)/7_eco,$(LAYOUT_DIR)/7_route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl,$(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) )$(LAYOUT_CMD) flow/eco.tcl)
+	$(call run_stage,$(LAYOUT_DIR)/7_eco,$(LAYOUT_DIR)/7_route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl,$(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) )$(if $(ECO_METAL_ONLY),ECO_METAL_ONLY=1 )$(LAYOUT_CMD) flow/eco.tcl)
 	@cat $(LAYOUT_DIR)/7_eco_report.txt
 
 # A speed grade's frozen outline, pins and pin order are judged against the 1.00 GHz grade's final DEF, which
@@ -203,10 +219,13 @@ check-floor: place
 
 # The bypass ECO joins six flops to core_clk chains, four to chain 1 and two to chain 5 (Scan in the
 # specification), which the scan check allows for in the chains' balance.
-CHAIN_ECO_FLOPS := $(if $(filter bypass,$(ECO)),6,0)
+CHAIN_ECO_FLOPS := $(if $(filter bypass,$(ECO) $(ECO_BASE)),6,0)
+
+# Spares that the layout's ECOs use: the bus-error change maps its 11 gates on spares (eco/bus_error.tcl).
+SPARES_USED := $(if $(filter bus_error,$(ECO)),11,0)
 
 check-final: finish
-	CHECK_DB=$${CHECK_DB:-$(LAYOUT_DIR)/8_final.odb} CHAIN_ECO_FLOPS=$(CHAIN_ECO_FLOPS) $(LAYOUT_CMD) flow/check_floorplan.tcl
+	CHECK_DB=$${CHECK_DB:-$(LAYOUT_DIR)/8_final.odb} CHAIN_ECO_FLOPS=$(CHAIN_ECO_FLOPS) SPARES_USED=$(SPARES_USED) $(LAYOUT_CMD) flow/check_floorplan.tcl
 
 check-slvt: finish
 	$(LAYOUT_CMD) flow/check_slvt.tcl

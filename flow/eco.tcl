@@ -88,6 +88,9 @@ foreach corner $layout_corners {
 }
 if {[dict get $before max_fanout]} { dict lappend repairs design max_fanout }
 set reasons [join [dict values $repairs]]
+if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) && [llength $reasons]} {
+    error "eco: a metal-only change can add no cell, and [join $reasons {, }] would need repair"
+}
 
 # Cells and nets as routed
 proc cell_state {} {

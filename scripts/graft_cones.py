@@ -16,9 +16,13 @@ new source (the ECO's own equivalence check does that in full).
 Usage: graft_cones.py --base BASE.v --patched NEW.v --liberty LIB.. -o OUT.v --report REPORT.txt
        [--keep-base NAME..]   changed boundaries that keep the base's cones anyway, for a bad result that the
                               proof has to refuse
+       [--take PATTERN..]     boundaries (glob on the name) that take the new cones as well, for a change that
+                              rewrites logic in place and adds no boundary, which the rule above cannot see
+       [--prefix TEXT]        prefix of the copied gates' names, so that a second ECO's differ from the first's
 """
 
 import argparse
+import fnmatch
 import gzip
 import re
 import sys
@@ -165,6 +169,8 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--keep-base", nargs="*", default=[])
+    parser.add_argument("--take", nargs="*", default=[])
+    parser.add_argument("--prefix", default=PREFIX)
     args = parser.parse_args()
 
     outputs, boundary_cells = read_liberty(args.liberty)
@@ -225,6 +231,11 @@ def main():
         if name not in changed_boundaries or name in added_set:
             fail(f"--keep-base {name} is not a changed boundary of the base")
     changed_boundaries = [n for n in changed_boundaries if n not in args.keep_base]
+    taken = [n for n in new_boundaries if n not in changed_boundaries
+             and any(fnmatch.fnmatchcase(n.lstrip("\\"), pattern) for pattern in args.take)]
+    if args.take and not taken:
+        fail(f"--take {' '.join(args.take)} matches no boundary that is not already changed")
+    changed_boundaries += taken
     changed_outputs = [bit for bit in new.output_bits if is_tainted(bit)]
     changed_output_set = set(changed_outputs)
 
@@ -235,7 +246,7 @@ def main():
     net_map = {}
 
     def new_name(name):
-        return "\\" + PREFIX + name[1:] if name.startswith("\\") else PREFIX + name
+        return "\\" + args.prefix + name[1:] if name.startswith("\\") else args.prefix + name
 
     def name_outputs(bits):
         """The result's names for the output nets of a copied gate or a new boundary, entered in net_map; a
@@ -404,6 +415,8 @@ def main():
         report.write(f"new netlist       {args.patched}: {len(new.instances)} instances\n")
         report.write(f"new boundaries    {len(added)}\n")
         report.write(f"changed boundaries (new included) {len(changed_boundaries)}\n")
+        if args.take:
+            report.write(f"taken by pattern  {len(taken)} ({' '.join(args.take)})\n")
         if args.keep_base:
             report.write(f"left with the base's cones on purpose: {' '.join(args.keep_base)}\n")
         report.write(f"changed outputs   {len(changed_outputs)}\n")
