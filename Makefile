@@ -99,7 +99,7 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan pins pdn scan place cts route eco finish check-floor check-final check-slvt \
+.PHONY: synth floorplan pins pdn scan place cts route eco finish check-floor check-final check-slvt grade-unchanged \
         check-core-clock check-lanes checks spef clock-tables ir-estimate handoff signoff picture clean \
         equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci eco-sources \
         bench-bypass release-synth release-finish equivalence-incremental breakdown
@@ -248,6 +248,18 @@ check-lanes: clock-tables
 
 checks: check-final check-slvt check-core-clock check-lanes
 
+# The grade's base was released without spares and stays as release 1.3.1 built it, so its final DEF must
+# equal that of r58, whose SHA-256 grades/GRADE_final_def.sha256 holds. GRADE_FINAL_DEF points the check at
+# another file.
+GRADE_FINAL_DEF ?= $(LAYOUT_DIR)/8_final.def
+
+grade-unchanged: $(if $(GRADE),finish)
+	@test -n "$(GRADE)" || { echo "grade-unchanged: only with GRADE=<grade>"; exit 1; }
+	@expected=$$(grep -v '^#' grades/$(GRADE)_final_def.sha256); \
+	actual=$$(sha256sum < $(GRADE_FINAL_DEF) | cut -d' ' -f1); \
+	echo "grade-unchanged: $(GRADE_FINAL_DEF) $$actual, release 1.3.1 (r58) $$expected"; \
+	test -n "$$expected" && test "$$actual" = "$$expected"
+
 # Equivalence of a layout netlist with the RTL
 equivalence: place
 	DESIGN_JSON=$(DESIGN_FILE) $(EQUIV_CMD) $(LAYOUT_DIR)/5_place.v $(CHECK_DIR)/equivalence $(SYNTH_DIR)/stages
@@ -362,6 +374,14 @@ handoff: clock-tables
 			|| { tail -n 20 $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
 	done
 	cp $(LAYOUT_DIR)/cnc.gds $(LAYOUT_DIR)/8_final.def $(HANDOFF_DIR)/
+ifneq ($(ECO_BASE),)
+# A metal-only ECO names the masks that differ from its base's, which a fab must make again, and fails if
+# a layer of the power grid differs.
+	python3 scripts/mask_diff.py $(BUILD)/eco/layout/cnc.gds $(LAYOUT_DIR)/cnc.gds --platform $(PLATFORM_DIR) \
+		--frozen V7,M8,V8,M9 -o $(HANDOFF_DIR)/changed_masks.txt > $(HANDOFF_DIR)/mask_diff.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_DIR)/mask_diff.log; exit 1; }
+	@tail -n 1 $(HANDOFF_DIR)/mask_diff.log
+endif
 	python3 scripts/clock_check.py --build $(LAYOUT_DIR) --only lanes --lanes $(HANDOFF_DIR)/lane_report.txt \
 		> $(HANDOFF_DIR)/lane_check.log || { cat $(HANDOFF_DIR)/lane_check.log; exit 1; }
 	python3 scripts/pin_table.py $(LAYOUT_DIR)/8_final.def doc/lane_pins.rst
@@ -389,8 +409,8 @@ SIGNOFF_JOBS ?= 8
 # More options of each whole sign-off run of the signoff target: --release for a release's run
 SIGNOFF_FLAGS ?=
 OWN_CHECKS   := check-final check-slvt check-core-clock check-lanes equivalence-final scan-sim-final xcheck
-# Everything is rebuilt from nothing: release 1.0, then the 1.1 ECO on its layout, then each speed grade,
-# whose frozen outline is read from the 1.00 GHz layout. Each is signed off with its own configuration and
+# Everything is rebuilt from nothing: the 1.00 GHz base, then the 1.1 ECO on its layout and the 1.4 ECO on
+# that one, then each speed grade, whose frozen outline is read from the 1.00 GHz layout. Each is signed off with its own configuration and
 # passes the project's own checks. Every part runs even when an earlier one
 # fails, and the target fails if any did.
 signoff: clean
@@ -401,10 +421,13 @@ signoff: clean
 	$(MAKE) ECO=bypass finish handoff || status=1; \
 	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/cnc_bypass.toml || status=1; \
 	for check in $(OWN_CHECKS) equivalence-incremental; do $(MAKE) ECO=bypass $$check || status=1; done; \
+	$(MAKE) ECO=bus_error finish handoff || status=1; \
+	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/cnc_bus_error.toml || status=1; \
+	for check in $(OWN_CHECKS) equivalence-incremental; do $(MAKE) ECO=bus_error $$check || status=1; done; \
 	for grade in $(GRADES); do \
 		$(MAKE) GRADE=$$grade finish handoff || status=1; \
 		$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/cnc_$$grade.toml || status=1; \
-		for check in $(OWN_CHECKS); do $(MAKE) GRADE=$$grade $$check || status=1; done; \
+		for check in $(OWN_CHECKS) grade-unchanged; do $(MAKE) GRADE=$$grade $$check || status=1; done; \
 	done; \
 	exit $$status
 
@@ -413,16 +436,13 @@ breakdown: finish
 	python3 scripts/layout_breakdown.py --synth $(SYNTH_NETLIST) --final $(LAYOUT_DIR)/8_final_netlist.v \
 		--signoff $(BUILD)/signoff/$(notdir $(basename $(SIGNOFF_CONFIG))) --json $(LAYOUT_DIR)/breakdown.json
 
-# Layout picture of the routed design, small enough to keep beside the run records. The ECO's marks the
-# cells it added.
+# Layout picture of the routed design, small enough to keep beside the run records. A base with spares marks
+# one cell of each cluster, the bypass ECO the cells it added, and the bus-error ECO the spares it used.
+PICTURE_MARK := $(if $(ECO),$(if $(ECO_BASE),$$(cat $(LAYOUT_DIR)/7_patch_spares.txt),*$(ECO)*),$(if $(filter 1,$(SPARE_CELLS)),spare_*_tie_low))
+
 picture: finish
-ifeq ($(ECO),)
 	PICTURE_DEF=$(LAYOUT_DIR)/8_final.def PICTURE_PNG=$(LAYOUT_DIR)/cnc_layout.png PICTURE_WIDTH=420 \
-		$(PICTURE_CMD) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
-else
-	PICTURE_DEF=$(LAYOUT_DIR)/8_final.def PICTURE_PNG=$(LAYOUT_DIR)/cnc_layout.png PICTURE_WIDTH=420 \
-		PICTURE_MARK='*$(ECO)*' $(PICTURE_CMD) eco/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
-endif
+		PICTURE_MARK="$(PICTURE_MARK)" $(PICTURE_CMD) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	@echo "wrote $(LAYOUT_DIR)/cnc_layout.png"
 
 clean:

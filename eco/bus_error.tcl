@@ -153,6 +153,9 @@ write_def $patched_def
 set handle [open $net_list w]
 puts $handle [join [lsort [dict keys $changed]] \n]
 close $handle
+set handle [open $build_dir/7_patch_spares.txt w]
+puts $handle [join [lmap inst [dict values $used] { $inst getName }] \n]
+close $handle
 puts "bus_error: [dict size $changed] nets to route again, [dict size $used] spares used"
 
 set ::env(ECO_PATCH_DEF) $patched_def
