@@ -333,3 +333,97 @@ and the SRAM input setup (+491 ps), the transmit inputs (+220.8 ps) and residual
 sign-off, core_clk skew with the SRAM pins (46.0 ps at SS, 26.6 ps at FF), every lane bit inside +/-120 ps, SLVT
 at 7.7%, routing without violations and the pins against release 1.2's. Its estimates of power and drop at the
 grade's current were not conclusive and are not findings.
+
+Spare cells and the metal-only bus-error change (release 1.4)
+-------------------------------------------------------------
+
+The plans for the spare cells (floorplan notes, Spare cells; run record Base with spare cells) and for the bus-error
+change (its ECO record, Estimate and Routing) were reviewed at commit 0b042d2, by working cases with the
+requirements, the specification and the code on the trial base r59, on the base then being built (r62, through
+routing) and on a trial of the change's stage on r62's own final database. The review did not run the sign-off
+command, the testbench, the equivalence check or the shift simulation. The last column names the test or run
+that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``eco/bus_error.patch`` was not yet in the repository, so ``make ECO=bus_error`` stopped before synthesis
+       and the change's testbench runs had no source.
+     - high
+     - The patch (RTL, model and testbench) lands before the first ECO record, and the estimate's netlist
+       counts are taken from it.
+     - ``make ECO=bus_error synth equivalence-incremental bench``
+   * - S2
+     - The spare flops joined their nearest leaf before the leaf buffers moved into their regions, so the lane
+       clusters' flops went to leaves 47 to 56 um away (spare_27 to leaf_88 at 55.6 um), and four leaves with a
+       spare of another region stayed on the region's edge. Clock-pin slew at TT after the tree was 87.8 ps with
+       54 pins over 60 ps, and 53.2 ps after routing (release 1.2: 43.3 ps).
+     - medium
+     - The spare flops join the nearest ungated core_clk leaf buffer after the leaf buffers stand at the centres
+       of their flops (flow/cts.tcl).
+     - the tree and route stages' clock-slew reports and sign-off's clock slew on the base
+   * - S3
+     - The stage took its spares from three clusters (spare_17, spare_3, spare_36), 4 tie nets and 27 nets
+       routed again, exactly the goal's bound, and the old condition's net detoured 60 um through spare_3.
+     - medium
+     - Clusters are taken nearest first, and the gates on the old condition's path take their spares first, so
+       two clusters serve and 26 nets are routed again.
+     - the stage's report and sign-off's frozen figures on the bus-error configuration
+   * - S4
+     - The floorplan notes, the mix's comment and the check still said that the spare flops clock from the
+       core_clk root when placed.
+     - low
+     - The three texts describe the join after the tree.
+     - reading
+   * - S5
+     - The stage report counted the spares among the design's cells, and the SLVT check counted them in its
+       denominator, which lowers the share.
+     - low
+     - The report prints the spares apart, and the SLVT check leaves them out.
+     - the stage reports and ``make check-slvt``
+   * - S6
+     - ``make clean`` removed ``build/eco`` but not ``build/eco_bus_error``, so a release run could reuse stale
+       stages of the change.
+     - low
+     - ``clean`` removes every ``build/eco_*`` folder.
+     - ``make signoff`` from a clean checkout
+   * - S7
+     - The cover is built over the bins that hold cells at placement. Empty row sites lie up to 31.7 um from a
+       spare type (the south edge around x 96 to 100 um, and 1.2, 64.9 um), so a cell that a later stage puts
+       there would miss the cover.
+     - low
+     - Left as is: the check judges every final layout, the bypass change's included, and names any cell out of
+       reach.
+     - ``make check-final`` on the base and on both changes
+   * - S8
+     - The tie-off check stopped with a Tcl error on a spare of a master outside the mix (r59's HB1xp67), so the
+       later spare verdicts never printed.
+     - low
+     - Such a spare is a tie fault, and the check goes on.
+     - ``check_floorplan`` on r59's final database
+   * - S9
+     - The ECO stage's hold margin was 2 ps against the base's goal of +6.2 ps at FF. r59 read +3.1 ps at FF and
+       passed the route and ECO stages, and a metal-only change would inherit such a miss.
+     - low
+     - The 1.00 GHz ECO stage repairs to 7 ps, and a metal-only change's stage fails under 6.2 ps (Makefile,
+       ``ECO_HOLD_MARGIN``).
+     - the ECO stage reports and sign-off's hold goal on all three 1.00 GHz configurations
+
+The review found no fault on these cases: the 11-gate mapping against the interface description over all 4,096
+addresses, both values of ``hwrite`` and all eight ``hsize`` values; hold at FF through the new output (+80.6 ps on
+the trial) and setup at SS (+812.6 ps); every mapped gate using all its inputs, with the unused spares still tied
+within their clusters; the 30 um cover on r62 at placement, tree, routing and finish (worst 28.0 um, channels
+27.0 um, the strip above the SRAMs 26.8 um, the keep-out corner 25.6 um, later buffers at most 26.8 um); the
+spare flops' hold into SI (+15.9 ps) and out of QN (+19.0 ps) at FF, none behind a clock gate; the scan chains
+(13 chains of 16,330 flops, the core_clk chains within 2 flops, every leaf's flops consecutive); density at the
+clusters (at most 66.6% in a 10 um window, 63.1% without the spares) and routing congestion (51 entries against
+r58's 75); the grade's placement and tree stages, byte for byte equal to r58's with the committed scripts; and the
+metal-only flow (nothing to repair, no fill placed, the finish's DEF equal to the stage's, no changed net on V7 to
+M9, the encoded wires equal to the held session's).
