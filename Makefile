@@ -195,8 +195,10 @@ route: synth
 	@cat $(LAYOUT_DIR)/7_route_report.txt
 endif
 
-# Hold margin of the ECO after routing (ps). Left empty, the script's own applies.
-ECO_HOLD_MARGIN ?=
+# Hold margin of the ECO after routing (ps). The 1.00 GHz goal is +6.2 ps at FF, and the flow read
+# 0.1 ps more than sign-off on release 1.2 (7.8 against 7.7). A metal-only ECO can mend nothing, so there
+# the margin is the goal itself, and the stage fails under it.
+ECO_HOLD_MARGIN ?= $(if $(ECO_BASE),6.2,7)
 
 # A metal-only ECO may add no cell, so there the stage only reports, and fails on anything to repair.
 ECO_METAL_ONLY := $(if $(ECO_BASE),1)
@@ -446,4 +448,4 @@ picture: finish
 	@echo "wrote $(LAYOUT_DIR)/cnc_layout.png"
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/handoff $(BUILD)/eco $(BUILD)/grade_*
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/handoff $(BUILD)/eco $(BUILD)/eco_* $(BUILD)/grade_*

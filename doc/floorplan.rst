@@ -320,8 +320,10 @@ so that a NAND3 or an AOI can serve as a smaller gate with its spare inputs left
      - 1 each
      - the ties
 
-That is 17 cells and 1.94 um2 a cluster. The spare flops clock from the core_clk root when they are placed, so the
-tree builder takes them as leaves and they count in the tree's skew and in the hold of their neighbours. They join
+That is 17 cells and 1.94 um2 a cluster. The tree builder hung the lone spare flops on leaves some way off, whose
+clock slew then passed the 60 ps allowed at TT, so they are kept off the tree while it is built. Once its leaf
+buffers stand at the centres of their flops, each spare flop joins the nearest leaf buffer of core_clk that has
+no clock gate above it, and it counts in the tree's skew and in the hold of its neighbours. They join
 the scan chains like every other core_clk flop, with SE on scan_en. A register that a change builds from one is
 then scan-tested like the rest, the chains keep their length and order when one is used, and an unused spare
 still shifts, so the chain check and the shift simulation see it. The cost is a few flops more on each core_clk
@@ -339,16 +341,16 @@ and for legalization. Five more clusters go to the
 centres of the units where register changes land: the bus slave, the configuration and status transfers, the
 lane aligner and the power meters. A cluster that falls in a region joins the region's group. Its cells are
 placed side by side on two rows and legalized with the rest, then fixed, and every spare except the flop is
-dont_touch from the start. The flops become dont_touch once the tree is built, since the tree builder stops on a
-dont_touch flop. Every spare and its tie nets carry the prefix ``spare_`` (``spare_N_nand2_0``, ``spare_N_low``).
+dont_touch from the start. The flops become dont_touch once they hang on the tree. Every spare and its tie
+nets carry the prefix ``spare_`` (``spare_N_nand2_0``, ``spare_N_low``).
 
 On the placed layout of release 1.2 (r58) the plan gives 43 clusters for the cover and 5 for the units, 816
 cells and 93.1 um2. That is 0.87% of the 10,650 um2 of standard cells placed there, inside the 1% allowed, and
 no cell is farther than 27.9 um from a spare of any type once the clusters are legalized. A first plan with the
 bins alone, no pins and an HB1xp67 in each cluster left 33 cells beyond 30 um after placement, and a second
 placed before the registers moved to the SRAM pins left 4 of them at up to 30.8 um (run record: Base with spare
-cells). The spares are
-counted apart from the design's size in every report, and the base's goal on placed instances allows for them.
+cells). The stage reports and the SLVT check count the spares apart from the design's cells. Sign-off's placed
+instances include them, which the base's goal allows for.
 
 The floorplan and scan check judges the spares on every 1.00 GHz layout: the count of each type in every
 cluster, the area share against 1%, every spare fixed and dont_touch, every unused spare tied within its cluster

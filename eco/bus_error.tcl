@@ -63,22 +63,27 @@ for {set bit 2} {$bit <= 11} {incr bit} { dict set signals a$bit [tap haddr\[$bi
 # Mapped by hand on the spare types: the new output is unsupported | unmapped | hole | read_only,
 # with unmapped = |haddr[11:7], hole = haddr[6:4] in {010, 100} with haddr[3:2] nonzero, and
 # read_only = hwrite & haddr[6] & (haddr[5] | haddr[4]). Each gate: name, master, pin to signal.
+# Gates take their spares in this order, so those on the old condition's path (kept, out) come first
+# and stay in the nearest cluster, and the decode of haddr[5:2] goes farther if one must.
 set patch {
+    kept  NOR2x1_ASAP7_75t_R  {A u B hole}
+    out   NAND3x1_ASAP7_75t_R {A kept B n2 C ok}
     n1    NOR3x1_ASAP7_75t_R  {A a11 B a10 C a9}
     n2    NOR2x1_ASAP7_75t_R  {A a8 B a7}
     same  XNOR2x1_ASAP7_75t_R {A a6 B a5}
-    index NOR2x1_ASAP7_75t_R  {A a3 B a2}
-    hole  NOR3x1_ASAP7_75t_R  {A a4 B same C index}
-    kept  NOR2x1_ASAP7_75t_R  {A u B hole}
     write NAND2x1_ASAP7_75t_R {A w B a6}
-    low   NOR2x1_ASAP7_75t_R  {A a5 B a4}
     ok_n  OAI21x1_ASAP7_75t_R {A1 write A2 low B n1}
     ok    INVx1_ASAP7_75t_R   {A ok_n}
-    out   NAND3x1_ASAP7_75t_R {A kept B n2 C ok}
+    hole  NOR3x1_ASAP7_75t_R  {A a4 B same C index}
+    index NOR2x1_ASAP7_75t_R  {A a3 B a2}
+    low   NOR2x1_ASAP7_75t_R  {A a5 B a4}
 }
 
 # Spares
-# Each gate takes the nearest unused spare of its master to the centre of the taps' drivers.
+# Clusters are taken nearest first, by the distance of their centre from the centre of the taps'
+# drivers, and each gate takes the first unused spare of its master in that order. A gate thus goes
+# to a farther cluster only when the nearer ones have none left, which keeps the tie nets that the
+# change reroutes to the fewest clusters.
 set sum_x 0.0
 set sum_y 0.0
 foreach net [dict values $signals] {
@@ -88,25 +93,36 @@ foreach net [dict values $signals] {
 }
 set centre_x [expr {$sum_x / [dict size $signals]}]
 set centre_y [expr {$sum_y / [dict size $signals]}]
-set free {}
+set clusters [dict create]
 foreach inst [$block getInsts] {
-    if {![string match ${spare_prefix}* [$inst getName]] || [[$inst getMaster] isSequential]} continue
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] ne "NULL"} continue
-    lassign [$inst getLocation] x y
-    lappend free [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $inst]
+    if {![regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> cluster] || [[$inst getMaster] isSequential]} continue
+    dict lappend clusters $cluster $inst
 }
-set free [lsort -real -index 0 $free]
+set ordered {}
+dict for {cluster insts} $clusters {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set distance [expr {abs($sum_x / [llength $insts] - $centre_x) + abs($sum_y / [llength $insts] - $centre_y)}]
+    lappend ordered [list $distance $cluster]
+}
+set free {}
+foreach entry [lsort -real -index 0 $ordered] {
+    foreach inst [dict get $clusters [lindex $entry 1]] {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] eq "NULL"} { lappend free $inst }
+    }
+}
 set used {}
 foreach {gate master pins} $patch {
-    set choice ""
-    for {set position 0} {$position < [llength $free]} {incr position} {
-        set inst [lindex $free $position 1]
-        if {[[$inst getMaster] getName] eq $master} { set choice $inst; break }
-    }
-    if {$choice eq ""} { error "bus_error: no spare $master left for $gate" }
+    set position [lsearch -exact [lmap inst $free { [$inst getMaster] getName }] $master]
+    if {$position < 0} { error "bus_error: no spare $master left for $gate" }
+    dict set used $gate [lindex $free $position]
     set free [lreplace $free $position $position]
-    dict set used $gate $choice
 }
 
 # Rewiring

@@ -401,7 +401,7 @@ if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
     verdict [expr {$share <= 1.0}] [format "spare area %.1f um2, %.2f%% of %.0f um2 of standard cells (1%%)" $spare_area $share $cell_area]
 
     # Placement and dont_touch
-    # The spare flops are kept only once the tree has taken them.
+    # The spare flops are kept only once they hang on the tree.
     set loose {}
     foreach cluster [dict keys $spares] {
         foreach inst [dict get $spares $cluster] {
@@ -434,6 +434,10 @@ if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
                         lappend tie_faults "[$net getName] reaches [$load getName]"
                     }
                 }
+                continue
+            }
+            if {![dict exists $levels $master]} {
+                lappend tie_faults "[$inst getName] is a $master, not of the mix"
                 continue
             }
             set is_used [expr {![[$inst getMaster] isSequential] && [[$inst findITerm Y] getNet] ne "NULL"}]

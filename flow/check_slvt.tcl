@@ -4,12 +4,14 @@ source flow/setup.tcl
 set checked_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/8_final.odb"}]
 read_db $checked_db
 
-# Fill, decap and tap cells and the SRAMs are not counted, since they switch nothing.
+# Fill, decap and tap cells and the SRAMs are not counted, since they switch nothing, and neither are
+# the spare cells (all RVT), which would lower the share.
 set counted 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     incr counted
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 # Spare flops off the tree
 # A spare flop stands alone in its cluster, and the builder hung such flops on leaves of 20 flops some
 # way off, whose clock slew then passed the 60 ps allowed at TT. They are taken off here and put back
-# on the nearest leaf once the tree stands.
+# on the nearest leaf once the tree stands and its leaf buffers have moved.
 set spare_flops {}
 foreach inst [$block getInsts] {
     if {[string match ${spare_prefix}* [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -76,36 +76,6 @@ foreach {clock_pin read_flop} $sram_clocks {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
-}
-
-# Spare flops back on the tree
-# Each joins the nearest leaf buffer of core_clk that has no clock gate above it, so that it is
-# clocked like the flops around it and counts in their skew and hold.
-if {[llength $spare_flops]} {
-    set leaves {}
-    foreach inst [$block getInsts] {
-        set output [$inst findITerm Y]
-        if {![string match clkbuf_leaf_* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set net [[$inst findITerm A] getNet]
-        set gated 0
-        for {set depth 0} {$depth < 16 && [llength [$net getBTerms]] == 0} {incr depth} {
-            set driver [[$net getFirstOutput] getInst]
-            if {[string match ICG* [[$driver getMaster] getName]]} { set gated 1; break }
-            set net [[$driver findITerm A] getNet]
-        }
-        if {$gated || [llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "core_clk"} continue
-        lassign [$inst getLocation] x y
-        lappend leaves [list $x $y [$output getNet]]
-    }
-    if {![llength $leaves]} { error "cts: no ungated core_clk leaf for the spare flops" }
-    foreach flop $spare_flops {
-        lassign [$flop getLocation] flop_x flop_y
-        set nearest [lindex [lsort -integer -index 0 [lmap leaf $leaves {
-            list [expr {abs([lindex $leaf 0] - $flop_x) + abs([lindex $leaf 1] - $flop_y)}] [lindex $leaf 2]
-        }]] 0]
-        [$flop findITerm CLK] connect [lindex $nearest 1]
-    }
-    puts "cts: [llength $spare_flops] spare flops on their nearest of [llength $leaves] ungated core_clk leaves"
 }
 
 # Lane capture branches
@@ -190,6 +160,38 @@ foreach inst [$block getInsts] {
     incr joined
 }
 puts "cts: $joined leaf buffers joined their flops' regions, each at the centre of its flops"
+
+# Spare flops back on the tree
+# Each joins the nearest leaf buffer of core_clk that has no clock gate above it, so that it is
+# clocked like the flops around it and counts in their skew and hold. This waits until the leaf
+# buffers stand at the centres of their flops: joined before, the lane clusters' flops went to leaves
+# about 50 um away, and a spare of another region kept its leaf on the region's edge.
+if {[llength $spare_flops]} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        if {![string match clkbuf_leaf_* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [[$inst findITerm A] getNet]
+        set gated 0
+        for {set depth 0} {$depth < 16 && [llength [$net getBTerms]] == 0} {incr depth} {
+            set driver [[$net getFirstOutput] getInst]
+            if {[string match ICG* [[$driver getMaster] getName]]} { set gated 1; break }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$gated || [llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "core_clk"} continue
+        lassign [$inst getLocation] x y
+        lappend leaves [list $x $y [$output getNet]]
+    }
+    if {![llength $leaves]} { error "cts: no ungated core_clk leaf for the spare flops" }
+    foreach flop $spare_flops {
+        lassign [$flop getLocation] flop_x flop_y
+        set nearest [lindex [lsort -integer -index 0 [lmap leaf $leaves {
+            list [expr {abs([lindex $leaf 0] - $flop_x) + abs([lindex $leaf 1] - $flop_y)}] [lindex $leaf 2]
+        }]] 0]
+        [$flop findITerm CLK] connect [lindex $nearest 1]
+    }
+    puts "cts: [llength $spare_flops] spare flops on their nearest of [llength $leaves] ungated core_clk leaves"
+}
 
 # Scan chains again, by clock leaf
 # The chains were stitched by location before the tree existed, so neighbours sat on leaves of

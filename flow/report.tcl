@@ -79,6 +79,7 @@ foreach blockage [$block getBlockages] {
 }
 set placed_area 0.0
 set cell_count 0
+set spare_count 0
 set slvt_count 0
 set sram_west [[$block getDieArea] xMax]
 set sram_south [[$block getDieArea] yMax]
@@ -89,13 +90,15 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set sram_west [expr {min($sram_west, [$box xMin])}]
         set sram_south [expr {min($sram_south, [$box yMin])}]
+    } elseif {[string match ${::spare_prefix}* [$inst getName]]} {
+        incr spare_count
     } elseif {[$master getType] ne "CORE_WELLTAP"} {
         incr cell_count
         if {[string match *_SL [$master getName]]} { incr slvt_count }
     }
 }
 set free_core [expr {double([$core getDX]) * [$core getDY] - $keepout_area}]
-line [format "Cells %d (taps and SRAMs aside), SLVT %.1f%%" $cell_count [expr {100.0 * $slvt_count / $cell_count}]]
+line [format "Cells %d (taps, SRAMs and %d spares aside), SLVT %.1f%%" $cell_count $spare_count [expr {100.0 * $slvt_count / $cell_count}]]
 line [format "Utilization over the core less the keep-out: %.1f%%" [expr {100 * $placed_area / $free_core}]]
 
 # Density per region
