@@ -195,11 +195,10 @@ route: synth
 	@cat $(LAYOUT_DIR)/7_route_report.txt
 endif
 
-# Hold margin of the ECO after routing (ps), 2 ps at 1.00 GHz when empty. A 7 ps margin added 152 hold
-# buffers to the base (r63), two of them on scan_en's port net, through which the bypass ECO no longer finds
-# a copy of scan_en, so sign-off's hold goal judges the base. A metal-only ECO can mend nothing, so there
-# the margin is the goal of +6.2 ps at FF, and the stage fails under it.
-ECO_HOLD_MARGIN ?= $(if $(ECO_BASE),6.2)
+# Hold margin of the ECO after routing (ps). The 1.00 GHz goal is +6.2 ps at FF, and the flow read 0.1 ps
+# more than sign-off on release 1.2 (7.8 against 7.7), hence 7 ps. A metal-only ECO can mend nothing, so
+# there the margin is the goal itself, and the stage fails under it.
+ECO_HOLD_MARGIN ?= $(if $(ECO_BASE),6.2,7)
 
 # A metal-only ECO may add no cell, so there the stage only reports, and fails on anything to repair.
 ECO_METAL_ONLY := $(if $(ECO_BASE),1)

@@ -75,4 +75,10 @@ if {$cnc_mode ne "shift" && [info exists scan_enable_free] && $scan_enable_free}
     # timed and get hold repair. Its tree is bounded by most of the 10 ns shift period, and this
     # port bound also takes the place of the crossing bounds on the lane and bus flops.
     set_max_delay 9000 -from [required_ports scan_en]
+    # A base with spare cells (from release 1.4) also leaves scan_en's own hold to sign-off's modes, which
+    # never time it. Repair had put delay cells on its port net (r63, r64), behind which an ECO's search
+    # for a copy of scan_en finds none.
+    if {[info exists scan_enable_hold_free] && $scan_enable_hold_free} {
+        set_false_path -hold -from [required_ports scan_en]
+    }
 }

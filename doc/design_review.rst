@@ -412,9 +412,10 @@ that covers each finding.
      - The ECO stage's hold margin was 2 ps against the base's goal of +6.2 ps at FF. r59 read +3.1 ps at FF and
        passed the route and ECO stages, and a metal-only change would inherit such a miss.
      - low
-     - A metal-only change's stage fails under 6.2 ps (Makefile, ``ECO_HOLD_MARGIN``). The base's stage keeps its
-       2 ps margin: at 7 ps it added 152 hold buffers to r63, two of them on scan_en's port net, through which
-       the bypass ECO then found no copy of scan_en and stopped. Sign-off's hold goal judges the base.
+     - The 1.00 GHz ECO stage repairs to 7 ps, and a metal-only change's stage fails under 6.2 ps (Makefile,
+       ``ECO_HOLD_MARGIN``). On r63 and r64 the flow's repairs also put delay cells on scan_en's port net, for
+       hold paths of scan_en itself that sign-off never times, and the bypass ECO then found no copy of scan_en
+       to join its flops to. The base with spares leaves those paths out of hold repair (constraints, ports).
      - the ECO stage reports and sign-off's hold goal on all three 1.00 GHz configurations
 
 The review found no fault on these cases: the 11-gate mapping against the interface description over all 4,096

@@ -53,6 +53,7 @@ proc mode_sdc {mode} {
 proc read_constraints {} {
     global platform_dir
     set ::scan_enable_free 1
+    set ::scan_enable_hold_free [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)}]
     read_sdc [mode_sdc func]
     source $platform_dir/setRC.tcl
     # The platform gives M8 and M9 no resistance, which stops the drop analysis of the grid. These
