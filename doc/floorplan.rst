@@ -322,8 +322,8 @@ so that a NAND3 or an AOI can serve as a smaller gate with its spare inputs left
 
 That is 17 cells and 1.94 um2 a cluster. The tree builder hung the lone spare flops on leaves some way off, whose
 clock slew then passed the 60 ps allowed at TT, so they are kept off the tree while it is built. Once its leaf
-buffers stand at the centres of their flops, each spare flop joins the nearest leaf buffer of core_clk that has
-no clock gate above it, and it counts in the tree's skew and in the hold of its neighbours. They join
+buffers stand at the centres of their flops, each spare flop takes the clock net of its nearest core_clk flop
+that has no clock gate above it, and it counts in the tree's skew and in the hold of its neighbours. They join
 the scan chains like every other core_clk flop, with SE on scan_en. A register that a change builds from one is
 then scan-tested like the rest, the chains keep their length and order when one is used, and an unused spare
 still shifts, so the chain check and the shift simulation see it. The cost is a few flops more on each core_clk

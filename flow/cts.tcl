@@ -162,35 +162,42 @@ foreach inst [$block getInsts] {
 puts "cts: $joined leaf buffers joined their flops' regions, each at the centre of its flops"
 
 # Spare flops back on the tree
-# Each joins the nearest leaf buffer of core_clk that has no clock gate above it, so that it is
+# Each takes the clock net of its nearest core_clk flop that has no clock gate above it, so that it is
 # clocked like the flops around it and counts in their skew and hold. This waits until the leaf
 # buffers stand at the centres of their flops: joined before, the lane clusters' flops went to leaves
-# about 50 um away, and a spare of another region kept its leaf on the region's edge.
+# about 50 um away, and a spare of another region kept its leaf on the region's edge. A leaf buffer
+# by name alone will not do, since some of those the builder names so drive the SRAMs' clock buffers
+# from two levels up (r65: a spare flop 118 ps early at SS).
 if {[llength $spare_flops]} {
-    set leaves {}
+    set gated_nets [dict create]
+    set neighbours {}
     foreach inst [$block getInsts] {
-        set output [$inst findITerm Y]
-        if {![string match clkbuf_leaf_* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set net [[$inst findITerm A] getNet]
-        set gated 0
-        for {set depth 0} {$depth < 16 && [llength [$net getBTerms]] == 0} {incr depth} {
-            set driver [[$net getFirstOutput] getInst]
-            if {[string match ICG* [[$driver getMaster] getName]]} { set gated 1; break }
-            set net [[$driver findITerm A] getNet]
+        if {![regexp {^SDFH} [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} continue
+        set leaf [[$inst findITerm CLK] getNet]
+        if {![dict exists $gated_nets [$leaf getName]]} {
+            set net $leaf
+            set gated 0
+            for {set depth 0} {$depth < 16 && ![llength [$net getBTerms]]} {incr depth} {
+                set driver [[$net getFirstOutput] getInst]
+                if {[string match ICG* [[$driver getMaster] getName]]} { set gated 1; break }
+                set net [[$driver findITerm A] getNet]
+            }
+            set root [expr {[llength [$net getBTerms]] ? [[lindex [$net getBTerms] 0] getName] : ""}]
+            dict set gated_nets [$leaf getName] [expr {$gated || $root ne "core_clk"}]
         }
-        if {$gated || [llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "core_clk"} continue
+        if {[dict get $gated_nets [$leaf getName]]} continue
         lassign [$inst getLocation] x y
-        lappend leaves [list $x $y [$output getNet]]
+        lappend neighbours [list $x $y $leaf]
     }
-    if {![llength $leaves]} { error "cts: no ungated core_clk leaf for the spare flops" }
+    if {![llength $neighbours]} { error "cts: no ungated core_clk flop for the spare flops" }
     foreach flop $spare_flops {
         lassign [$flop getLocation] flop_x flop_y
-        set nearest [lindex [lsort -integer -index 0 [lmap leaf $leaves {
-            list [expr {abs([lindex $leaf 0] - $flop_x) + abs([lindex $leaf 1] - $flop_y)}] [lindex $leaf 2]
+        set nearest [lindex [lsort -integer -index 0 [lmap neighbour $neighbours {
+            list [expr {abs([lindex $neighbour 0] - $flop_x) + abs([lindex $neighbour 1] - $flop_y)}] [lindex $neighbour 2]
         }]] 0]
         [$flop findITerm CLK] connect [lindex $nearest 1]
     }
-    puts "cts: [llength $spare_flops] spare flops on their nearest of [llength $leaves] ungated core_clk leaves"
+    puts "cts: [llength $spare_flops] spare flops on the leaves of their nearest ungated core_clk flops"
 }
 
 # Scan chains again, by clock leaf

@@ -89,8 +89,8 @@ proc master_area {master} {
 # Spare cells
 # Each cluster's cells: master, count, and the tie of its inputs. NAND-like inputs are tied high and
 # the rest low, so that a NAND3 or an AOI serves as a smaller gate with its unused inputs left on the
-# tie. The flop's SE and SI join scan_en and its chain, and its clock pin joins its nearest ungated
-# core_clk leaf once the tree stands (flow/cts.tcl).
+# tie. The flop's SE and SI join scan_en and its chain, and its clock pin the leaf of its nearest
+# ungated core_clk flop once the tree stands (flow/cts.tcl).
 set spare_prefix spare_
 set spare_mix {
     INVx1_ASAP7_75t_R   2 low
