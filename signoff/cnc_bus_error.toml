@@ -11,7 +11,8 @@ top = "cnc_tb"
 files = ["build/eco_bus_error/src/tb/cnc_model.sv", "build/eco_bus_error/src/tb/cnc_tb_tests.sv", "build/eco_bus_error/src/tb/cnc_tb.sv"]
 inc = ["build/eco_bus_error/src/tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=bypass", "+test=bypass_sweep", "+test=bypass_resets", "+test=bus_error", "+test=bus_error_resets"]
+plusargs = ["+test=bypass", "+test=bypass_sweep", "+test=bypass_resets", "+test=bus_error", "+test=bus_error +seed=5",
+            "+test=bus_error_resets", "+test=bus_error_resets +seed=3"]
 
 # The synthesised netlist is the incremental synthesis of the patched RTL: the bypass ECO's incremental
 # netlist with the changed cones of the patched RTL's own netlist grafted in (scripts/graft_cones.py), itself
