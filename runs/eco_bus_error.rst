@@ -86,3 +86,79 @@ reads it, turns every other net's wire into special wire shape by shape, and rou
 wiring is then written into the stage's database with the wire encoder. The r59 trial routed the 26 changed
 nets in 25 s with no violation, and its DEF differed from the base's in exactly those 26 nets, with every
 component and special net unchanged.
+
+Testbench
+---------
+
+The patch changes the model and the testbench's bus checker to the release 1.4 rule, which changes the existing
+``bus`` run's expectation for read-only and unmapped words, and adds two runs. ``bus_error`` covers the 28 listed
+unmapped words (among them 0x0A0, 0x800 to 0x840 and 0xFFC) and six more from the seed, and the 12 read-only
+words, each by read and by write. It checks the two-cycle shape cycle by cycle with ``hrdata`` zero, reads back
+every RW register and STATUS after the refused writes, watches STATUS.BUSY after each refused write (with a
+write that must show BUSY every eight, so that the check can see it), and runs transfers right after an ERROR:
+back to back, after IDLE and BUSY, after a second ERROR, with NONSEQ shown only in the second ERROR cycle, and
+with the next transfer cancelled there. Writes to STATUS keep their OKAY and clear bits, also right after an
+ERROR. ``bus_error_resets`` puts refused and mapped transfers inside and in the first cycle after five hresetn,
+two core_rst_n and two rx_rst_n resets. Both run at a second seed too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sources
+     - bus_error, seeds 1 and 5
+     - bus_error_resets, seeds 1 and 3
+   * - patched RTL
+     - pass, pass
+     - pass, pass
+   * - unpatched RTL (the bad input)
+     - fail, fail (0x840 write answered OKAY)
+     - fail, fail (0x0A0 read answered OKAY)
+   * - 11 hand-made mutants of the decode (a class, a group or the write qualifier dropped, compares off by
+       one, hready left out of the request)
+     - all caught by both
+     - all caught but one: seed 1 misses a dropped haddr[11] term, which seed 3 catches
+
+The twelve released runs and the three bypass runs pass with the patched testbench on the patched RTL. Sign-off's
+lock, design, bench, coverage and mutant checks on the patched sources (``make ECO=bus_error bench``) passed:
+20 bench runs, lines 97.8% and branches 96.8% by the design's own bench, mutants 2 of 2 items. Not checked by the
+bench: a refused transfer that first sees ``hready`` low, an ERROR cut short by a reset, a refused write while a
+configuration transfer is in flight, SEQ bursts into unmapped words, and the core's configuration other than
+through BUSY and the residuals. The patched design answers a refused transfer in the first cycle after hresetn
+at once, where a mapped one waits two cycles, as the wrong-size case always did. The interface description does
+not say which is right, and the bench requires the refused one to be answered as a wrong size is.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - result
+   * - r59 trial
+     - 0b042d2
+     - On the first spare base: 11 spares of clusters 18 and 3, 26 nets routed again in 25 s, DEF otherwise
+       equal to the base's; hold at FF +82.3 ps through the new output
+   * - r62
+     - 0b042d2, ee7a80d
+     - On the bypass ECO of r62: three clusters (17, 3, 36), 27 nets, the goal's bound exactly; then, with
+       clusters taken nearest first, two clusters and 26 nets
+   * - r65
+     - 4d429c8
+     - 26 nets; the DEF differs from the bypass ECO's final DEF in exactly those nets, with every component
+       and special net equal; hold at FF +79.1 ps, setup at SS +808.6 ps through the new output
+   * - r66
+     - 78cca81
+     - spare_17 (8 gates) and spare_3 (3 gates), 26 nets; hold at FF +76.5 ps and setup at SS +775.6 ps through
+       the new output; the ECO stage found nothing to repair at the 6.2 ps margin. The floorplan check passes
+       with 11 spares used, the equivalence check proves the final netlist equal to the patched RTL, and the
+       shift simulation passes through 13 chains. Sign-off's placement, structure and frozen checks pass.
+
+Masks
+-----
+
+``scripts/mask_diff.py`` compared r66's GDS with the bypass ECO's (2.5 minutes with 4 threads): 12 of 33 layers
+differ, M2 to M7 and V1 to V6. Every front-end layer, M1, V7, M8, V8 and M9 are unchanged, so the change needs new
+masks for those twelve only. The hand-off of ``make ECO=bus_error handoff`` writes the same list
+(``changed_masks.txt``) and fails if V7, M8, V8 or M9 differs.

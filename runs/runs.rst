@@ -416,6 +416,84 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 10,784 / 10,809 (sign-off)
+   * - r59
+     - 1277833
+     - first base with spares (41 clusters), to GDS; cover check fails on 33 cells; bus-error stage tried on it
+     - +14.9
+     - 0
+     - +3.1 (FF)
+     -
+     - 0
+     -
+   * - r60
+     - d5b8087
+     - spare plan with pins and an exact pass: 4 cells at up to 30.8 um; stopped in the tree stage
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r61
+     - 0d82492
+     - spares after the registers move: cover passes (28.0 um); spare flops at 65.7 ps of clock slew after the
+       tree; stopped in routing
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r62
+     - 635b32a
+     - spare flops joined after the tree: 53.2 ps of clock slew after routing; bypass ECO 140 / 0 / 281;
+       bus-error stage 27 nets, then 26
+     - +13.6
+     - 0
+     - +7.4 (FF)
+     -
+     - 0
+     -
+   * - r63
+     - ee7a80d
+     - spare flops joined after the leaf buffers moved; 152 hold buffers at a 7 ps margin; bypass ECO stops
+       (no copy of scan_en with room)
+     - +16.2
+     - 0
+     - +7.3 (FF)
+     -
+     - 0
+     -
+   * - r64
+     - fe88137
+     - 2 ps margin: hold +5.9 ps at FF, under the goal; bypass ECO stops as in r63
+     - +16.2
+     - 0
+     - +5.9 (FF)
+     -
+     - 0
+     -
+   * - r65
+     - 4d429c8
+     - scan_en's own hold out of repair: bypass ECO 140 / 0 / 281, bus-error stage 26 nets; sign-off's
+       placement, electrical, slack, power and ir pass; the own clock check finds core_clk skew 118.0 ps at SS
+     - +10.1 (flow), +21.4 (sign-off)
+     - 0
+     - +7.1 (sign-off, FF)
+     -
+     - 0 (flow)
+     - 10,888 (sign-off)
+   * - r66
+     - 78cca81
+     - spare flops on their nearest flop's leaf: core_clk skew 53.5 / 39.5 ps at SS / FF; bypass ECO 140 / 0 /
+       281; bus-error stage 26 nets; its floorplan, equivalence and shift checks and sign-off's placement,
+       structure and frozen checks pass
+     - +11.2
+     - 0
+     - +7.4 (FF)
+     -
+     - 0
+     -
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -542,3 +620,7 @@ checks, the record check passing against r53's rows, mutant 17 caught, mutants 9
 script passed on the three layouts (floorplan and scan, SLVT, core_clk skew and insertion, lane bits, port
 registers, equivalence, scan shift through 13 chains, four-state). The three final DEFs equal r51's and r54's by
 SHA-256 (cnc b1066059..., cnc_bypass dd8119d7..., grade a5d79e05...). The excerpt is r58_signoff.txt.
+
+r59 to r66 build the release 1.4 base with spare cells and the two changes on it, each run answering a fault of
+the one before (the run records Base with spare cells and ECO record: bus ERROR). Their hold figures are the
+flow's at FF after the ECO stage unless marked, and r59's DRC count is the router's.
