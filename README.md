@@ -6,11 +6,34 @@ difference as the noise. Noise and four DDR receive lanes are decimated to 61.44
 per-antenna prediction of the leaked noise is subtracted from each receive stream. It is one flat ASAP7 hard block
 with an AHB-Lite slave, a scan shift mode and hand-off views, in two grades with one outline and pin order: the
 1.00 GHz part (cnc, and its cancellation bypass ECO, cnc_bypass) and the 1.10 GHz speed grade (cnc_1100mhz).
+From release 1.4 the 1.00 GHz base carries spare cells for late changes in metal alone, and the first such change,
+the ERROR response for unmapped and read-only bus accesses, is cnc_bus_error.
 
 doc/ holds the specification, the interface, the floorplan and clocking as built, the verification notes, the
 design review, the integration notes, the lane pin table and the release history. runs/ holds the run records.
 
-![1.00 GHz layout, release 1.2 (r41)](runs/layout.png)
+![1.00 GHz base of release 1.4 with its 45 spare clusters marked (r66)](runs/layout.png)
+
+## Release 1.4, in progress
+
+The 1.00 GHz base of release 1.4 holds 765 spare cells in 45 clusters of 17 (NAND2, NOR2, NAND3, NOR3, AOI21,
+OAI21, AOI22, XNOR2, two inverters, a buffer, a delay cell, a scan flop on core_clk and two ties), 87.3 um2 or
+0.80% of the standard-cell area, with every cell within 28.0 um of a spare of each type (r66). They are there so
+that a late change can be made in metal only, since such a change can add no cell. The spares are counted apart
+from the design's size: 62,264 placed instances without them and 63,029 with them (r66, flow). The plan and its
+derivation are in the floorplan notes (Spare cells), the goals and runs in the run record Base with spare cells.
+The grade's base was released without spares and stays as release 1.3.1 built it, so a change to the grade needs
+a new base (`make GRADE=1100mhz grade-unchanged` compares its final DEF with r58's by SHA-256; equal on r65's build at commit 4d429c8).
+
+The bus-error change (interface description, Bus transfers) uses 11 spares of two clusters and routes 26 nets
+again, with every other net, cell and fill cell unchanged (r66). Its GDS differs from the bypass ECO's in 12 masks,
+M2 to M7 and V1 to V6, which a fab must make again; every front-end layer, M1 and V7 to M9 are unchanged. The
+hand-off writes that list (`changed_masks.txt`). The run record ECO record: bus ERROR gives the estimate, the
+routing method, the tests and the runs.
+
+Run r67, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 3d918ae with all four
+configurations, was started at 00:00 UTC; its result is not in yet. Until it is, release 1.4 is not signed off,
+and the table below is release 1.3.1's.
 
 ## Targets and results
 
@@ -58,6 +81,20 @@ Each release is named by its commit, because a clone carries no tags. The tag is
 
 signoff/pending is empty. The items below are open or reported without failing any check, and the release
 history gives each in full.
+
+Release 1.4 (run records Base with spare cells and ECO record: bus ERROR):
+- Not signed off until r67 ends; runs/signoff.csv is renewed by that run's --record for cnc, cnc_bypass and the
+  new cnc_bus_error.
+- The bus-error patch is mapped on the spare types by hand, in the stage's table (eco/bus_error.tcl), and trusted
+  through the equivalence of the final netlist with the patched RTL. No tool computes the patch.
+- The incremental netlist of the change takes the cones of all 156 of the slave's registers by name
+  (scripts/graft_cones.py --take), since the change adds no register for its rule to find.
+- The bench does not send a refused transfer that first sees hready low, an ERROR cut by a reset, a refused
+  write while a configuration transfer is in flight, or SEQ bursts into unmapped words. A refused transfer in the
+  first cycle after hresetn is answered at once, like a wrong size, where a mapped one waits two cycles.
+- The cover is built over the cells at placement: empty row sites lie up to 31.7 um from a spare type (design
+  review S7), so a cell that a later change puts there could miss it; the floorplan check judges every layout.
+- The number of spares that the ECOs use (11) is a literal in the Makefile, as the chain count of the bypass ECO.
 
 The 1.10 GHz grade (releases 1.3 and 1.3.1):
 - The grade signs off with its own patched testbench. The released tb/ fails four runs at 0.909 ns (offsets,
@@ -124,6 +161,9 @@ command, which is the project's sign-off. Only its verdict SIGNOFF PASS counts a
 | `make picture` | the layout picture of the final DEF |
 | `make ECO=bypass finish` (or any target above) | release 1.1, the ECO on the released layout, in build/eco |
 | `make bench-bypass` | sign-off's lock, design, bench, coverage and mutant checks on the patched sources |
+| `make ECO=bus_error finish` (or any target above) | release 1.4's bus-error change in metal only on the bypass ECO's final database, in build/eco_bus_error; its hand-off adds the list of changed masks |
+| `make ECO=bus_error bench` | sign-off's lock, design, bench, coverage and mutant checks on the sources with both patches |
+| `make GRADE=1100mhz grade-unchanged` | compares the grade's final DEF with release 1.3.1's (r58) by SHA-256 |
 | `make ECO=bypass equivalence-incremental` | proves the ECO's incremental netlist equal to the patched RTL |
 | `make GRADE=1100mhz finish` (or any target above) | the 1.10 GHz grade from synthesis on, in build/grade_1100mhz, after the 1.00 GHz layout whose outline it keeps |
 | `make breakdown` | the layout's added cells by cause and the power by group, from the final netlist and the last sign-off run |
