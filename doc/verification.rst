@@ -334,6 +334,35 @@ The first ECO sign-off runs named the patched RTL's own synthesized netlist inst
 two multipliers was mapped unlike the release netlist that the ECO layout keeps, and the check left 66 of their
 product registers undecided (runs r29 to r34).
 
+Release 1.4: ERROR for stray bus accesses
+----------------------------------------
+
+The change is tested on the sources that both patches give (eco/bypass.patch, then eco/bus_error.patch). The
+model's package holds the rule (a wrong size or alignment, any word from 0x080 up, 0x024 to 0x02C and 0x044 to
+0x04C, and a write to 0x050 to 0x07C), and the bus checker predicts the response of every transfer from it: the
+ERROR shape cycle by cycle (one cycle of ``hresp`` high with ``hreadyout`` low, then both high, ``hrdata`` zero),
+OKAY with no wait for a transfer taken while hresetn is low, and up to three waits with ``hresp`` low for a
+transfer taken in the first cycles after hresetn rises. The released ``bus`` run's read-only and unmapped
+accesses now expect ERROR; its other checks are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``+test=bus_error`` (also ``+seed=5``)
+     - every unmapped word class and read-only register by read and write; registers, STATUS and the
+       configuration handshake (STATUS.BUSY) untouched by refused writes; transfers right after an ERROR, back to
+       back, after IDLE or BUSY, after a second ERROR, with NONSEQ only in the second ERROR cycle, and cancelled
+       there; STATUS writes still OKAY and clearing; wrong sizes to unmapped words still ERROR
+   * - ``+test=bus_error_resets`` (also ``+seed=3``)
+     - refused and mapped transfers inside and in the first cycle after five hresetn, two core_rst_n and two
+       rx_rst_n resets, with the model checking the traffic after each
+
+The four runs stand among the configuration's extra runs (signoff/cnc_bus_error.toml), beside the bypass runs,
+since the release's twelve fill the design's list. They fail on the unpatched RTL and catch eleven hand-made
+mutants of the decode (the ECO record, Testbench). What they leave out is listed there and in the README.
+
 The 1.10 GHz grade
 ------------------
 
