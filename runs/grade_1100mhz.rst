@@ -520,3 +520,16 @@ recovery's count of cells left under its floor). A build of the 1.00 GHz grade w
 DEFs for cnc and cnc_bypass byte for byte equal to those of a build of the release 1.2 commit (2f5bee9) in a
 separate checkout, and so did every stage's DEF from placement on (compared with ``cmp``). The GDS files differ
 only in their time stamps (968 bytes of 91 MB, the same size).
+
+Release 1.4: the grade left as built
+------------------------------------
+
+Release 1.4 gives only the 1.00 GHz base spare cells. The grade's base was released without them and stays as
+release 1.3.1 built it, so a change to the grade needs a new base. Every flow edit of release 1.4 that the grade's
+build reads (the spare placement, the spare flops' clock, the hold exception for scan_en) acts only where
+SPARE_CELLS is set, which the Makefile sets for the 1.00 GHz builds alone; the stage report's text also names the
+spares, none in the grade. ``make GRADE=1100mhz
+grade-unchanged`` compares the SHA-256 of the grade's final DEF with that of r58, kept in
+grades/1100mhz_final_def.sha256, and ``make signoff`` runs it after the grade's own checks. It was seen to fail on
+a copy of r58's DEF with one byte changed. The grade rebuilt from nothing at commit 4d429c8 (r65's build) gave
+r58's DEF exactly (a5d79e05...).
