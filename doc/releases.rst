@@ -7,6 +7,63 @@ it decided something, a record in runs/.
 
 Each release is named by its commit, because a clone carries no tags. The tag is given beside it.
 
+Release 1.4
+-----------
+
+Release 1.4 gives the 1.00 GHz part a base with spare cells and makes the first change on it in metal only: a read
+or write of an unmapped word and a write to LOAD, BASE or POWER get the two-cycle ERROR response and have no
+effect (interface description, Bus transfers). The speed grade is release 1.3.1's, unchanged.
+
+The base holds 765 spares in 45 clusters of 17 cells, 87.3 um2 or 0.80% of the cell area, placed by query after
+global placement so that every standard cell lies within 30 um of a spare of each type (28.0 um at most). Inputs
+are tied through each cluster's own tie cells, outputs are open, every spare is fixed and dont_touch, and the
+spare flops hang on the leaf of their nearest core_clk flop and sit on the scan chains (floorplan notes, Spare
+cells). Seven runs (r59 to r65) found and fixed the cover, the spare flops' clock, the ECO stage's hold margin and
+hold repair on scan_en's own paths, which had hidden its tree from the bypass ECO (run record Base with spare
+cells). The bypass ECO runs unchanged on the new base.
+
+The change maps 11 gates on the spares of two clusters, routes its 26 nets in a session that holds every other
+net as special wire, and changes 12 masks (M2 to M7 and V1 to V6). Its bench adds two runs at two seeds each,
+which fail on the unpatched RTL and catch eleven hand-made mutants of the decode (ECO record: bus ERROR).
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 3d918ae (run r67) gave SIGNOFF PASS for
+cnc (28 checks), cnc_bypass (29) and cnc_bus_error (29), with every goal met, and every own script passed on the
+three layouts. The grade's final DEF equals r58's. The release bars were not run for release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - cnc
+     - cnc_bypass
+     - cnc_bus_error
+   * - placed instances, spares included
+     - 63,600 (cnc), 63,800 (ECOs)
+     - 63,029
+     - 63,169
+     - 63,169
+   * - hold at FF
+     - at least +6.2 ps
+     - +7.3 ps
+     - +7.3 ps
+     - +7.3 ps
+   * - power at TT
+     - at most 92.2 mW
+     - 91.87 mW
+     - 91.89 mW
+     - 91.89 mW
+   * - SLVT share
+     - at most 8.2%
+     - 5.52%
+     - 5.50%
+     - 5.50%
+   * - cells added / moved / nets routed again
+     - 200 / 0 / 400 (bypass); 0 / 0 / 27 (bus error)
+     -
+     - 140 / 0 / 307
+     - 0 / 0 / 26
+
 Release 1.3.1
 -------------
 

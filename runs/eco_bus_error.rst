@@ -154,6 +154,14 @@ Runs
        the new output; the ECO stage found nothing to repair at the 6.2 ps margin. The floorplan check passes
        with 11 spares used, the equivalence check proves the final netlist equal to the patched RTL, and the
        shift simulation passes through 13 chains. Sign-off's placement, structure and frozen checks pass.
+   * - r67
+     - 3d918ae
+     - In ``make signoff`` from a clean checkout, its final DEF equal to r66's: SIGNOFF PASS for cnc_bus_error
+       (29 checks). Sign-off reads 0 cells added, removed, resized or moved and 26 nets routed again, with ports,
+       pins, pin order, outline, base layers and V7 to M9 unchanged; hold +7.3 ps at FF, setup +19.8 ps, 91.89
+       mW, mutants 90% / 85%, lines 98.1% and branches 97.1%. Its own scripts pass (floorplan with 11 spares
+       used, SLVT, clocks, lanes, equivalence of the final and the incremental netlist with the patched RTL,
+       shift, four-state), and the hand-off writes and reads back its views with the same 12 changed masks.
 
 Masks
 -----

@@ -494,6 +494,16 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      -
      - 0
      -
+   * - r67
+     - 3d918ae
+     - clean ``make signoff SIGNOFF_FLAGS=--record`` with four configurations: SIGNOFF PASS for cnc (28),
+       cnc_bypass (29) and cnc_bus_error (29); every own script passes; DEFs equal r66's, the grade's r58's
+     - +19.8 (sign-off)
+     - 0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,883 / 10,899 (sign-off)
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -624,3 +634,9 @@ SHA-256 (cnc b1066059..., cnc_bypass dd8119d7..., grade a5d79e05...). The excerp
 r59 to r66 build the release 1.4 base with spare cells and the two changes on it, each run answering a fault of
 the one before (the run records Base with spare cells and ECO record: bus ERROR). Their hold figures are the
 flow's at FF after the ECO stage unless marked, and r59's DRC count is the router's.
+
+r67 (commit 3d918ae) is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder, from
+00:00 UTC, with the four configurations of release 1.4. It gave SIGNOFF PASS for cnc (28 checks), cnc_bypass (29)
+and cnc_bus_error (29), every goal met, and every own script passed on those three layouts, the hand-off of the
+bus-error change with its 12 changed masks. Its final DEFs equal r66's, and the grade's equals r58's by SHA-256.
+Its --record renewed runs/signoff.csv for the three 1.00 GHz configurations. The excerpt is r67_signoff.txt.

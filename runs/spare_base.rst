@@ -101,3 +101,12 @@ for hold after the ECO stage, and the clock-pin slew is at TT.
        135 hold buffers, setup +10.1 ps, 62,389 cells with 765 spares aside, 43.4 ps of clock-pin slew. The
        bypass ECO added 140 cells, moved none and routed 281 nets again, and the bus-error stage used 11 spares
        of two clusters and routed 26 nets, with hold +79.1 ps at FF through the new output.
+   * - r67
+     - 3d918ae
+     - as r61
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, with the final DEFs of the base and both
+       changes equal to r66's: SIGNOFF PASS for cnc (28 checks) with placed instances 63,029 (62,264 without
+       spares, goal 63,600), hold +7.3 ps at FF (goal 6.2), setup +19.8 ps, power 91.87 mW (goal 92.2) and
+       SLVT 5.52% (8.2%). The floorplan check passes with 45 clusters, 765 spares, 0.80% of the cell area and
+       every cell within 28.0 um of each type; core_clk skew is 53.5 / 39.5 ps at SS / FF. The bypass ECO added
+       140 cells, moved none and routed 307 nets again (sign-off's figures), inside its release 1.1 goals.

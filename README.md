@@ -14,56 +14,54 @@ design review, the integration notes, the lane pin table and the release history
 
 ![1.00 GHz base of release 1.4 with its 45 spare clusters marked (r66)](runs/layout.png)
 
-## Release 1.4, in progress
+## Release 1.4: spare cells and a metal-only change
 
 The 1.00 GHz base of release 1.4 holds 765 spare cells in 45 clusters of 17 (NAND2, NOR2, NAND3, NOR3, AOI21,
 OAI21, AOI22, XNOR2, two inverters, a buffer, a delay cell, a scan flop on core_clk and two ties), 87.3 um2 or
-0.80% of the standard-cell area, with every cell within 28.0 um of a spare of each type (r66). They are there so
+0.80% of the standard-cell area, with every cell within 28.0 um of a spare of each type (r67). They are there so
 that a late change can be made in metal only, since such a change can add no cell. The spares are counted apart
-from the design's size: 62,264 placed instances without them and 63,029 with them (r66, flow). The plan and its
-derivation are in the floorplan notes (Spare cells), the goals and runs in the run record Base with spare cells.
-The grade's base was released without spares and stays as release 1.3.1 built it, so a change to the grade needs
-a new base (`make GRADE=1100mhz grade-unchanged` compares its final DEF with r58's by SHA-256; equal on r65's build at commit 4d429c8).
+from the design's size: the base has 62,264 placed instances without them and 63,029 with them (r67). The plan
+and its derivation are in the floorplan notes (Spare cells), the goals and runs in the run record Base with spare
+cells, and the review's findings in the design review. The grade's base was released without spares and stays as
+release 1.3.1 built it, so a change to the grade needs a new base. `make GRADE=1100mhz grade-unchanged` compares
+its final DEF with r58's by SHA-256, and r67 rebuilt it exactly (a5d79e05...).
 
 The bus-error change (interface description, Bus transfers) uses 11 spares of two clusters and routes 26 nets
-again, with every other net, cell and fill cell unchanged (r66). Its GDS differs from the bypass ECO's in 12 masks,
-M2 to M7 and V1 to V6, which a fab must make again; every front-end layer, M1 and V7 to M9 are unchanged. The
-hand-off writes that list (`changed_masks.txt`). The run record ECO record: bus ERROR gives the estimate, the
-routing method, the tests and the runs.
-
-Run r67, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 3d918ae with all four
-configurations, was started at 00:00 UTC; its result is not in yet. Until it is, release 1.4 is not signed off,
-and the table below is release 1.3.1's.
+again, with every other net, cell and fill cell unchanged (r67, sign-off's frozen figures). Its GDS differs from
+the bypass ECO's in 12 masks, M2 to M7 and V1 to V6, which a fab must make again. Every front-end layer, M1 and V7
+to M9 are unchanged. The hand-off writes that list (`changed_masks.txt`). The run record ECO record: bus ERROR
+gives the estimate, the routing method, the tests and the runs.
 
 ## Targets and results
 
-Run r58 rebuilt all three parts from a clean checkout of commit 6214c8d and signed them off with the release bars.
-Its final DEFs equal r51's and r54's by SHA-256, and those equal release 1.2's layouts (r41, r44) and the grade's
-(r49), so the figures measured on those layouts hold for r58. Each figure names its run. The commits are r27
-9998fe6, r37 26b44a1, r42 and r43 5fe57c4, r44 1cd7d3f, r49 and r50 e8a7b1d, r53 5913010 and r58 6214c8d. Every
-bound is met. Each release's own tables and the grade's layout picture are in the release history.
+Run r67, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 3d918ae, rebuilt the four layouts
+from nothing and gave SIGNOFF PASS for cnc (28 checks), cnc_bypass (29) and cnc_bus_error (29), every goal met
+and every own script passing on those three layouts; its final DEFs equal r66's. The commits after 3d918ae change
+only records. The grade's column is release 1.3.1's (r53, r58; the commits are r49 and r50 e8a7b1d, r53 5913010,
+r58 6214c8d), whose final DEF r67 rebuilt exactly. Each release's own tables are in the release history.
 
-| target | bound | cnc, 1.000 ns | cnc_bypass, 1.000 ns | cnc_1100mhz, 0.909 ns |
-|---|---|---|---|---|
-| setup at SS, func, 5% OCV | slack >= 0 | +20.0 ps (r44) | +19.9 ps (r43) | +17.0 ps (r53) |
-| hold at FF | at least +6.2 ps (goal) | +7.7 ps (r44) | +7.7 ps (r43) | +8.1 ps (r53) |
-| core_clk skew at SS / FF | at most 80 ps | 50.4 / 35.0 ps (r44) | 50.4 / 35.0 ps (r44) | 51.1 / 31.4 ps (r49) |
-| core_clk insertion at SS / FF | at most 350 ps | 273.6 / 155.8 ps (r44) | 273.6 / 155.8 ps (r44) | 267.3 / 155.8 ps (r49) |
-| transmit and residual port registers from the mean, SS and FF | within 40 ps | -8.5 to +11.8 ps (r44) | -8.6 to +11.8 ps (r44) | -11.3 to +14.5 ps (r49) |
-| lane clock minus data, every bit, SS and FF | within +/-120 ps | -51.1 to -5.8 ps (r44) | pass (r44) | -44.2 to -0.3 ps (r49) |
-| lane insertion, worst lane at SS | under 350 ps | 142.3 ps (r44) | pass (r44) | 146.2 ps (r49) |
-| SLVT share | under 25%, at most 8.2% at 1.00 GHz | 5.83% (r58) | 5.82% (r58) | 9.06% (r58) |
-| placed instances | at most 62,322 (cnc) and 68,400 (grade) | 62,224 (r58) | 62,364 (r58, reported) | 62,629 (r58) |
-| ECO cells added / moved / nets routed again | at most 200 / 0 / 400 | | 140 / 0 / 305 (r43) | |
-| power at TT with the workload | at most 92.2 mW (cnc) and 100.9 mW (grade) | 91.7 mW (r44) | 91.75 mW (r43) | 98.5 mW (r53) |
-| static drop, worst rail | under 3% | 1.00% (r44) | pass (r58) | 1.69%, VSS (r53) |
-| die area, with ports, pins, pin order and outline frozen | at most 33,510.3 um2, frozen items unchanged | 33,510.2 um2 (r42) | 33,510.2 um2 (r43), unchanged (r58) | 33,510.2 um2 (r50), unchanged (r58) |
-| residual rate | at least 245.0 Msps | 245.82 Msps (r42) | 245.82 Msps (r43) | 245.82 Msps (r50) |
-| synthesized cells | at most 100,000 | 56,682 (r27) | 57,044, incremental netlist (r37) | 56,078 (r50) |
-| coverage of lines / branches, mutants of the draw / control | 90%, 85% / 70% | 98.1% / 97.1%, 90% / 85% (r27) | 98.1% / 97.1%, 90% / 85% (r37) | 97.8% / 96.8% (r53), 90.0% / 85.0% (r58) |
-| sign-off with the release bars | SIGNOFF PASS | 29 checks (r58) | 30 checks (r58) | 30 checks (r58) |
-| own scripts (floorplan and scan, SLVT, skew and insertion, lanes, port registers, equivalence, scan shift, four-state) | pass | pass (r58) | pass, with the incremental netlist's proof (r58) | pass (r58) |
-| hand-off views, written and read back | pass | pass (r58) | pass (r58) | pass (r58) |
+| target | bound | cnc, 1.000 ns | cnc_bypass | cnc_bus_error | cnc_1100mhz, 0.909 ns |
+|---|---|---|---|---|---|
+| setup at SS, func, 5% OCV | slack >= 0 | +19.8 ps (r67) | +19.8 ps (r67) | +19.8 ps (r67) | +17.0 ps (r53) |
+| hold at FF | at least +6.2 ps (goal) | +7.3 ps (r67) | +7.3 ps (r67) | +7.3 ps (r67) | +8.1 ps (r53) |
+| core_clk skew at SS / FF | at most 80 ps | 53.5 / 39.5 ps (r67) | 53.5 / 39.6 ps (r67) | 53.5 / 39.6 ps (r67) | 51.1 / 31.4 ps (r49) |
+| core_clk insertion at SS / FF | at most 350 ps | 277.5 / 163.2 ps (r67) | 277.5 / 163.3 ps (r67) | 277.5 / 163.3 ps (r67) | 267.3 / 155.8 ps (r49) |
+| transmit and residual port registers from the mean, SS and FF | within 40 ps | -10.2 to +24.2 ps (r67) | -10.2 to +24.3 ps (r67) | -10.2 to +24.3 ps (r67) | -11.3 to +14.5 ps (r49) |
+| lane clock minus data, every bit, SS and FF | within +/-120 ps | -42.9 to +0.5 ps (r67) | -42.9 to +0.5 ps (r67) | -42.9 to +0.5 ps (r67) | -44.2 to -0.3 ps (r49) |
+| lane insertion, worst lane at SS | under 350 ps | 140.6 ps (r67) | 140.6 ps (r67) | 140.6 ps (r67) | 146.2 ps (r49) |
+| SLVT share | under 25%, at most 8.2% at 1.00 GHz | 5.52% (r67) | 5.50% (r67) | 5.50% (r67) | 9.06% (r58) |
+| placed instances, spares included | at most 63,600 (cnc), 63,800 (ECOs), 68,400 (grade) | 63,029 (r67) | 63,169 (r67) | 63,169 (r67) | 62,629 (r58) |
+| spare cells, share of the cell area, spares used | at most 1%, every cell within 30 um | 765, 0.80%, 28.0 um (r67) | 0 used (r67) | 11 used (r67) | none |
+| ECO cells added / moved / nets routed again | bypass 200 / 0 / 400; bus error 0 / 0 / 27, none removed or resized | | 140 / 0 / 307 (r67) | 0 / 0 / 26, 0 removed, 0 resized (r67) | |
+| power at TT with the workload | at most 92.2 mW (1.00 GHz) and 100.9 mW (grade) | 91.87 mW (r67) | 91.89 mW (r67) | 91.89 mW (r67) | 98.5 mW (r53) |
+| static drop, worst rail | under 3% | 0.98% (r67) | 0.98% (r67) | 0.98% (r67) | 1.69%, VSS (r53) |
+| die area, with ports, pins, pin order and outline frozen | at most 33,510.3 um2, frozen items unchanged | 33,510.2 um2 (r67) | unchanged (r67) | unchanged, base layers and V7 to M9 too (r67) | unchanged (r58) |
+| residual rate | at least 245.0 Msps | 245.82 Msps (r67) | 245.82 Msps (r67) | 245.82 Msps (r67) | 245.82 Msps (r50) |
+| synthesized cells | at most 100,000 | 56,682 (r67) | 57,044, incremental (r67) | 57,019, incremental (r67) | 56,078 (r50) |
+| coverage of lines / branches, mutants of the draw / control | 90%, 85% / 70% | 98.1% / 97.1%, 90% / 85% (r67) | 98.1% / 97.1%, 90% / 85% (r67) | 98.1% / 97.1%, 90% / 85% (r67) | 97.8% / 96.8% (r53), 90.0% / 85.0% (r58) |
+| sign-off | SIGNOFF PASS | 28 checks (r67) | 29 checks (r67) | 29 checks (r67) | 30 checks, release bars (r58) |
+| own scripts (floorplan, scan and spares, SLVT, skew and insertion, lanes, port registers, equivalence, scan shift, four-state) | pass | pass (r67) | pass, with the incremental netlist's proof (r67) | pass, with the incremental netlist's proof (r67) | pass (r58) |
+| hand-off views, written and read back | pass | pass (r67) | pass (r67) | pass, with the changed masks (r67) | pass (r58) |
 
 ## Releases
 
@@ -83,8 +81,10 @@ signoff/pending is empty. The items below are open or reported without failing a
 history gives each in full.
 
 Release 1.4 (run records Base with spare cells and ECO record: bus ERROR):
-- Not signed off until r67 ends; runs/signoff.csv is renewed by that run's --record for cnc, cnc_bypass and the
-  new cnc_bus_error.
+- r67 is a sign-off with --record, not with the release bars, which no run of release 1.4 has met yet. At the
+  release bars the extra runs do not count, so the bus-error runs would not judge the change's mutants there.
+- CI does not run the bus-error configuration's bench (about 13 minutes with its mutants); `make ECO=bus_error
+  bench` does.
 - The bus-error patch is mapped on the spare types by hand, in the stage's table (eco/bus_error.tcl), and trusted
   through the equivalence of the final netlist with the patched RTL. No tool computes the patch.
 - The incremental netlist of the change takes the cones of all 156 of the slave's registers by name
