@@ -27,8 +27,9 @@ net as special wire, and changes 12 masks (M2 to M7 and V1 to V6). Its bench add
 which fail on the unpatched RTL and catch eleven hand-made mutants of the decode (ECO record: bus ERROR).
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 3d918ae (run r67) gave SIGNOFF PASS for
-cnc (28 checks), cnc_bypass (29) and cnc_bus_error (29), with every goal met, and every own script passed on the
-three layouts. The grade's final DEF equals r58's. The release bars were not run for release 1.4.
+cnc (28 checks), cnc_bypass (29), cnc_bus_error (29) and cnc_1100mhz (29), with every goal met, and every own
+script passed on the four layouts (make exit 0). The grade's final DEF equals r58's. The release bars were not
+run for release 1.4.
 
 .. list-table::
    :header-rows: 1

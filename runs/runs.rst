@@ -497,7 +497,8 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
    * - r67
      - 3d918ae
      - clean ``make signoff SIGNOFF_FLAGS=--record`` with four configurations: SIGNOFF PASS for cnc (28),
-       cnc_bypass (29) and cnc_bus_error (29); every own script passes; DEFs equal r66's, the grade's r58's
+       cnc_bypass (29), cnc_bus_error (29) and cnc_1100mhz (29); every own script passes; DEFs equal r66's, the
+       grade's r58's; make exit 0
      - +19.8 (sign-off)
      - 0
      - +7.3 (sign-off, FF)
@@ -636,7 +637,9 @@ the one before (the run records Base with spare cells and ECO record: bus ERROR)
 flow's at FF after the ECO stage unless marked, and r59's DRC count is the router's.
 
 r67 (commit 3d918ae) is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder, from
-00:00 UTC, with the four configurations of release 1.4. It gave SIGNOFF PASS for cnc (28 checks), cnc_bypass (29)
-and cnc_bus_error (29), every goal met, and every own script passed on those three layouts, the hand-off of the
-bus-error change with its 12 changed masks. Its final DEFs equal r66's, and the grade's equals r58's by SHA-256.
-Its --record renewed runs/signoff.csv for the three 1.00 GHz configurations. The excerpt is r67_signoff.txt.
+00:00 to 03:56 UTC, uninterrupted, make exit 0, with the four configurations of release 1.4. It gave SIGNOFF PASS
+for cnc (28 checks), cnc_bypass (29), cnc_bus_error (29) and cnc_1100mhz (29), every goal met, and every own
+script passed on the four layouts, the hand-off of the bus-error change with its 12 changed masks and the grade's
+comparison with r58 included. Its 1.00 GHz final DEFs equal r66's, and the grade's equals r58's by SHA-256. Its
+--record renewed runs/signoff.csv for the three 1.00 GHz configurations and left the grade's rows as they were.
+The excerpt is r67_signoff.txt.

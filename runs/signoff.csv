@@ -1,18 +1,18 @@
 name,figure,value
 cnc,bench_residual_msps,245.82
-cnc,cell_area_um2,10783.5
+cnc,cell_area_um2,10882.6
 cnc,core_area_um2,32702.1
 cnc,die_area_um2,33510.2
 cnc,excepted_endpoints,2782
 cnc,exceptions,7
-cnc,hold_slack_ns,0.00768
+cnc,hold_slack_ns,0.007313
 cnc,max_delays_ns,3.8
 cnc,period_ns,1
-cnc,power_mw,91.7294
-cnc,setup_slack_ns,0.020018
+cnc,power_mw,91.8684
+cnc,setup_slack_ns,0.019838
 cnc,synth_cells,56682
-cnc,timed_endpoints,66914
-cnc,wire_length_um,431301
+cnc,timed_endpoints,67004
+cnc,wire_length_um,431252
 cnc_1100mhz,bench_residual_msps,245.82
 cnc_1100mhz,cell_area_um2,10809.3
 cnc_1100mhz,core_area_um2,32702.1
@@ -27,17 +27,31 @@ cnc_1100mhz,setup_slack_ns,0.016969
 cnc_1100mhz,synth_cells,56078
 cnc_1100mhz,timed_endpoints,66970
 cnc_1100mhz,wire_length_um,436256
+cnc_bus_error,bench_residual_msps,245.82
+cnc_bus_error,cell_area_um2,10899.4
+cnc_bus_error,core_area_um2,32702.1
+cnc_bus_error,die_area_um2,33510.2
+cnc_bus_error,excepted_endpoints,2798
+cnc_bus_error,exceptions,7
+cnc_bus_error,hold_slack_ns,0.007313
+cnc_bus_error,max_delays_ns,3.8
+cnc_bus_error,period_ns,1
+cnc_bus_error,power_mw,91.8929
+cnc_bus_error,setup_slack_ns,0.019807
+cnc_bus_error,synth_cells,57019
+cnc_bus_error,timed_endpoints,67060
+cnc_bus_error,wire_length_um,432923
 cnc_bypass,bench_residual_msps,245.82
-cnc_bypass,cell_area_um2,10800.4
+cnc_bypass,cell_area_um2,10899.4
 cnc_bypass,core_area_um2,32702.1
 cnc_bypass,die_area_um2,33510.2
 cnc_bypass,excepted_endpoints,2798
 cnc_bypass,exceptions,7
-cnc_bypass,hold_slack_ns,0.00768
+cnc_bypass,hold_slack_ns,0.007313
 cnc_bypass,max_delays_ns,3.8
 cnc_bypass,period_ns,1
-cnc_bypass,power_mw,91.7535
-cnc_bypass,setup_slack_ns,0.019922
+cnc_bypass,power_mw,91.8919
+cnc_bypass,setup_slack_ns,0.019807
 cnc_bypass,synth_cells,57044
-cnc_bypass,timed_endpoints,66970
-cnc_bypass,wire_length_um,432751
+cnc_bypass,timed_endpoints,67060
+cnc_bypass,wire_length_um,432718

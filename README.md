@@ -35,10 +35,11 @@ gives the estimate, the routing method, the tests and the runs.
 ## Targets and results
 
 Run r67, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 3d918ae, rebuilt the four layouts
-from nothing and gave SIGNOFF PASS for cnc (28 checks), cnc_bypass (29) and cnc_bus_error (29), every goal met
-and every own script passing on those three layouts; its final DEFs equal r66's. The commits after 3d918ae change
-only records. The grade's column is release 1.3.1's (r53, r58; the commits are r49 and r50 e8a7b1d, r53 5913010,
-r58 6214c8d), whose final DEF r67 rebuilt exactly. Each release's own tables are in the release history.
+from nothing in 3 hours 56 minutes (make exit 0) and gave SIGNOFF PASS for cnc (28 checks), cnc_bypass (29),
+cnc_bus_error (29) and cnc_1100mhz (29), every goal met and every own script passing on all four layouts. Its
+1.00 GHz final DEFs equal r66's, and the grade's equals r58's, so the grade's figures measured on r49 to r58 hold
+(the commits are r49 and r50 e8a7b1d, r53 5913010, r58 6214c8d). The commits after 3d918ae change only records.
+Each release's own tables are in the release history.
 
 | target | bound | cnc, 1.000 ns | cnc_bypass | cnc_bus_error | cnc_1100mhz, 0.909 ns |
 |---|---|---|---|---|---|
@@ -59,9 +60,9 @@ r58 6214c8d), whose final DEF r67 rebuilt exactly. Each release's own tables are
 | residual rate | at least 245.0 Msps | 245.82 Msps (r67) | 245.82 Msps (r67) | 245.82 Msps (r67) | 245.82 Msps (r50) |
 | synthesized cells | at most 100,000 | 56,682 (r67) | 57,044, incremental (r67) | 57,019, incremental (r67) | 56,078 (r50) |
 | coverage of lines / branches, mutants of the draw / control | 90%, 85% / 70% | 98.1% / 97.1%, 90% / 85% (r67) | 98.1% / 97.1%, 90% / 85% (r67) | 98.1% / 97.1%, 90% / 85% (r67) | 97.8% / 96.8% (r53), 90.0% / 85.0% (r58) |
-| sign-off | SIGNOFF PASS | 28 checks (r67) | 29 checks (r67) | 29 checks (r67) | 30 checks, release bars (r58) |
-| own scripts (floorplan, scan and spares, SLVT, skew and insertion, lanes, port registers, equivalence, scan shift, four-state) | pass | pass (r67) | pass, with the incremental netlist's proof (r67) | pass, with the incremental netlist's proof (r67) | pass (r58) |
-| hand-off views, written and read back | pass | pass (r67) | pass (r67) | pass, with the changed masks (r67) | pass (r58) |
+| sign-off | SIGNOFF PASS | 28 checks (r67) | 29 checks (r67) | 29 checks (r67) | 29 checks (r67); 30 with the release bars (r58) |
+| own scripts (floorplan, scan and spares, SLVT, skew and insertion, lanes, port registers, equivalence, scan shift, four-state) | pass | pass (r67) | pass, with the incremental netlist's proof (r67) | pass, with the incremental netlist's proof (r67) | pass, and its DEF equal to r58's (r67) |
+| hand-off views, written and read back | pass | pass (r67) | pass (r67) | pass, with the changed masks (r67) | pass (r67) |
 
 ## Releases
 
@@ -74,6 +75,7 @@ Each release is named by its commit, because a clone carries no tags. The tag is
 | 1.2, area recovery | 2f5bee9 | v1.2 | r44, r45 and r46 with the release bars, and r47 at the release commit |
 | 1.3, 1.10 GHz speed grade beside 1.2 | 41b07ff | v1.3 | r54 (cnc and cnc_bypass at 5361b57) and r56 (the grade at 55ece39) |
 | 1.3.1, the grade's seed-2 lanes run in its design file, CI in three chains | b473046 | v1.3.1 | r58 (all three at 6214c8d) |
+| 1.4, spare cells in the 1.00 GHz base and the bus-error change in metal only | see below | v1.4 | r67 (all four at 3d918ae, with --record, not the release bars) |
 
 ## Open items
 
