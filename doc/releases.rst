@@ -10,6 +10,7 @@ Each release is named by its commit, because a clone carries no tags. The tag is
 Release 1.4
 -----------
 
+Release 1.4 is commit 4c1683e (tag v1.4).
 Release 1.4 gives the 1.00 GHz part a base with spare cells and makes the first change on it in metal only: a read
 or write of an unmapped word and a write to LOAD, BASE or POWER get the two-cycle ERROR response and have no
 effect (interface description, Bus transfers). The speed grade is release 1.3.1's, unchanged.

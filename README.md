@@ -75,7 +75,7 @@ Each release is named by its commit, because a clone carries no tags. The tag is
 | 1.2, area recovery | 2f5bee9 | v1.2 | r44, r45 and r46 with the release bars, and r47 at the release commit |
 | 1.3, 1.10 GHz speed grade beside 1.2 | 41b07ff | v1.3 | r54 (cnc and cnc_bypass at 5361b57) and r56 (the grade at 55ece39) |
 | 1.3.1, the grade's seed-2 lanes run in its design file, CI in three chains | b473046 | v1.3.1 | r58 (all three at 6214c8d) |
-| 1.4, spare cells in the 1.00 GHz base and the bus-error change in metal only | see below | v1.4 | r67 (all four at 3d918ae, with --record, not the release bars) |
+| 1.4, spare cells in the 1.00 GHz base and the bus-error change in metal only | 4c1683e | v1.4 | r67 (all four at 3d918ae, with --record, not the release bars) |
 
 ## Open items
 
