@@ -174,7 +174,8 @@ command, which is the project's sign-off. Only its verdict SIGNOFF PASS counts a
 benches, the 1.00 GHz layout parts and the grade's parts): sign-off's lock, design and bench checks on the
 released and patched sources, placement with its checks, equivalence, the early sign-off, the four-state check, a
 scan shift, and the grade's bench with coverage and mutants. Clean clones with an empty HOME, alone on the
-machine, passed in 14.6 minutes (commit daa5a58) and 15.3 minutes (commit d1a02c8), inside the 20-minute budget.
+machine, passed in 14.6 minutes (commit daa5a58), 15.3 minutes (commit d1a02c8) and, with the spare base, 13.1 minutes
+(commit 9e2feaf), inside the 20-minute budget.
 
 `make signoff SIGNOFF_FLAGS=--release` is the release run (r58 took 2 hours 50 minutes). Every part runs even when
 an earlier one fails, and the target fails if any did. The hand-off views (GDS, abstracts, Liberty at SS, TT and FF,
