@@ -356,3 +356,89 @@ The floorplan and scan check judges the spares on every 1.00 GHz layout: the cou
 cluster, the area share against 1%, every spare fixed and dont_touch, every unused spare tied within its cluster
 (a spare counts as used once its output drives a net), and the 30 um cover of every standard cell by each type.
 The layout picture marks the clusters.
+
+Derivative with 128x64 SRAMs
+----------------------------
+
+The derivative ``cnc_ram128x64`` keeps release 1.4's outline, keep-out, pins, pin order and M9 straps, and its
+regions west of the SRAMs and along the south edge. Only the SRAM block is derived again, for a macro of
+16.72 x 21.6 um whose 138 signal pins all lie on one 21.6 um edge on M4 (the 256x32 has 75 along 42 um). This
+section is the plan. Figures measured on a layout will name their run.
+
+Pin edge
+~~~~~~~~
+
+From the bottom of the edge up, the macro has ``rd_out`` (y 0.05 to 9.1 um), ``wd_in`` (9.8 to 18.9 um), the
+address, ``we``, ``ce`` and, at 21.36 um, ``clk``, each on a 0.144 um pitch, that is every third M4 track. The
+supply is 29 horizontal M4 bars of each net across the whole macro, as on the 256x32, so the SRAM grid (M5 across
+the bars, M8 over each macro, joined to the core's M9) carries over with the new cell name.
+
+Every signal pin faces the logic that uses it, and the read pins of the pre and post macros face each other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - pin edge
+     - read pins
+   * - pre bank 0
+     - R180
+     - east
+     - top
+   * - pre bank 1
+     - MX
+     - west
+     - top
+   * - post bank 0
+     - MY
+     - east
+     - bottom
+   * - post bank 1
+     - R0
+     - west
+     - bottom
+
+In each antenna group the two bank-0 macros stand west of a channel and the two bank-1 macros east of it, the
+pre macros below the post macros. The 128 read pins of an antenna's pre and post macros on each side then lie
+within about 19 um of height around the row boundary, where the noise subtraction takes both. Write data and
+address pins lie in the outer halves, toward the pairing registers, and each macro's clock pin at its outer
+corner, where its clock gate stands.
+
+Channel
+~~~~~~~
+
+Each antenna group holds two histories, each with about 128 read-data registers at the macro pins, a 64-bit
+held word, 32 pairing and 32 write-data registers, 18 address and enable registers and the source select, about
+290 flops, against 148 in the 256x32 part. With about 1.3 hold buffers on each of the 4 x 73 inputs (release
+1.2 had 882 on 672) and 100 um2 for the control and subtraction, a group needs about
+``580 x 0.38 + 380 x 0.09 + 100 = 355`` um2, where the 256x32 group needs about 280. The 256x32 channel fills a
+quarter of its rows, and at a third, which leaves room for the tree and repair, the group's 45.4 um of height
+needs about 23 um of rows. With the halos the channel is 24.19 um (56 site pairs).
+
+The macro height plus two halos, 22.68 um, rounds up to 23.76 um on the 2.16 um grid, so a group is 45.36 um tall
+and 57.63 um wide (two macros and the channel). Two groups side by side with two halos between them make a row
+of 117.0 um, and two rows, antennas 0 and 1 above 2 and 3, with 2.16 um between them make a block of
+117.0 x 92.9 um. It stands against the east core edge under the same 10.8 um strip for the transmit input
+registers as release 1.4's block (131.0 x 85.2 um), so the transmit data keep entering from the north pins above
+it and the strip feeds the pairing registers below. The noise of each group leaves its channel westward over
+the bank-0 macros on M5 to M7 toward the noise decimator, whose region keeps its place west of the block and
+grows by the 14 um that the block gives up in width.
+
+Congestion to watch
+~~~~~~~~~~~~~~~~~~~
+
+Each channel faces 552 signal pins over 45.4 um of height, 2.2 times the 256x32 group's 300 over 85 um. The pins
+take every third M4 track, and the registers at the pins (within 5 um of the edge) take them onto M2 and M3, so
+the global-route congestion at the 2 um next to each pin edge on M2 to M4 is the figure to read at placement and
+global route, with the layout picture. If it overflows, the channel widens in site-pair steps, taking rows from
+the noise decimator's region.
+
+Clocks
+~~~~~~
+
+Each macro's clock comes from its wrapper's clock gate, which the tree sees as an ordinary sink. The flow places
+each gate 3 um from its macro's clock pin, takes the gates' clock inputs off before the tree and hangs them on the
+register tree afterwards, as release 1.4 does with the SRAM clock buffers, so the SRAM clock schedule carries over
+with the gate's delay in place of the buffer's. Hold at the macro inputs is judged at FF as in release 1.4, on 73
+inputs a macro.

@@ -446,3 +446,94 @@ the clock tree targets above (80 ps skew and 350 ps insertion at both corners, t
 the lane windows). SLVT stays under 25% of the instances. The adaptation loop stays at exactly 12 core cycles
 and the RTL is the released one, so the grade changes the implementation alone: synthesis at the grade's period,
 then the layout flow of the 1.00 GHz grade with its own repair of the paths that need it.
+
+Derivative with 128x64 SRAMs
+----------------------------
+
+``cnc_ram128x64`` is the 1.00 GHz part as release 1.4 ships it (the cancellation bypass and the bus ERROR
+response included), with each history's two SRAMs taken from the kit's 128x64 macro (``fakeram7_128x64``)
+instead of the 256x32. It is a drop-in: the top module, ports, outline, pin positions and order, power straps
+and the behaviour at every port in every functional cycle are those of release 1.4. Only the history and its
+SRAM wrapper change. The sixteen macros stay, two for each 512-sample history, and ``TAPS`` stays at 8.
+
+History words
+   A word holds two consecutive samples of one history, the even sample in bits 31:0 and the odd one in bits
+   63:32. Sample ``C`` lies in word ``C[8:1]``, which is bank ``C[1]``, row ``C[8:2]`` and half ``C[0]``, so
+   consecutive words alternate banks. An even sample waits in the history's pairing register, and the word is
+   written in the cycle in which the odd sample after it is accepted, from the pairing register and the new
+   sample. A history therefore writes at most once in two cycles, and each bank at most once in four.
+
+Reads
+   The history's read port is unchanged: a read of sample ``s`` (address ``s[8:0]``) in cycle ``t`` returns its
+   data in cycle ``t + 4``, the cycle in which the subtraction takes it, whatever source serves it. With the
+   count ``C`` of cycle ``t``, the read is served from one of three sources:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - source
+        - when
+        - data
+      * - pairing register
+        - ``s[8:0] = C[8:0] - 1`` and ``C`` odd, so ``s`` still waits for its pair
+        - the register, taken in cycle ``t``
+      * - held word
+        - the history's held word is valid and its address is word ``s[8:1]``
+        - half ``s[0]`` of the held word
+      * - macro
+        - otherwise
+        - half ``s[0]`` of the word read from bank ``s[1]``, row ``s[8:2]``
+
+   The held word is the last word that the history read from a macro, with its address and a valid flag. The
+   flag is set by the macro read that fetches the word, and cleared by a start, a stop, the core reset and any
+   write to that word issued after the fetch was requested, so a held word always equals what a new macro read
+   would return. Reads of one antenna come at most once in four cycles (one set per four cycles), so the word
+   of one read is in the held register before the next read of that history asks for it.
+
+Access rate
+   With the read index advancing one sample a set, a history reads a macro for every second sample (the even
+   one, whose odd partner then comes from the held word) and writes one word for every two samples. That is one
+   macro access a sample for each history, where the 256x32 part takes two (one write and one read).
+
+Hazards
+   .. list-table::
+      :header-rows: 1
+
+      * - case
+        - rule
+      * - read of the newest sample while it waits for its pair (``d = 1``, ``C`` odd)
+        - served from the pairing register, captured in the read's cycle, since the register takes the next
+          even sample as early as two cycles later
+      * - read in the cycle in which the word holding ``s`` is written
+        - ``s`` is then the even half and still in the pairing register in that cycle, so the register serves it
+      * - read of the odd half after its even half came from the pairing register
+        - no word was fetched, so the held word does not hold it and the macro serves it
+      * - offset change, or any read address that jumps
+        - the held word serves only its own address, so the first read after the jump goes to a macro
+      * - start or stop
+        - the count restarts at 0, so the next sample overwrites the pairing register and an unpaired sample of
+          the old history is never written. The held flag is cleared. Reads in flight at a start give zero noise
+          as in the 256x32 part, whatever they return
+      * - core reset
+        - clears the count, the enable, the held flag and the macro enables. The bus and lane resets do not
+          reach the histories
+      * - bank collision (a macro read meets a write to its bank in its cycle)
+        - the read goes again in the next cycle, as in the 256x32 part. The next write of that history is at
+          least two cycles later and to the other bank, so one retry is always enough
+      * - wrap of the write address (512 samples)
+        - the write to a held word clears its flag, so an old copy is never served
+
+SRAM clocks
+   Each macro's clock passes through a clock gate in the SRAM wrapper, enabled by the macro's registered
+   ``ce``, so a macro sees a clock edge only in the cycles in which it is accessed. The gate's test enable is
+   tied low, because the macros hold no scan state. The macro's ``ce`` input stays driven as well.
+
+Timing
+   The read cycle is the 256x32 part's: the 218 ps typical access, derated by 10% at the slow corner, 30 ps of
+   uncertainty and the capture flops at the macro pins. The word-half select, the source select, the fill check
+   and the subtraction share the next cycle. The macro has 73 inputs (64 write data, 7 address, ``we`` and
+   ``ce``) and 64 outputs, all 138 signal pins on one 21.6 um edge on M4.
+
+Scan
+   The pairing registers and the wider held words add flops, so the core_clk chains are longer than in release
+   1.4. Their lengths are reported with the layout and given in the integration notes.
