@@ -21,7 +21,24 @@ ECO ?=
 # (constraints/cnc_GRADE_*.sdc), design file, sign-off configuration and build folder.
 # It takes no ECO, and its frozen outline, pins and pin order are those of the 1.00 GHz grade's final DEF.
 GRADE ?=
-ifneq ($(GRADE),)
+# Derivative
+# DERIVATIVE=ram128x64 builds the part with 128x64 history SRAMs: release 1.4's function (rtl/ and tb/ with
+# both ECO patches applied, in the derivative's own copy) with the units that the memory changes taken from
+# the derivative's folder (ram128x64/rtl, same module names) and its SRAM model, implemented afresh from
+# synthesis on with the 1.00 GHz constraints, its own design file, sign-off configuration and build folder.
+# Its frozen outline, pins and pin order are those of the 1.00 GHz base's final DEF.
+DERIVATIVE ?=
+ifneq ($(DERIVATIVE),)
+ifneq ($(ECO)$(GRADE),)
+$(error DERIVATIVE is a build of its own: give it without ECO or GRADE)
+endif
+DERIVATIVE_DIR := $(BUILD)/$(DERIVATIVE)
+SYNTH_DIR      := $(DERIVATIVE_DIR)/synth
+LAYOUT_DIR     := $(DERIVATIVE_DIR)/layout
+CHECK_DIR      := $(DERIVATIVE_DIR)
+DESIGN_FILE    := design_$(DERIVATIVE).json
+SIGNOFF_CONFIG := signoff/cnc_$(DERIVATIVE).toml
+else ifneq ($(GRADE),)
 ifneq ($(ECO),)
 $(error GRADE and ECO are separate builds: give one of them)
 endif
@@ -58,11 +75,17 @@ endif
 SDC_PREFIX     ?= cnc
 CORE_PERIOD_PS ?= 1000
 SLVT_MAX_PCT   ?= 8.2
+# SRAM macro of the histories: a derivative's is named after it (ram128x64 takes fakeram7_128x64).
+SRAM_MACRO     := $(if $(DERIVATIVE),fakeram7_$(subst ram,,$(DERIVATIVE)),fakeram7_256x32)
+export SRAM_MACRO
+# Its simulation model, for the own four-state and scan-shift checks
+SRAM_MODEL     := $(if $(DERIVATIVE),$(DERIVATIVE)/models/$(SRAM_MACRO).sv,tb/models/fakeram7_256x32.sv)
+export SRAM_MODEL
 # Sources patched by eco/bypass.patch, and by the ECOs built on it: each ECO's under its folder's src,
 # a grade's in its own folder
-PATCHED := $(or $(ECO),$(GRADE))
-ECO_SOURCES := $(if $(GRADE),$(GRADE_DIR)/src,$(ECO_DIR)/src)
-ECO_PATCHES := $(or $(ECO_BASE),bypass) $(if $(ECO_BASE),$(ECO))
+PATCHED := $(or $(ECO),$(GRADE),$(DERIVATIVE))
+ECO_SOURCES := $(if $(GRADE),$(GRADE_DIR)/src,$(if $(DERIVATIVE),$(DERIVATIVE_DIR)/src,$(ECO_DIR)/src))
+ECO_PATCHES := $(if $(DERIVATIVE),bypass bus_error,$(or $(ECO_BASE),bypass) $(if $(ECO_BASE),$(ECO)))
 
 # Sources
 # The RTL list comes from the design file and can be given on the command line instead.
@@ -113,6 +136,10 @@ eco-sources:
 	cp -r rtl tb $(ECO_SOURCES).new/
 	for name in $(ECO_PATCHES); do patch -d $(ECO_SOURCES).new -p1 --quiet --no-backup-if-mismatch < eco/$$name.patch || exit 1; done
 	$(if $(GRADE),patch -d $(ECO_SOURCES).new -p1 --quiet --no-backup-if-mismatch < grades/$(GRADE)_bench.patch)
+	$(if $(DERIVATIVE),cp $(DERIVATIVE)/rtl/*.sv $(ECO_SOURCES).new/rtl/)
+	$(if $(DERIVATIVE),cp $(DERIVATIVE)/models/*.sv $(ECO_SOURCES).new/tb/models/)
+	$(if $(DERIVATIVE),sed -i 's/fakeram7_256x32/$(SRAM_MACRO)/' $(ECO_SOURCES).new/tb/cnc_tb.f)
+	$(if $(wildcard $(DERIVATIVE)/bench.patch),patch -d $(ECO_SOURCES).new -p1 --quiet --no-backup-if-mismatch < $(DERIVATIVE)/bench.patch)
 	if diff -r -q $(ECO_SOURCES).new $(ECO_SOURCES) > /dev/null 2>&1; then rm -rf $(ECO_SOURCES).new; \
 	else rm -rf $(ECO_SOURCES) && mv $(ECO_SOURCES).new $(ECO_SOURCES); fi
 
@@ -127,14 +154,14 @@ release-synth:
 	$(MAKE) ECO=$(ECO_BASE) synth
 
 release-finish:
-	$(MAKE) ECO= GRADE= finish
+	$(MAKE) ECO= GRADE= DERIVATIVE= finish
 
 # Liberty at SS of the cells that synthesis uses, for the incremental netlist
 SS_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+	$(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
 
-synth: $(if $(ECO),eco-sources release-synth,$(if $(GRADE),eco-sources))
+synth: $(if $(ECO),eco-sources release-synth,$(if $(GRADE)$(DERIVATIVE),eco-sources))
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_FILE) lists no files"; exit 1; }
 	$(call run_stage,$(SYNTH_DIR)/synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIKE),$(if $(SYNTH_LIKE),SYNTH_LIKE=$(SYNTH_LIKE) )$(if $(SYNTH_EFFORT),SYNTH_EFFORT=$(SYNTH_EFFORT) )SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH_CMD))
 ifneq ($(ECO),)
@@ -146,7 +173,7 @@ ifneq ($(ECO),)
 endif
 
 floorplan: synth
-	$(call run_stage,$(LAYOUT_DIR)/1_floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl,$(if $(GRADE),FLOORPLAN_OUTLINE="$(HANDOFF_OUTLINE)" )$(LAYOUT_CMD) flow/floorplan.tcl)
+	$(call run_stage,$(LAYOUT_DIR)/1_floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl,$(if $(GRADE)$(DERIVATIVE),FLOORPLAN_OUTLINE="$(HANDOFF_OUTLINE)" )$(LAYOUT_CMD) flow/floorplan.tcl)
 
 pins: floorplan
 	$(call run_stage,$(LAYOUT_DIR)/2_pins,$(LAYOUT_DIR)/1_floorplan.odb $(SDC_FILES) flow/setup.tcl flow/pins.tcl,$(LAYOUT_CMD) flow/pins.tcl)
@@ -209,7 +236,7 @@ eco: route
 
 # A speed grade's frozen outline, pins and pin order are judged against the 1.00 GHz grade's final DEF, which
 # its finish builds first.
-finish: eco $(if $(GRADE),release-finish)
+finish: eco $(if $(GRADE)$(DERIVATIVE),release-finish)
 	$(call run_stage,$(LAYOUT_DIR)/8_final,$(LAYOUT_DIR)/7_eco.odb flow/setup.tcl flow/finish.tcl,$(LAYOUT_CMD) flow/finish.tcl)
 	$(call run_stage,$(LAYOUT_DIR)/cnc_gds,$(LAYOUT_DIR)/8_final.def flow/stream.py,$(STREAM_CMD) flow/stream.py -rd def=$(LAYOUT_DIR)/8_final.def -rd gds=$(LAYOUT_DIR)/cnc.gds -rd platform=$(PLATFORM_DIR))
 	@tail -n 1 $(LAYOUT_DIR)/cnc_gds.log
@@ -307,6 +334,7 @@ coefficients:
 # layout parts and the grade's parts. No two chains write the same folder under the build folder. Each
 # part's output goes to its own log, printed when all are done.
 GRADES        := 1100mhz
+DERIVATIVES   := ram128x64
 CI_GRADE_JOBS := place check-floor equivalence early bench
 CI_BENCH      := coefficients bench bench-bypass
 CI_LAYOUT     := place check-floor equivalence early xcheck scan-sim
@@ -448,4 +476,5 @@ picture: finish
 	@echo "wrote $(LAYOUT_DIR)/cnc_layout.png"
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/handoff $(BUILD)/eco $(BUILD)/eco_* $(BUILD)/grade_*
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/handoff $(BUILD)/eco $(BUILD)/eco_* $(BUILD)/grade_* \
+		$(addprefix $(BUILD)/,$(DERIVATIVES))

@@ -99,7 +99,11 @@ foreach inst [$block getInsts] {
         continue
     }
     incr srams
-    set expected [expr {$bank == 0 ? "MY" : "R0"}]
+    if {$sram_macro eq "fakeram7_256x32"} {
+        set expected [expr {$bank == 0 ? "MY" : "R0"}]
+    } else {
+        set expected [dict get {pre,0 R180 pre,1 MX post,0 MY post,1 R0} $stream,$bank]
+    }
     if {[$inst getOrient] ne $expected} { verdict 0 "$name is [$inst getOrient], not $expected" }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { verdict 0 "$name is not fixed" }
     if {[$box xMin] % 54 || [$box yMin] % 270} { verdict 0 "$name is off the site grid" }
@@ -244,7 +248,7 @@ set read_flops 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set pin_x [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach load [[$iterm getNet] getITerms] {

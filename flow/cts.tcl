@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 # The tree builder would give the 16 SRAMs a macro tree of their own, balanced apart from the
 # registers. Their clock pins are taken off here and put back on the registers' tree once it stands.
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm clk]
@@ -22,6 +23,15 @@ foreach inst [$block getInsts] {
         if {$read_flop ne ""} break
     }
     if {$read_flop eq ""} { error "cts: no read register found for [$inst getName]" }
+    # A macro clocked through its wrapper's clock gate (the 128x64 derivative) keeps its gate, and the
+    # gate's clock input leaves the tree instead.
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate_clock [[$driver getInst] findITerm CLK]
+        lappend sram_gates $gate_clock $clock_pin $read_flop
+        $gate_clock disconnect
+        continue
+    }
     lappend sram_clocks $clock_pin $read_flop
     $clock_pin disconnect
 }
@@ -67,7 +77,7 @@ foreach {clock_pin read_flop} $sram_clocks {
     set pin [$clock_pin getBBox]
     # Three microns out, beyond the column of pin registers.
     set step [expr {int(3.0 * $dbu)}]
-    set x [expr {[$sram getOrient] eq "MY" ? [$pin xMax] + $step : [$pin xMin] - $step - [$sram_buffer_master getWidth]}]
+    set x [expr {[$sram getOrient] in {MY R180} ? [$pin xMax] + $step : [$pin xMin] - $step - [$sram_buffer_master getWidth]}]
     set buffer [odb::dbInst_create $block $sram_buffer_master [$sram getName]_clock_buffer]
     $buffer setLocation $x [$pin yMin]
     $buffer setPlacementStatus PLACED
@@ -76,6 +86,21 @@ foreach {clock_pin read_flop} $sram_clocks {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
+}
+# A macro's own clock gate takes the buffer's place and feed.
+foreach {gate_clock clock_pin read_flop} $sram_gates {
+    set parent [[$read_flop findITerm CLK] getNet]
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+        set parent [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
+    }
+    set gate [$gate_clock getInst]
+    set sram [$clock_pin getInst]
+    set pin [$clock_pin getBBox]
+    set step [expr {int(3.0 * $dbu)}]
+    set x [expr {[$sram getOrient] in {MY R180} ? [$pin xMax] + $step : [$pin xMin] - $step - [[$gate getMaster] getWidth]}]
+    $gate setLocation $x [$pin yMin]
+    $gate setPlacementStatus PLACED
+    $gate_clock connect $parent
 }
 
 # Lane capture branches

@@ -6,7 +6,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram7_256x32.lef
+read_lef $platform_dir/lef/$sram_macro.lef
 read_verilog $::env(SYNTH_NETLIST)
 link_design cnc
 read_constraints
@@ -114,31 +114,57 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # SRAM block
-# Four antenna groups side by side against the north-east corner, under a strip for the transmit
-# input registers. In each group the post banks sit above the pre banks, and the left column is
-# mirrored so that both columns face the channel between them with their pins.
-#
-# The channel holds each SRAM's 74 pin registers, about five hold buffers on each of its 42
-# inputs and the group's history control: about 4 x 74 x 0.36 + 4 x 42 x 5 x 0.09 + 100, or
-# 280 um2. A channel of 14.3 um leaves 12.5 um of rows over the group's 85 um, so that fills a
-# quarter of it and leaves room for the subtraction and for repair. Groups and banks stand about
-# two halos apart, so no row is left between them, and the post banks stay on the row grid.
-set sram_width 8.36
-set sram_height 42.0
-set halo_x 0.864
-set halo_y 0.54
-set channel_width 14.256
-set group_gap [expr {2 * $halo_x}]
-set north_strip 10.8
-set east_space 0.0
-set bank1_offset [expr {ceil(($sram_width + $channel_width) / $x_grid) * $x_grid}]
-set group_step [expr {ceil(($bank1_offset + $sram_width + $group_gap) / $x_grid) * $x_grid}]
-set bank_pitch [expr {ceil(($sram_height + 2 * $halo_y) / $y_grid) * $y_grid}]
-set block_width [expr {3 * $group_step + $bank1_offset + $sram_width}]
-set block_height [expr {$bank_pitch + $sram_height}]
-set block_x [expr {floor(($die_width - $margin - $east_space - $block_width) / $x_grid) * $x_grid}]
-set block_top [expr {floor(($die_height - $margin - $north_strip) / $y_grid) * $y_grid}]
-set block_y [expr {floor(($block_top - $block_height) / $y_grid) * $y_grid}]
+if {$sram_macro eq "fakeram7_256x32"} {
+    # Four antenna groups side by side against the north-east corner, under a strip for the transmit
+    # input registers. In each group the post banks sit above the pre banks, and the left column is
+    # mirrored so that both columns face the channel between them with their pins.
+    #
+    # The channel holds each SRAM's 74 pin registers, about five hold buffers on each of its 42
+    # inputs and the group's history control: about 4 x 74 x 0.36 + 4 x 42 x 5 x 0.09 + 100, or
+    # 280 um2. A channel of 14.3 um leaves 12.5 um of rows over the group's 85 um, so that fills a
+    # quarter of it and leaves room for the subtraction and for repair. Groups and banks stand about
+    # two halos apart, so no row is left between them, and the post banks stay on the row grid.
+    set sram_width 8.36
+    set sram_height 42.0
+    set halo_x 0.864
+    set halo_y 0.54
+    set channel_width 14.256
+    set group_gap [expr {2 * $halo_x}]
+    set north_strip 10.8
+    set east_space 0.0
+    set bank1_offset [expr {ceil(($sram_width + $channel_width) / $x_grid) * $x_grid}]
+    set group_step [expr {ceil(($bank1_offset + $sram_width + $group_gap) / $x_grid) * $x_grid}]
+    set bank_pitch [expr {ceil(($sram_height + 2 * $halo_y) / $y_grid) * $y_grid}]
+    set block_width [expr {3 * $group_step + $bank1_offset + $sram_width}]
+    set block_height [expr {$bank_pitch + $sram_height}]
+    set block_x [expr {floor(($die_width - $margin - $east_space - $block_width) / $x_grid) * $x_grid}]
+    set block_top [expr {floor(($die_height - $margin - $north_strip) / $y_grid) * $y_grid}]
+    set block_y [expr {floor(($block_top - $block_height) / $y_grid) * $y_grid}]
+} else {
+    # The 128x64 derivative (floorplan notes, Derivative with 128x64 SRAMs). Its antenna groups stand two
+    # by two, antennas 0 and 1 above 2 and 3, each two macros wide with a channel between them and two
+    # tall, post above pre. The pre macros are flipped upright, so that their read pins face the post
+    # macros' across the row boundary.
+    set sram_width 16.72
+    set sram_height 21.6
+    set halo_x 0.864
+    set halo_y 0.54
+    set channel_width 24.192
+    set group_gap [expr {2 * $halo_x}]
+    set north_strip 10.8
+    set bank1_offset [expr {ceil(($sram_width + $channel_width) / $x_grid) * $x_grid}]
+    set group_width [expr {$bank1_offset + $sram_width}]
+    set group_step [expr {ceil(($group_width + $group_gap) / $x_grid) * $x_grid}]
+    set bank_pitch [expr {ceil(($sram_height + 2 * $halo_y) / $y_grid) * $y_grid}]
+    set group_height [expr {$bank_pitch + $sram_height}]
+    set group_rise [expr {ceil(($group_height + 2 * $halo_y) / $y_grid) * $y_grid}]
+    set block_width [expr {$group_step + $group_width}]
+    set block_height [expr {$group_rise + $group_height}]
+    set block_x [expr {floor(($die_width - $margin - $block_width) / $x_grid) * $x_grid}]
+    set block_top [expr {floor(($die_height - $margin - $north_strip) / $y_grid) * $y_grid}]
+    set block_y [expr {floor(($block_top - $block_height) / $y_grid) * $y_grid}]
+}
+puts [format "floorplan: SRAM block %.3f x %.3f um at (%.3f, %.3f)" $block_width $block_height $block_x $block_y]
 
 set sram_pattern {u_hist[./]g_ant\\?\[([0-3])\\?\][./]u_(pre|post)[./]u_bank([01])[./]u_ram$}
 set sram_count 0
@@ -147,14 +173,18 @@ foreach inst [$block getInsts] {
     if {![regexp $sram_pattern [$inst getName] -> antenna stream bank]} {
         error "floorplan: macro [$inst getName] is not an SRAM of the histories"
     }
-    set x [expr {$block_x + $antenna * $group_step}]
+    if {$sram_macro eq "fakeram7_256x32"} {
+        set x [expr {$block_x + $antenna * $group_step}]
+        set y [expr {$stream eq "post" ? $block_y + $bank_pitch : $block_y}]
+        set orient [expr {$bank == 1 ? "R0" : "MY"}]
+    } else {
+        set x [expr {$block_x + ($antenna % 2) * $group_step}]
+        set y [expr {$block_y + ($antenna < 2 ? $group_rise : 0) + ($stream eq "post" ? $bank_pitch : 0)}]
+        set orient [dict get {pre,0 R180 pre,1 MX post,0 MY post,1 R0} $stream,$bank]
+    }
     if {$bank == 1} {
         set x [expr {$x + $bank1_offset}]
-        set orient R0
-    } else {
-        set orient MY
     }
-    set y [expr {$stream eq "post" ? $block_y + $bank_pitch : $block_y}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     incr sram_count

@@ -32,7 +32,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 6 -dont
 # The SRAMs' supply pins are horizontal M4 bars. M5 straps cross them, and M8 straps over each
 # SRAM cross both the M5 and the core's M9 straps. M8 stays off the standard-cell rows, where it
 # would run along the rails and cut their stacks to M9.
-define_pdn_grid -name sram -macro -cells fakeram7_256x32 -voltage_domains CORE -halo {0.864 0.54}
+define_pdn_grid -name sram -macro -cells $sram_macro -voltage_domains CORE -halo {0.864 0.54}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid sram -layer M8 -width 0.8 -spacing 1.36 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}

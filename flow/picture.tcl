@@ -5,7 +5,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram7_256x32.lef
+read_lef $platform_dir/lef/[expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram7_256x32"}].lef
 read_def $::env(PICTURE_DEF)
 
 # The display controls need the GUI, which does not save images here, so the supply wires are

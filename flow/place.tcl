@@ -18,7 +18,7 @@ proc sequential {inst} { expr {[[$inst getMaster] isSequential] && ![[$inst getM
 set moved 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set mirrored [expr {[$inst getOrient] eq "MY"}]
+    set mirrored [expr {[$inst getOrient] in {MY R180}}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         # Data pins only: the clock and any other wide net are left to the placer.

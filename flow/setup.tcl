@@ -4,6 +4,9 @@ set platform_dir $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD_DIR)
 set_thread_count 8
 
+# SRAM macro of the histories: the 256x32, or a derivative's (SRAM_MACRO)
+set sram_macro [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram7_256x32"}]
+
 # Corners
 # Setup is judged at SS and hold at SS and FF, each with 5% OCV from the constraints. Reports and
 # timing views that must not mix corners load one of them alone (LAYOUT_CORNERS).
@@ -20,7 +23,7 @@ foreach corner $layout_corners {
         }
     }
     # The SRAM has one typical view, which serves both corners under a 10% derate.
-    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_256x32.lib
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$sram_macro.lib
 }
 
 # Cells kept out of the layout

@@ -27,7 +27,7 @@ lefdef.produce_regions = False
 lefdef.read_lef_with_def = False
 lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
     os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "R", "SL")
-] + [os.path.join(platform, "lef", "fakeram7_256x32.lef")]
+] + [os.path.join(platform, "lef", os.environ.get("SRAM_MACRO", "fakeram7_256x32") + ".lef")]
 
 # Cell layouts
 # The standard cells take their layout from the platform's GDS and stay instances of it. The SRAM
