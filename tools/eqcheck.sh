@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Equivalence of a layout netlist of cnc with the RTL, proved by eqcheck
-# Usage: tools/eqcheck.sh NETLIST [OUT_DIR [STAGES_DIR]]; DESIGN_JSON names another design file
+# Usage: tools/eqcheck.sh NETLIST [OUT_DIR [STAGES_DIR]]; DESIGN_JSON names another design file, SRAM_MACRO
+# another SRAM
 set -euo pipefail
 netlist=$(readlink -f "$1")
 out=${2:-build/eqcheck}
@@ -23,7 +24,8 @@ for flavour in LVT RVT SLVT; do
     libraries+=("$platform_dir"/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*)
   done
 done
-libraries+=("$platform_dir/lib/NLDM/fakeram7_256x32.lib")
+sram=${SRAM_MACRO:-fakeram7_256x32}
+libraries+=("$platform_dir/lib/NLDM/$sram.lib")
 
 # Reference from the RTL
 # The SRAMs stay boxes, compared at their pins. scan_out is tied low in the RTL and carries the
@@ -31,7 +33,7 @@ libraries+=("$platform_dir/lib/NLDM/fakeram7_256x32.lib")
 mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 library_options=()
 for library in "${libraries[@]}"; do library_options+=(--lib "$library"); done
-gatesyn ref --top cnc "${library_options[@]}" --blackbox fakeram7_256x32 --remove-port scan_out \
+gatesyn ref --top cnc "${library_options[@]}" --blackbox "$sram" --remove-port scan_out \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${rtl[@]/#/$project/}" \
   > "$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log"; exit 1; }
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a layout netlist with the Poppy simulator
-# Usage: tools/scan_sim.sh NETLIST [OUT_DIR]
+# Usage: tools/scan_sim.sh NETLIST [OUT_DIR]; SRAM_MODEL names another SRAM model
 set -euo pipefail
 netlist=$1
 out=${2:-build/scan_sim}
@@ -25,7 +25,7 @@ done
 
 {
   for file in $rvt_files "$out"/cells/*.v; do echo "-v $file"; done
-  echo "-v tb/models/fakeram7_256x32.sv"
+  echo "-v ${SRAM_MODEL:-tb/models/fakeram7_256x32.sv}"
   echo "$netlist"
   echo tests/scan/scan_shift_tb.sv
 } > "$out/files.f"

@@ -12,7 +12,7 @@ foreach flavour {LVT RVT SLVT} {
         read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
     }
 }
-read_liberty $platform_dir/lib/NLDM/fakeram7_256x32.lib
+read_liberty $platform_dir/lib/NLDM/[expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram7_256x32"}].lib
 
 # Cells barred from the netlist
 # Flops without a scan twin (DFFHQx4, DFFLQx4) are barred so that the scan swap finds one for every
