@@ -15,22 +15,34 @@ Release 1.4 gives the 1.00 GHz part a base with spare cells and makes the first 
 or write of an unmapped word and a write to LOAD, BASE or POWER get the two-cycle ERROR response and have no
 effect (interface description, Bus transfers). The speed grade is release 1.3.1's, unchanged.
 
-The base holds 765 spares in 45 clusters of 17 cells, 87.3 um2 or 0.80% of the cell area, placed by query after
-global placement so that every standard cell lies within 30 um of a spare of each type (28.0 um at most). Inputs
+The base holds 765 spares in 45 clusters of 17 cells (NAND2, NOR2, NAND3, NOR3, AOI21, OAI21, AOI22, XNOR2, two
+inverters, a buffer, a delay cell, a scan flop on core_clk and two ties), 87.3 um2 or 0.80% of the cell area,
+placed by query after global placement so that every standard cell lies within 30 um of a spare of each type
+(28.0 um at most). They are there because a metal-only change can add no cell. The spares are counted apart from
+the design's size, and r67's base has 62,264 placed instances without them and 63,029 with them. Inputs
 are tied through each cluster's own tie cells, outputs are open, every spare is fixed and dont_touch, and the
 spare flops hang on the leaf of their nearest core_clk flop and sit on the scan chains (floorplan notes, Spare
 cells). Seven runs (r59 to r65) found and fixed the cover, the spare flops' clock, the ECO stage's hold margin and
 hold repair on scan_en's own paths, which had hidden its tree from the bypass ECO (run record Base with spare
-cells). The bypass ECO runs unchanged on the new base.
+cells). The review's findings are in the design review, section Spare cells and the metal-only bus-error change
+(release 1.4). The bypass ECO runs unchanged on the new base.
+
+The grade's base was released without spares and stays as release 1.3.1 built it, so a change to the grade needs
+a new base. ``make GRADE=1100mhz grade-unchanged`` compares its final DEF with r58's by SHA-256, and r67 rebuilt
+it exactly (a5d79e05...).
 
 The change maps 11 gates on the spares of two clusters, routes its 26 nets in a session that holds every other
-net as special wire, and changes 12 masks (M2 to M7 and V1 to V6). Its bench adds two runs at two seeds each,
+net as special wire, and changes 12 masks (M2 to M7 and V1 to V6), which a fab must make again. Every other net,
+cell and fill cell is unchanged (r67, sign-off's frozen figures), as are M1, V7 to M9 and every front-end layer.
+The hand-off writes the list of changed masks (``changed_masks.txt``). Its bench adds two runs at two seeds each,
 which fail on the unpatched RTL and catch eleven hand-made mutants of the decode (ECO record: bus ERROR).
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 3d918ae (run r67) gave SIGNOFF PASS for
 cnc (28 checks), cnc_bypass (29), cnc_bus_error (29) and cnc_1100mhz (29), with every goal met, and every own
-script passed on the four layouts (make exit 0). The grade's final DEF equals r58's. The release bars were not
-run for release 1.4.
+script passed on the four layouts (make exit 0). It rebuilt the four layouts from nothing in 3 hours 56 minutes.
+Its 1.00 GHz final DEFs equal r66's, and the grade's equals r58's, so the grade's figures measured on r49 to r58
+hold (r49 and r50 at commit e8a7b1d, r53 at 5913010, r58 at 6214c8d). The commits after 3d918ae change only
+records. The release bars were not run for release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +78,31 @@ run for release 1.4.
      - 140 / 0 / 307
      - 0 / 0 / 26
 
+A clean clone of commit 9e2feaf (the release 1.4 records) with an empty HOME, alone on the machine, passed all 14
+parts of ``make ci`` in 13.1 minutes with the spare base, inside the 20-minute budget.
+
+Open items
+~~~~~~~~~~
+
+Open or reported, not failing (run records Base with spare cells and ECO record: bus ERROR):
+
+- r67 is a sign-off with ``--record``, not with the release bars, which no run of release 1.4 has met yet. At the
+  release bars the extra runs do not count, so the bus-error runs would not judge the change's mutants there.
+- CI does not run the bus-error configuration's bench (about 13 minutes with its mutants), and
+  ``make ECO=bus_error bench`` does.
+- The bus-error patch is mapped on the spare types by hand, in the stage's table (eco/bus_error.tcl), and trusted
+  through the equivalence of the final netlist with the patched RTL. No tool computes the patch.
+- The incremental netlist of the change takes the cones of all 156 of the slave's registers by name
+  (scripts/graft_cones.py --take), since the change adds no register for its rule to find.
+- The bench does not send a refused transfer that first sees hready low, an ERROR cut by a reset, a refused write
+  while a configuration transfer is in flight, or SEQ bursts into unmapped words. A refused transfer in the first
+  cycle after hresetn is answered at once, like a wrong size, where a mapped one waits two cycles.
+- The cover is built over the cells at placement. Empty row sites lie up to 31.7 um from a spare type (design
+  review finding S7), so a cell that a later change puts there could miss it. The floorplan check judges every
+  layout.
+- The number of spares that the ECOs use (11) is a literal in the Makefile, as is the chain count of the bypass
+  ECO.
+
 Release 1.3.1
 -------------
 
@@ -96,8 +133,8 @@ with coverage and mutants, and leaves out the grade's layout after placement and
 chains, a clean clone of commit 269e988 took 21.2 minutes alone on the machine, over the 20-minute budget. With
 three, clean clones with an empty HOME, alone on the machine, passed all 14 parts in 14.6 minutes (commit daa5a58)
 and 15.3 minutes (commit d1a02c8), inside the budget. The grade's bench ends last. Beside a whole sign-off CI takes
-longer (24.2 minutes beside r53, with two chains). The run record 1.10 GHz speed grade, section CI, gives the
-earlier CI runs.
+longer (24.2 minutes beside r53, with two chains, over the 20-minute budget). The run record 1.10 GHz speed grade,
+section CI, gives the earlier CI runs.
 
 Release 1.3: 1.10 GHz speed grade
 ---------------------------------
@@ -262,6 +299,9 @@ closes them.
      - SIGNOFF PASS, 30 checks (r56, commit 55ece39; r58, commit 6214c8d, in one ``make signoff`` with both 1.00 GHz configurations; r55 failed one design item)
      - met
 
+Open items
+~~~~~~~~~~
+
 Open or reported for the grade (not failing):
 
 - The released testbench (tb/) at 0.909 ns still fails four runs (offsets, core_reset, all_resets seed 7,
@@ -282,12 +322,14 @@ Open or reported for the grade (not failing):
   testbench's own 1 ps rounds its half period.
 - Release 1.2's SRAM clock tap (two tree levels up) lands at a different point of the grade's tree, so the SRAMs
   are clocked about 9 ps later against their launch registers at FF than in release 1.2. The grade's hold goal is
-  held by the ECO stage's 8 ps margin (review finding G2), and a tap chosen by measured arrival is left open.
+  held by the ECO stage's 8 ps margin (review finding G2, the design review, section 1.10 GHz speed grade), and a
+  tap chosen by measured arrival is left open.
 - The multipliers' product stage is the limit of the grade's setup. After placement it misses by 56.3 ps, and by
   48.9 ps even with every cell on it SLVT. Repair after the tree closes it, and the 12-cycle loop leaves no stage
   to add.
-- CI leaves out the grade's layout after placement and its whole sign-off (see Release 1.3.1, section Continuous
-  integration).
+- CI leaves out the grade's layout after placement and its whole sign-off. Beside a whole sign-off it takes
+  longer, 24.2 minutes beside r53 with two chains, over the 20-minute budget (see Release 1.3.1, section
+  Continuous integration).
 
 Release 1.2: area recovery
 --------------------------
@@ -401,6 +443,9 @@ signs off 1.0 and 1.1 from nothing.
      - SIGNOFF PASS (r28) / SIGNOFF PASS, 30 checks (r39)
      - SIGNOFF PASS, 29 checks (r45) / SIGNOFF PASS, 30 checks (r46)
      - met
+
+Open items
+~~~~~~~~~~
 
 Open or reported, not failing:
 
@@ -543,6 +588,9 @@ operator choices, patience 3). The fourth attempt signs the ECO off against an i
 patched RTL, and every register is proved (the ECO record, cancellation bypass, section Equivalence by incremental
 synthesis (fourth attempt)).
 
+Open items
+~~~~~~~~~~
+
 Open or reported, not failing:
 
 - The bench places a BYPASS change at its exact residual from its own model of the configuration handshake.
@@ -566,8 +614,8 @@ keep-out from (0, 0) to (46.656, 43.740) um, held by the specification's limits 
 
 Every figure below comes from the whole run r27, ``make signoff`` from a clean checkout of commit 9998fe6, with the
 sign-off command's figures and the project's own scripts on the same layout. These are release 1.0's figures (1.1
-has the same layout). Release 1.2's are in its own table above, and the layout picture of the README is drawn from
-the 1.2 layout's final DEF (r41).
+has the same layout). Release 1.2's are in its own table above. The layout picture of the README was drawn from
+the 1.2 layout's final DEF (r41) until release 1.4, whose base with spares (r66) it shows now.
 
 .. list-table:: Release 1.0, run r27
    :header-rows: 1
@@ -691,15 +739,19 @@ the 1.2 layout's final DEF (r41).
 The design is flat, so flat timing across a hierarchy does not apply. The SRAM model has a typical view only, so
 SRAM timing and power are estimates (10% derate, 0.8 mW per SRAM).
 
+Open items
+~~~~~~~~~~
+
 Open or reported, not failing:
 
-- Placed instances are 65,403 against the plan's about 50,000, with TAPS at its lowest value (8). The count is
-  reported, not padded or cut.
+- Placed instances are 65,403 against the plan's about 50,000 (62,224 from release 1.2), with TAPS at its lowest
+  value (8). The count is reported, not padded or cut.
 - Six mutants survive (three of each draw). The verification notes, section Known limits, give for each the bound
   in the design that keeps it from any output.
-- The SRAM views are typical only, so SRAM timing and power are estimates.
+- The SRAM views are typical only, so SRAM timing and power are estimates (10% derate, 0.8 mW per SRAM).
 - ASAP7 has no LVS deck. The sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.
-- Hold at FF is +6.2 ps inside the block, and a parent that times the block flat can read a few ps less.
+- Hold at FF is +6.2 ps inside the block in releases 1.0 and 1.1 (+7.7 ps from release 1.2), and a parent that
+  times the block flat can read a few ps less.
 
 The sign-off record
 -------------------
