@@ -124,13 +124,18 @@ endef
 
 .PHONY: synth floorplan pins pdn scan place cts route eco finish check-floor check-final check-slvt grade-unchanged \
         check-core-clock check-lanes checks spef clock-tables ir-estimate handoff signoff picture clean \
-        equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci eco-sources \
-        bench-bypass release-synth release-finish equivalence-incremental breakdown
+        equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci eco-sources eco-sources-locked \
+        bench-bypass release-synth release-finish equivalence-incremental breakdown signoff-config
 
 # Patched sources of an ECO, made from rtl/, tb/ and the patch on every call; a copy that is already the
 # same is left in place, so that a run reading it is not disturbed. A grade's testbench also takes the
 # grade's own patch (grades/GRADE_bench.patch), which makes it run at the grade's core period.
+# Two chains of CI can ask for the same copy at once, so the copy is made under a lock.
 eco-sources:
+	@mkdir -p $(dir $(ECO_SOURCES))
+	flock $(ECO_SOURCES).lock $(MAKE) --no-print-directory eco-sources-locked
+
+eco-sources-locked:
 	rm -rf $(ECO_SOURCES).new
 	mkdir -p $(ECO_SOURCES).new
 	cp -r rtl tb $(ECO_SOURCES).new/
@@ -316,9 +321,11 @@ xcheck: $(if $(PATCHED),eco-sources)
 early: place
 	$(SIGNOFF_CMD) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_place.def --out $(CHECK_DIR)/signoff_early
 
+# Cores of each bench run, pinned so that runs repeat, and so that CI's benches side by side fit the machine
+BENCH_JOBS ?= 4
 # Sign-off's lock, design, bench, coverage and mutant checks; misses listed in signoff/pending leave it open, not failed
 bench: $(if $(PATCHED),eco-sources)
-	$(SIGNOFF_CMD) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/signoff_bench
+	$(SIGNOFF_CMD) run -j $(BENCH_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/signoff_bench
 
 # The same on the sources patched for release 1.1
 bench-bypass:
@@ -328,24 +335,30 @@ bench-bypass:
 coefficients:
 	python3 scripts/decimator_coefficients.py --check
 
-# Continuous integration: every part runs, and the target fails if any did. The speed grade goes through
-# placement with its own constraints, floorplan and scan checks, equivalence, early sign-off and its bench.
-# Three chains run side by side, each part of a chain in order: the 1.00 GHz benches, the 1.00 GHz
-# layout parts and the grade's parts. No two chains write the same folder under the build folder. Each
-# part's output goes to its own log, printed when all are done.
-GRADES        := 1100mhz
-DERIVATIVES   := ram128x64
-CI_GRADE_JOBS := place check-floor equivalence early bench
-CI_BENCH      := coefficients bench bench-bypass
-CI_LAYOUT     := place check-floor equivalence early xcheck scan-sim
-CI_GRADE      := $(foreach grade,$(GRADES),$(addprefix GRADE=$(grade):,$(CI_GRADE_JOBS)))
-CI_LOGS       := $(BUILD)/ci
+# Continuous integration: every part runs, and the target fails if any did. Each chain runs its parts in
+# order, and the chains run side by side: the 1.00 GHz benches, the 1.00 GHz layout parts, the grade's parts
+# (placement with its own constraints, floorplan and scan checks, equivalence, early sign-off and its bench),
+# the bus-error configuration's bench, the derivative's layout parts and the derivative's bench. No two
+# chains write the same folder under the build folder. A part named VARIABLE=value:target runs the target
+# of that build. Each part's output goes to its own log, printed when all are done.
+GRADES         := 1100mhz
+DERIVATIVES    := ram128x64
+CI_GRADE_JOBS  := place check-floor equivalence early bench
+CI_DERIVATIVE_JOBS := place check-floor equivalence early
+CI_BENCH       := coefficients bench bench-bypass
+CI_LAYOUT      := place check-floor equivalence early xcheck scan-sim
+CI_GRADE       := $(foreach grade,$(GRADES),$(addprefix GRADE=$(grade):,$(CI_GRADE_JOBS)))
+CI_BUS_ERROR   := ECO=bus_error:bench
+CI_DERIVATIVE  := $(foreach derivative,$(DERIVATIVES),$(addprefix DERIVATIVE=$(derivative):,$(CI_DERIVATIVE_JOBS)))
+CI_DERIVATIVE_BENCH := $(foreach derivative,$(DERIVATIVES),DERIVATIVE=$(derivative):bench)
+CI_CHAINS      := CI_BENCH CI_LAYOUT CI_GRADE CI_BUS_ERROR CI_DERIVATIVE CI_DERIVATIVE_BENCH
+CI_LOGS        := $(BUILD)/ci
 
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
 	run_parts() { \
 		for target in "$$@"; do \
-			case $$target in GRADE=*) args="$${target%%:*} $${target#*:}";; *) args=$$target;; esac; \
+			case $$target in *=*:*) args="$${target%%:*} $${target#*:}";; *) args=$$target;; esac; \
 			log=$(CI_LOGS)/$$(echo "$$target" | tr ':=' '__').log; \
 			echo "== $$target: started $$(date +%T)"; \
 			if $(MAKE) $$args > $$log 2>&1; then echo "passed $$target" >> $$log.result; \
@@ -353,12 +366,10 @@ ci:
 			echo "== $$target: $$(cat $$log.result) at $$(date +%T)"; \
 		done; \
 	}; \
-	run_parts $(CI_BENCH) & \
-	run_parts $(CI_LAYOUT) & \
-	run_parts $(CI_GRADE) & \
+	$(foreach chain,$(CI_CHAINS),run_parts $($(chain)) & ) \
 	wait; \
 	passed=0; failed=0; \
-	for target in $(CI_BENCH) $(CI_LAYOUT) $(CI_GRADE); do \
+	for target in $(foreach chain,$(CI_CHAINS),$($(chain))); do \
 		log=$(CI_LOGS)/$$(echo "$$target" | tr ':=' '__').log; \
 		echo "== $$target"; cat $$log; \
 		if grep -q '^passed' $$log.result 2>/dev/null; then passed=$$((passed + 1)); \
@@ -434,32 +445,50 @@ endif
 	@ls -l $(HANDOFF_DIR)
 
 # Sign-off
-# Cores the sign-off command may use, pinned so that runs repeat.
+# Cores that each whole sign-off run may use, pinned so that runs repeat. The signoff target runs its five
+# configurations side by side, three cores each.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_PARALLEL_JOBS := 3
 # More options of each whole sign-off run of the signoff target: --release for a release's run
 SIGNOFF_FLAGS ?=
 OWN_CHECKS   := check-final check-slvt check-core-clock check-lanes equivalence-final scan-sim-final xcheck
-# Everything is rebuilt from nothing: the 1.00 GHz base, then the 1.1 ECO on its layout and the 1.4 ECO on
-# that one, then each speed grade, whose frozen outline is read from the 1.00 GHz layout. Each is signed off with its own configuration and
-# passes the project's own checks. Every part runs even when an earlier one
-# fails, and the target fails if any did.
-signoff: clean
+# Checks of one build's kind beyond those: an ECO's incremental netlist, a grade's unchanged base, and the
+# derivative's own figures and its comparison with the bus-error configuration
+KIND_CHECKS  := $(if $(ECO),equivalence-incremental)$(if $(GRADE),grade-unchanged)$(if $(DERIVATIVE),$(DERIVATIVE_CHECKS))
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+
+# One configuration: its layout and views, the sign-off run and the own checks. Every part runs even when
+# an earlier one fails, and the target fails if any did.
+signoff-config:
 	status=0; \
-	$(MAKE) ECO= finish handoff || status=1; \
-	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/cnc.toml || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) ECO= $$check || status=1; done; \
-	$(MAKE) ECO=bypass finish handoff || status=1; \
-	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/cnc_bypass.toml || status=1; \
-	for check in $(OWN_CHECKS) equivalence-incremental; do $(MAKE) ECO=bypass $$check || status=1; done; \
-	$(MAKE) ECO=bus_error finish handoff || status=1; \
-	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/cnc_bus_error.toml || status=1; \
-	for check in $(OWN_CHECKS) equivalence-incremental; do $(MAKE) ECO=bus_error $$check || status=1; done; \
-	for grade in $(GRADES); do \
-		$(MAKE) GRADE=$$grade finish handoff || status=1; \
-		$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/cnc_$$grade.toml || status=1; \
-		for check in $(OWN_CHECKS) grade-unchanged; do $(MAKE) GRADE=$$grade $$check || status=1; done; \
-	done; \
+	$(MAKE) finish handoff || status=1; \
+	$(SIGNOFF_CMD) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
+	for check in $(OWN_CHECKS) $(KIND_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+# Everything is rebuilt from nothing. The 1.00 GHz base comes first, since every other layout starts from
+# it or takes its frozen outline. The layouts that build on it follow side by side (the bus-error ECO builds
+# the bypass ECO first), and then the five configurations are signed off side by side, each with its own
+# log in the build folder. The target fails if any part did. Runs side by side cannot record their figures,
+# so --record is refused here.
+SIGNOFF_BUILDS := ECO= ECO=bypass ECO=bus_error $(addprefix GRADE=,$(GRADES)) $(addprefix DERIVATIVE=,$(DERIVATIVES))
+
+signoff: clean
+	@case " $(SIGNOFF_FLAGS) " in *" --record "*) echo "signoff: runs side by side would write runs/signoff.csv at once;" \
+		"record one configuration at a time (make BUILD_VARIABLE=value signoff-config SIGNOFF_FLAGS=--record)"; exit 1;; esac
+	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	$(MAKE) ECO= finish > $(SIGNOFF_LOGS)/base_finish.log 2>&1 || status=1; \
+	( $(MAKE) ECO=bus_error finish > $(SIGNOFF_LOGS)/eco_finish.log 2>&1 || touch $(SIGNOFF_LOGS)/failed ) & \
+	$(foreach build,$(addprefix GRADE=,$(GRADES)) $(addprefix DERIVATIVE=,$(DERIVATIVES)),\
+		( $(MAKE) $(build) finish > $(SIGNOFF_LOGS)/$(subst =,_,$(build))_finish.log 2>&1 || touch $(SIGNOFF_LOGS)/failed ) & ) \
+	wait; \
+	$(foreach build,$(SIGNOFF_BUILDS),\
+		( $(MAKE) $(build) SIGNOFF_JOBS=$(SIGNOFF_PARALLEL_JOBS) signoff-config > $(SIGNOFF_LOGS)/$(subst =,_,$(build)).log 2>&1 \
+		  || touch $(SIGNOFF_LOGS)/failed ) & ) \
+	wait; \
+	for log in $(SIGNOFF_LOGS)/*.log; do echo "== $$log"; grep -E '^SIGNOFF|failed|Error' $$log | tail -n 5; done; \
+	test $$status -eq 0 && test ! -e $(SIGNOFF_LOGS)/failed
 
 # Layout cells by cause and power by group, from the final netlist and the last sign-off run
 breakdown: finish
