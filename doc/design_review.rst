@@ -429,3 +429,108 @@ clusters (at most 66.6% in a 10 um window, 63.1% without the spares) and routing
 r58's 75); the grade's placement and tree stages, byte for byte equal to r58's with the committed scripts; and the
 metal-only flow (nothing to repair, no fill placed, the finish's DEF equal to the stage's, no changed net on V7 to
 M9, the encoded wires equal to the held session's).
+
+Derivative with 128x64 SRAMs (release 1.5)
+------------------------------------------
+
+The history plan (specification, Derivative with 128x64 SRAMs) and the floorplan plan (floorplan notes,
+Derivative with 128x64 SRAMs) were reviewed at commit 0d62075, before any RTL of the derivative, by working cases
+with the requirements, the specification, the released history RTL, the macro's LEF and Liberty and release 1.4's
+final layout (r67: its DEF, clock tables and sign-off report). The review ran the static timer on r67's final
+netlist and Liberty look-ups of single cells. It ran no simulation, placement or routing of the derivative, so
+its timing figures for the derivative are estimates from Liberty and from r67. The last column names the test or
+run that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The wrapper's clock gate (cnc_clock_gate, an ICGx1 RVT) into the macro's 25 fF clock pin: 187.9 ps at SS
+       and 370.7 ps of slew, against 65.3 ps and 82.7 ps for release 1.4's BUFx4 LVT. The SRAM clocks would
+       arrive about 129 ps later, for about 159 ps of core_clk skew (limit 80), 385 ps of insertion (limit 350)
+       and 228 ps of clock slew at TT (60 allowed).
+     - high
+     - The layout sizes each SRAM's gate to an ICGx4 LVT (57.8 ps at SS, 80.5 ps of slew) where the tree stage
+       hangs it, in the buffer's place (flow/cts.tcl). The specification names the cell.
+     - the tree and route stages' clock-slew reports and the own core_clk skew check on the derivative
+   * - D2
+     - With the ICGx1, 654 of r67's 672 SRAM inputs would fall under the 5 ps hold margin at FF, for about
+       2,700 hold cells instead of the plan's 1.3 an input.
+     - medium
+     - Covered by D1's gate, which keeps release 1.4's SRAM clock schedule. The goal is set per SRAM input
+       (scripts/sram_hold.py), and the growth is counted in the placed-instance goal.
+     - ``make DERIVATIVE=ram128x64 sram-hold`` on the final netlist
+   * - D3
+     - The plan said that a read's word is in the held register before the next read of that history asks.
+       A retried fetch lands one cycle later: a read of sample 100 at a bank collision (C = 117, word 58 written
+       in the same cycle) and the read of sample 101 four cycles later would return sample 99 if the held half
+       were taken in the asking cycle.
+     - medium
+     - The held word's half is taken when the read's result is used, four cycles after it asks, by which time
+       the latest fetch has landed. The pairing register comes before the held word.
+     - the history unit test against the 256x32 history (tests/unit/hist128), with collisions on even reads
+   * - D4
+     - The block (92.9 um tall) did not fit release 1.4's place: its south edge fell from 45.36 to 38.88 um, so
+       the south regions lost 6.5 um of height, four residual pins came beside a macro, and 33 of the 35
+       ``tx_pre`` pins no longer stood over the block.
+     - medium
+     - The lowest macro stands above release 1.4's south edge (45.36 um), the block keeps release 1.4's width
+       and place (131 um from x = 99.4 um) with wider channels, and the strip for the transmit registers above
+       it shrinks from 13.1 to 7.6 um.
+     - floorplan check and the early sign-off on the derivative's placement
+   * - D5
+     - Every signal pin of the flipped pre macros (1,104 pins) lay 0.024 um off the M4 tracks.
+     - medium
+     - The pre macros stand at odd multiples of 1.08 um, where rows and tracks meet. (Seen independently in a
+       trial route, which stopped on DRT-0073 for the same 1,104 pins.)
+     - the router's pin-access step on the derivative
+   * - D6
+     - The tightest stage of the read is the one after the pin registers (+64.3 ps in r67 at SS), and the plan
+       added the word-half and source select to it without a budget.
+     - medium
+     - The result is taken from at most six one-hot sources, selected by a register, as the 256x32 history takes
+       three. The specification gives both stages' budgets.
+     - setup at SS on the derivative's layouts
+   * - D7
+     - The pin density was given as 2.2 times the 256x32 group's. It is 3.5 times (12.2 against 3.5 pins per um
+       of channel).
+     - low
+     - Corrected. The wider channels of D4 give the read registers room at the pin edges.
+     - global-route congestion and the floorplan check's read-register distance on the derivative
+   * - D8
+     - The plan said the bus reset does not reach the histories. It does: it clears the core side of the
+       configuration handshake, ``configured`` falls, and the next transfer is a history start.
+     - low
+     - Corrected. The chip bench's bus-reset and all-resets runs cross it on the derivative.
+     - bench ``test=bus_reset`` and ``test=all_resets +seed=7`` on the derivative
+   * - D9
+     - The gate's test enable and its place on the tree were stated two ways each.
+     - low
+     - The SRAM gates are the exception in Scan (test enable tied low), and the floorplan notes say that the
+       gates' clock inputs leave the tree and join it afterwards.
+     - text
+   * - D10
+     - Figures that did not add up: 28 supply bars a net, not 29; only M6 runs west over the macros; about 354
+       flops a history, not 290; 22.5 um of rows in a 24.2 um channel.
+     - low
+     - Corrected, and the floorplan's own figures are taken from the layout.
+     - text
+   * - D11
+     - The 0.8 mW a macro is what sign-off adds to the Liberty energy, not the macro's whole load: r67's macros
+       take 58.0 mW, 3.6 mW each. With about 0.12 accesses a cycle the derivative's would take about 1.2 mW each.
+     - low
+     - The power goal and the drop estimate take the macro's Liberty energy at its measured access rate plus
+       the 0.8 mW.
+     - sign-off's power and drop checks on the derivative
+
+The review also worked through, and found sound, the pairing-register source, a write in the read's own cycle,
+the odd half after a paired even one, address jumps, start and stop (with the post history's stop and delayed
+start), the core reset, collisions, the write wrap, the one read in four cycles a history (against the
+aligner), the history's ports, the read stage at SS (about 686 ps of slack), the gate's enable timing, the
+macro's views and orientations, the power grid over the macros and the frozen outline and straps.

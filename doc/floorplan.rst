@@ -363,15 +363,16 @@ Derivative with 128x64 SRAMs
 The derivative ``cnc_ram128x64`` keeps release 1.4's outline, keep-out, pins, pin order and M9 straps, and its
 regions west of the SRAMs and along the south edge. Only the SRAM block is derived again, for a macro of
 16.72 x 21.6 um whose 138 signal pins all lie on one 21.6 um edge on M4 (the 256x32 has 75 along 42 um). This
-section is the plan. Figures measured on a layout will name their run.
+section is the plan, as corrected by its review (design review, Derivative with 128x64 SRAMs). Figures measured
+on a layout name their run.
 
 Pin edge
 ~~~~~~~~
 
 From the bottom of the edge up, the macro has ``rd_out`` (y 0.05 to 9.1 um), ``wd_in`` (9.8 to 18.9 um), the
 address, ``we``, ``ce`` and, at 21.36 um, ``clk``, each on a 0.144 um pitch, that is every third M4 track. The
-supply is 29 horizontal M4 bars of each net across the whole macro, as on the 256x32, so the SRAM grid (M5 across
-the bars, M8 over each macro, joined to the core's M9) carries over with the new cell name.
+supply is 28 horizontal M4 bars of each net across the whole macro (the 256x32 has 55), so the SRAM grid (M5
+across the bars, M8 over each macro, joined to the core's M9) carries over with the new cell name.
 
 Every signal pin faces the logic that uses it, and the read pins of the pre and post macros face each other:
 
@@ -401,44 +402,80 @@ Every signal pin faces the logic that uses it, and the read pins of the pre and 
 
 In each antenna group the two bank-0 macros stand west of a channel and the two bank-1 macros east of it, the
 pre macros below the post macros. The 128 read pins of an antenna's pre and post macros on each side then lie
-within about 19 um of height around the row boundary, where the noise subtraction takes both. Write data and
+within about 20.5 um of height around the row boundary, where the noise subtraction takes both. Write data and
 address pins lie in the outer halves, toward the pairing registers, and each macro's clock pin at its outer
 corner, where its clock gate stands.
 
-Channel
-~~~~~~~
+A flipped macro's pins are 0.036 um above an M4 track mod 0.048 from its origin, against 0.012 upright, so the
+flipped pre macros stand at odd multiples of 1.08 um, where the 0.27 um rows and the 0.048 um tracks meet
+with the pins on track, and the upright post macros at multiples of 2.16 um.
 
-Each antenna group holds two histories, each with about 128 read-data registers at the macro pins, a 64-bit
-held word, 32 pairing and 32 write-data registers, 18 address and enable registers and the source select, about
-290 flops, against 148 in the 256x32 part. With about 1.3 hold buffers on each of the 4 x 73 inputs (release
-1.2 had 882 on 672) and 100 um2 for the control and subtraction, a group needs about
-``580 x 0.38 + 380 x 0.09 + 100 = 355`` um2, where the 256x32 group needs about 280. The 256x32 channel fills a
-quarter of its rows, and at a third, which leaves room for the tree and repair, the group's 45.4 um of height
-needs about 23 um of rows. With the halos the channel is 24.19 um (56 site pairs).
+Block
+~~~~~
 
-The macro height plus two halos, 22.68 um, rounds up to 23.76 um on the 2.16 um grid, so a group is 45.36 um tall
-and 57.63 um wide (two macros and the channel). Two groups side by side with two halos between them make a row
-of 117.0 um, and two rows, antennas 0 and 1 above 2 and 3, with 2.16 um between them make a block of
-117.0 x 92.9 um. It stands against the east core edge under the same 10.8 um strip for the transmit input
-registers as release 1.4's block (131.0 x 85.2 um), so the transmit data keep entering from the north pins above
-it and the strip feeds the pairing registers below. The noise of each group leaves its channel westward over
-the bank-0 macros on M5 to M7 toward the noise decimator, whose region keeps its place west of the block and
-grows by the 14 um that the block gives up in width.
+The block keeps release 1.4's place: the same south edge (45.36 um), so the bus slave's and the southern strip's
+regions keep their height and the residual pins stay clear of the macros, and the same width (about 131 um from
+x = 99.4 um in release 1.4), so the ``tx_pre`` and ``tx_post`` pins stay over it and the noise decimator's region
+keeps its width. The narrower macro pairs leave the difference to the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - figure
+     - derivation
+   * - channel between the columns
+     - 30.80 um, 29.07 um of rows
+     - half of release 1.4's 131.05 um less a group gap, less a macro, rounded down to the site pair grid, less
+       a macro
+   * - step between groups
+     - 66.096 um
+     - two macros, the channel and two halos (1.856 um gap)
+   * - pre macro above its group's base
+     - 1.08 um
+     - the pin tracks of a flipped macro
+   * - step from pre to post macro
+     - 23.76 um from the group's base
+     - 1.08 um, the macro and two halos, rounded up to the 2.16 um grid
+   * - step between group rows
+     - 45.36 um
+     - the post macro's top, rounded up to the grid, with the next pre macro 1.08 um above it (two halos)
+   * - SRAM block
+     - 130.336 x 90.72 um at (99.792, 45.36)
+     - against the east core edge, under a 7.56 um strip for the transmit input registers (13.08 um in release
+       1.4), which holds their 70 flops in about a tenth of its rows
+
+Each antenna group holds two histories, each with 128 read-data registers at the macro pins, a 64-bit held word,
+32 pairing and 32 write-data registers, 18 address and enable registers and the source select, about 290 flops,
+or about 354 where a copy of the pairing register and a delay register are needed, against 148 in the 256x32
+part. With about 1.3 hold cells on each of the 4 x 73 inputs and 100 um2 for the control and subtraction, a group
+needs about ``710 x 0.38 + 380 x 0.09 + 100 = 404`` um2. The channel's 29.07 um of rows over the group's 45.36 um
+hold 1,318 um2, so the group fills about 31% of them, against a quarter in release 1.4, and the 128 read
+registers on each side of a channel have about 9 um of rows next to their 20.5 um of pin edge.
 
 Congestion to watch
 ~~~~~~~~~~~~~~~~~~~
 
-Each channel faces 552 signal pins over 45.4 um of height, 2.2 times the 256x32 group's 300 over 85 um. The pins
-take every third M4 track, and the registers at the pins (within 5 um of the edge) take them onto M2 and M3, so
-the global-route congestion at the 2 um next to each pin edge on M2 to M4 is the figure to read at placement and
-global route, with the layout picture. If it overflows, the channel widens in site-pair steps, taking rows from
-the noise decimator's region.
+Each channel faces 552 signal pins over 45.4 um of height, 12.2 pins per um against 3.5 in release 1.4's
+channels, and 6.4 pins per um of one macro edge against 1.8. The pins take every third M4 track, and the
+registers at the pins (within 5 um of the edge) take them onto M2 and M3, so the global-route congestion in the
+first few microns from each pin edge on M2 to M4 is the figure to read at placement and global route, with the
+layout picture. The noise of each group leaves its channel westward on M6 (M5 and M7 run north and south) over
+the bank-0 macros toward the noise decimator, and the transmit data come down the channels from the strip.
 
 Clocks
 ~~~~~~
 
-Each macro's clock comes from its wrapper's clock gate, which the tree sees as an ordinary sink. The flow places
-each gate 3 um from its macro's clock pin, takes the gates' clock inputs off before the tree and hangs them on the
-register tree afterwards, as release 1.4 does with the SRAM clock buffers, so the SRAM clock schedule carries over
-with the gate's delay in place of the buffer's. Hold at the macro inputs is judged at FF as in release 1.4, on 73
-inputs a macro.
+Each macro's clock comes from its wrapper's clock gate. The tree stage takes the gates' clock inputs off the
+tree before it is built, sizes each gate to an ICGx4 LVT, places it 3 um from its macro's clock pin and hangs it
+on the register tree two levels above the macro's read registers' leaf, as release 1.4 does with its BUFx4, so
+the SRAM clock schedule carries over with the gate's delay (about 58 ps at SS into the 25 fF clock pin) in place
+of the buffer's (65 ps). Hold at the macro inputs is judged at FF as in release 1.4, on 73 inputs a macro.
+
+Power
+~~~~~
+
+Sign-off charges each macro its Liberty energy at its simulated activity plus the specification's 0.8 mW. In
+release 1.4 that came to 58.0 mW for the sixteen macros, 3.6 mW each, of which 2.7 pJ a cycle is clock energy.
+With the gates the derivative's macros see an edge in about 0.12 of the cycles, for about 1.2 mW each, so the
+macro current and the static drop fall to about a third of release 1.4's (0.98% in r67).

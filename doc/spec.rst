@@ -487,8 +487,10 @@ Reads
    The held word is the last word that the history read from a macro, with its address and a valid flag. The
    flag is set by the macro read that fetches the word, and cleared by a start, a stop, the core reset and any
    write to that word issued after the fetch was requested, so a held word always equals what a new macro read
-   would return. Reads of one antenna come at most once in four cycles (one set per four cycles), so the word
-   of one read is in the held register before the next read of that history asks for it.
+   would return. The pairing register comes before the held word. Reads of one antenna come at most once in four
+   cycles (one set per four cycles). A fetch reaches the pin registers three cycles after its request, or four
+   when it was retried, so the held half is taken when the result is used, four cycles after the read that
+   uses it, by which time the latest fetch has landed.
 
 Access rate
    With the read index advancing one sample a set, a history reads a macro for every second sample (the even
@@ -515,8 +517,10 @@ Hazards
           the old history is never written. The held flag is cleared. Reads in flight at a start give zero noise
           as in the 256x32 part, whatever they return
       * - core reset
-        - clears the count, the enable, the held flag and the macro enables. The bus and lane resets do not
-          reach the histories
+        - clears the count, the enable, the held flag and the macro enables
+      * - bus reset
+        - clears the core side of the configuration handshake, so ``configured`` falls and the next transfer
+          starts the histories again, as in the 256x32 part. The lane reset does not reach them
       * - bank collision (a macro read meets a write to its bank in its cycle)
         - the read goes again in the next cycle, as in the 256x32 part. The next write of that history is at
           least two cycles later and to the other bank, so one retry is always enough
@@ -526,14 +530,24 @@ Hazards
 SRAM clocks
    Each macro's clock passes through a clock gate in the SRAM wrapper, enabled by the macro's registered
    ``ce``, so a macro sees a clock edge only in the cycles in which it is accessed. The gate's test enable is
-   tied low, because the macros hold no scan state. The macro's ``ce`` input stays driven as well.
+   tied low, because the macros hold no scan state. The macro's ``ce`` input stays driven as well. The layout
+   sizes each gate to an ICGx4 LVT (about 58 ps at SS into the macro's 25 fF clock pin, close to the BUFx4 that
+   clocks a 256x32), since the wrapper's ICGx1 would take 188 ps and give 370 ps of slew.
 
 Timing
    The read cycle is the 256x32 part's: the 218 ps typical access, derated by 10% at the slow corner, 30 ps of
-   uncertainty and the capture flops at the macro pins. The word-half select, the source select, the fill check
-   and the subtraction share the next cycle. The macro has 73 inputs (64 write data, 7 address, ``we`` and
+   uncertainty and the capture flops at the macro pins, which had about 690 ps to spare in release 1.4. The
+   cycle after the pin registers is the tight one (+64 ps at SS in release 1.4): a 17-bit ripple subtraction
+   behind the result select. The derivative's result is selected one-hot from at most six sources (the held
+   word's two halves and the two halves of either bank's pin registers after a retry) by a registered select,
+   which costs one gate level more than the 256x32's three sources, so this stage's slack is read on every
+   layout. The request cycle (read index to the macro's address and enable registers, +160 ps in release 1.4)
+   takes the pairing and held-word compares. The macro has 73 inputs (64 write data, 7 address, ``we`` and
    ``ce``) and 64 outputs, all 138 signal pins on one 21.6 um edge on M4.
 
 Scan
    The pairing registers and the wider held words add flops, so the core_clk chains are longer than in release
-   1.4. Their lengths are reported with the layout and given in the integration notes.
+   1.4. Their lengths are reported with the layout and given in the integration notes. The SRAM clock gates are
+   the exception to the rule that clock gates take ``scan_en``: their test enable is tied low, and in shift the
+   macros see an edge only where the shifting ``ce`` registers happen to enable them, which writes random words
+   as a 256x32 part's macros do.
