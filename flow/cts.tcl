@@ -88,12 +88,15 @@ foreach {clock_pin read_flop} $sram_clocks {
     $clock_pin connect $net
 }
 # A macro's own clock gate takes the buffer's place and feed.
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach {gate_clock clock_pin read_flop} $sram_gates {
     set parent [[$read_flop findITerm CLK] getNet]
     for {set level 0} {$level < $sram_clock_levels} {incr level} {
         set parent [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
     }
     set gate [$gate_clock getInst]
+    # The wrapper's ICGx1 gave the macro's 25 fF clock pin 180 ps of slew, so the gate is sized up.
+    $gate swapMaster $sram_gate_master
     set sram [$clock_pin getInst]
     set pin [$clock_pin getBBox]
     set step [expr {int(3.0 * $dbu)}]

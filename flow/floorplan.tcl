@@ -144,25 +144,29 @@ if {$sram_macro eq "fakeram7_256x32"} {
     # The 128x64 derivative (floorplan notes, Derivative with 128x64 SRAMs). Its antenna groups stand two
     # by two, antennas 0 and 1 above 2 and 3, each two macros wide with a channel between them and two
     # tall, post above pre. The pre macros are flipped upright, so that their read pins face the post
-    # macros' across the row boundary.
+    # macros' across the row boundary. The block keeps release 1.4's width and south edge, so the regions
+    # around it and the pins above and beside it stay where they were, and the channels take the width
+    # that the narrower macro pair leaves.
     set sram_width 16.72
     set sram_height 21.6
     set halo_x 0.864
     set halo_y 0.54
-    set channel_width 24.192
+    set released_width 131.048
+    set block_y 45.36
     set group_gap [expr {2 * $halo_x}]
-    set north_strip 10.8
-    set bank1_offset [expr {ceil(($sram_width + $channel_width) / $x_grid) * $x_grid}]
+    set bank1_offset [expr {floor((($released_width - $group_gap) / 2 - $sram_width) / $x_grid) * $x_grid}]
     set group_width [expr {$bank1_offset + $sram_width}]
+    set channel_width [expr {$bank1_offset - $sram_width}]
     set group_step [expr {ceil(($group_width + $group_gap) / $x_grid) * $x_grid}]
-    set bank_pitch [expr {ceil(($sram_height + 2 * $halo_y) / $y_grid) * $y_grid}]
-    set group_height [expr {$bank_pitch + $sram_height}]
-    set group_rise [expr {ceil(($group_height + 2 * $halo_y) / $y_grid) * $y_grid}]
+    # A flipped macro's pins lie on the M4 tracks only on odd multiples of 1.08 um, where the rows and
+    # tracks meet, so each pre macro stands 1.08 um above its group's base and its post macro two halos
+    # above it, rounded to the grid.
+    set flip_rise 1.08
+    set bank_pitch [expr {ceil(($flip_rise + $sram_height + 2 * $halo_y) / $y_grid) * $y_grid}]
+    set group_rise [expr {ceil(($bank_pitch + $sram_height) / $y_grid) * $y_grid}]
     set block_width [expr {$group_step + $group_width}]
-    set block_height [expr {$group_rise + $group_height}]
+    set block_height [expr {$group_rise + $bank_pitch + $sram_height}]
     set block_x [expr {floor(($die_width - $margin - $block_width) / $x_grid) * $x_grid}]
-    set block_top [expr {floor(($die_height - $margin - $north_strip) / $y_grid) * $y_grid}]
-    set block_y [expr {floor(($block_top - $block_height) / $y_grid) * $y_grid}]
 }
 puts [format "floorplan: SRAM block %.3f x %.3f um at (%.3f, %.3f)" $block_width $block_height $block_x $block_y]
 
@@ -179,7 +183,7 @@ foreach inst [$block getInsts] {
         set orient [expr {$bank == 1 ? "R0" : "MY"}]
     } else {
         set x [expr {$block_x + ($antenna % 2) * $group_step}]
-        set y [expr {$block_y + ($antenna < 2 ? $group_rise : 0) + ($stream eq "post" ? $bank_pitch : 0)}]
+        set y [expr {$block_y + ($antenna < 2 ? $group_rise : 0) + ($stream eq "post" ? $bank_pitch : $flip_rise)}]
         set orient [dict get {pre,0 R180 pre,1 MX post,0 MY post,1 R0} $stream,$bank]
     }
     if {$bank == 1} {
