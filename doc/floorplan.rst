@@ -66,8 +66,8 @@ the channel between them with their pins. The sizes follow from the SRAM (8.36 x
 
 The channel needs about 280 um2 for each SRAM's 74 pin registers, five hold buffers on each of its 42 inputs and
 the history control, which fills about a quarter of its rows and leaves room for the subtraction and for repair.
-The first register behind every SRAM output stands within 5 um of the SRAM's pin edge (all 1,024 of them in the
-final layout). These registers are held FIRM while the later stages legalize, since the tree and the hold
+The first register behind every SRAM output stands within 5 um of the SRAM's pin edge (all 512 of them in r67's
+final layout; the check's earlier figure of 1,024 counted each SRAM once an output as a reader of itself). These registers are held FIRM while the later stages legalize, since the tree and the hold
 buffers crowding the channels had pushed single ones 5.7 um away. Each SRAM's clock pin has a buffer of its own
 3 um into the channel, beyond that column of registers.
 

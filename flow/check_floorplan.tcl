@@ -253,7 +253,7 @@ foreach inst [$block getInsts] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach load [[$iterm getNet] getITerms] {
             set reader [$load getInst]
-            if {![[$reader getMaster] isSequential]} continue
+            if {$reader eq $inst || ![[$reader getMaster] isSequential]} continue
             incr read_flops
             set reader_box [$reader getBBox]
             set reader_x [expr {([$reader_box xMin] + [$reader_box xMax]) / 2}]
