@@ -125,7 +125,7 @@ endef
 .PHONY: synth floorplan pins pdn scan place cts route eco finish check-floor check-final check-slvt grade-unchanged \
         check-core-clock check-lanes checks spef clock-tables ir-estimate handoff signoff picture clean \
         equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci eco-sources eco-sources-locked \
-        bench-bypass release-synth release-finish equivalence-incremental breakdown signoff-config
+        bench-bypass release-synth release-finish equivalence-incremental breakdown signoff-config sram-hold
 
 # Patched sources of an ECO, made from rtl/, tb/ and the patch on every call; a copy that is already the
 # same is left in place, so that a run reading it is not disturbed. A grade's testbench also takes the
@@ -294,6 +294,13 @@ grade-unchanged: $(if $(GRADE),finish)
 	echo "grade-unchanged: $(GRADE_FINAL_DEF) $$actual, release 1.3.1 (r58) $$expected"; \
 	test -n "$$expected" && test "$$actual" = "$$expected"
 
+# SRAM-input hold cells of the final netlist per SRAM input. The derivative's bound is its goal (release
+# 1.2's 882 on 672 inputs); the 256x32 builds are measured against the same bound.
+SRAM_HOLD_MAX := 1.31
+
+sram-hold: finish
+	python3 scripts/sram_hold.py $(LAYOUT_DIR)/8_final_netlist.v --max $(SRAM_HOLD_MAX)
+
 # Equivalence of a layout netlist with the RTL
 equivalence: place
 	DESIGN_JSON=$(DESIGN_FILE) $(EQUIV_CMD) $(LAYOUT_DIR)/5_place.v $(CHECK_DIR)/equivalence $(SYNTH_DIR)/stages
@@ -454,6 +461,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS   := check-final check-slvt check-core-clock check-lanes equivalence-final scan-sim-final xcheck
 # Checks of one build's kind beyond those: an ECO's incremental netlist, a grade's unchanged base, and the
 # derivative's own figures and its comparison with the bus-error configuration
+DERIVATIVE_CHECKS := sram-hold
 KIND_CHECKS  := $(if $(ECO),equivalence-incremental)$(if $(GRADE),grade-unchanged)$(if $(DERIVATIVE),$(DERIVATIVE_CHECKS))
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 

@@ -1,0 +1,152 @@
+# The 1.00 GHz part with 128x64 history SRAMs: release 1.4's function (the cancellation bypass and the bus
+# ERROR response) with the history and its SRAM wrapper taken from ram128x64/rtl, laid out afresh on release
+# 1.4's outline, pins and power straps. Apart from the sources, the macro, the layout, the frozen table and
+# the goals, every entry is the bus-error configuration's (signoff/cnc_bus_error.toml).
+include = "signoff/cnc_ram128x64.limits.toml"
+design = "design_ram128x64.json"
+
+# The bypass and bus-error tests run beside the design's bench list.
+[[extra_bench]]
+top = "cnc_tb"
+files = ["build/ram128x64/src/tb/cnc_model.sv", "build/ram128x64/src/tb/cnc_tb_tests.sv", "build/ram128x64/src/tb/cnc_tb.sv"]
+inc = ["build/ram128x64/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bypass", "+test=bypass_sweep", "+test=bypass_resets", "+test=bus_error", "+test=bus_error +seed=5",
+            "+test=bus_error_resets", "+test=bus_error_resets +seed=3"]
+
+[files]
+synth = "build/ram128x64/synth/cnc.v"
+def = "build/ram128x64/layout/8_final.def"
+gds = "build/ram128x64/layout/cnc.gds"
+
+# A drop-in for release 1.4's part: its ports, pin shapes, pin order and outline are those of release 1.4's
+# final layout, and so are the M9 straps, which are the abstract's supply pins.
+[frozen]
+start = "build/layout/8_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M9"]
+reason = "drop-in for the 1.00 GHz part: the SoC's floorplan, pins and supply straps must not change"
+
+# Goals, from the trial synthesis r69 (run record: Derivative with 128x64 SRAMs, Goals), written before the
+# derivative's first layout. Placed instances: its 59,730 synthesized cells with release 1.4's layout growth
+# (r67: 5,582 on 56,682) in proportion, 575 hold cells for the 496 more SRAM inputs at r67's 1.16 an input and
+# the 952 spares of the trial placement's plan, plus 1%, rounded down to the hundred. Hold as in release 1.4.
+# Power: r67's groups scaled by the derivative's registers and logic, and the macros at one access a sample a
+# history (Liberty clock energy at that rate plus the specification's 0.8 mW a macro), 55.6 mW, plus 2.5%. The
+# own scripts judge the rest: SLVT at most 8.2% (check-slvt), SRAM-input hold cells at most release 1.2's 1.31
+# an input (sram-hold), and the SRAM accesses and gated SRAM clock edges a sample on the workload (sram-activity).
+[[goal]]
+figure = "placed_cells"
+max = 67800
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0062
+
+[[goal]]
+figure = "power_mw"
+max = 57.0
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cnc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cnc_shift.sdc"]
+
+# SRAM macros of the kit. The kit ships no simulation model of the 128x64, so the derivative's own stands in.
+[[macro]]
+name = "fakeram7_128x64"
+model = "ram128x64/models/fakeram7_128x64.sv"
+
+# Scan is added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Receive capture flops are timed at the pins
+[[timing.offset]]
+name = ["u_lane*.rise_data_q*", "u_lane*.rise_frame_q*", "u_lane*.fall_data_q*", "u_lane*.fall_frame_q*"]
+reason = "the receive lanes are constrained against the forwarded clock at the pin, and their capture flops sit on their own tree branches"
+
+# Port budgets that the specification's table leaves out
+# hresetn is released on an hclk edge by the fabric and counts as a bus input.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.8]
+
+# The tester drives and samples the chains at a fifth of the period.
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0, 20]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 20]
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = ["rx_data*", "rx_frame*"]
+modes = ["shift"]
+input_ns = [0.300, 1.7345]
+
+[[timing.port]]
+name = ["tx_pre_*", "tx_post_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp"]
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+# AHB-Lite's htrans[0] only tells NONSEQ from SEQ and BUSY from IDLE, which a zero-wait slave treats alike.
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave answers NONSEQ and SEQ alike, and IDLE and BUSY alike, so only htrans[1] is read"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.u_config.acknowledge_q", "u_ahb.u_config.request_q", "u_ahb.u_status.acknowledge_q", "u_ahb.u_status.request_q", "u_lane*.u_fifo.rd_gray_q", "u_lane*.u_fifo.wr_gray_q"]
+reason = "toggle requests and acknowledges of the two handshakes, and Gray-coded FIFO pointers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n"]
+reason = "each asynchronous reset port reaches only the two-flop reset synchronizers of the domains it clears"
+
+# hresetn is released on an hclk edge and used directly by the slave's address phase; only its path into
+# the core domain crosses.
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_bus_rst_sync.stage1_q"]
+reason = "the bus reset reaches the core only through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.u_fifo.storage_q"]
+reason = "FIFO words in the write domain, read at the read pointer only when the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_config.transfer_*"]
+reason = "configuration transfer register, held from the request toggle until the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_status.transfer_*"]
+reason = "status transfer register, held from the request toggle until the synchronized acknowledge"
