@@ -125,7 +125,7 @@ endef
 .PHONY: synth floorplan pins pdn scan place cts route eco finish check-floor check-final check-slvt grade-unchanged \
         check-core-clock check-lanes checks spef clock-tables ir-estimate handoff signoff picture clean \
         equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci eco-sources eco-sources-locked \
-        bench-bypass release-synth release-finish equivalence-incremental breakdown signoff-config sram-hold
+        bench-bypass release-synth release-finish equivalence-incremental breakdown signoff-config sram-hold sram-activity compare
 
 # Patched sources of an ECO, made from rtl/, tb/ and the patch on every call; a copy that is already the
 # same is left in place, so that a run reading it is not disturbed. A grade's testbench also takes the
@@ -301,6 +301,26 @@ SRAM_HOLD_MAX := 1.31
 sram-hold: finish
 	python3 scripts/sram_hold.py $(LAYOUT_DIR)/8_final_netlist.v --max $(SRAM_HOLD_MAX)
 
+# SRAM accesses and macro clock edges a written sample on the workload run, of the bus-error configuration's
+# sources and of this build's. The derivative's bounds are its goals: half the 256x32 part's two accesses a
+# sample, plus 5%, and the gate passing no edge but an access's.
+SRAM_ACTIVITY_BOUNDS := $(if $(DERIVATIVE),--max-accesses 1.05 --max-edges 1.05)
+
+sram-activity: $(if $(PATCHED),eco-sources)
+	$(MAKE) ECO=bus_error eco-sources
+	python3 tests/sram_activity/activity.py $(BUILD)/eco_bus_error/src --build $(BUILD)/sram_activity/bus_error
+	$(if $(DERIVATIVE),python3 tests/sram_activity/activity.py $(ECO_SOURCES) --build $(BUILD)/sram_activity/$(DERIVATIVE) \
+		$(SRAM_ACTIVITY_BOUNDS))
+
+# The derivative's output ports against the bus-error configuration's, cycle by cycle, over the design runs and
+# the bypass and bus-error runs (tests/trace). TRACE_B names another tree, such as the latency case of
+# tests/trace/latency.patch, which must fail.
+TRACE_B ?= $(ECO_SOURCES)
+
+compare: $(if $(PATCHED),eco-sources)
+	$(MAKE) ECO=bus_error eco-sources
+	python3 tests/trace/compare.py $(BUILD)/eco_bus_error/src $(TRACE_B) --names bus_error,$(or $(DERIVATIVE),$(ECO),other)
+
 # Equivalence of a layout netlist with the RTL
 equivalence: place
 	DESIGN_JSON=$(DESIGN_FILE) $(EQUIV_CMD) $(LAYOUT_DIR)/5_place.v $(CHECK_DIR)/equivalence $(SYNTH_DIR)/stages
@@ -461,7 +481,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS   := check-final check-slvt check-core-clock check-lanes equivalence-final scan-sim-final xcheck
 # Checks of one build's kind beyond those: an ECO's incremental netlist, a grade's unchanged base, and the
 # derivative's own figures and its comparison with the bus-error configuration
-DERIVATIVE_CHECKS := sram-hold
+DERIVATIVE_CHECKS := sram-hold sram-activity compare
 KIND_CHECKS  := $(if $(ECO),equivalence-incremental)$(if $(GRADE),grade-unchanged)$(if $(DERIVATIVE),$(DERIVATIVE_CHECKS))
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 

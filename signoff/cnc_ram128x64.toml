@@ -34,7 +34,8 @@ reason = "drop-in for the 1.00 GHz part: the SoC's floorplan, pins and supply st
 # Power: r67's groups scaled by the derivative's registers and logic, and the macros at one access a sample a
 # history (Liberty clock energy at that rate plus the specification's 0.8 mW a macro), 55.6 mW, plus 2.5%. The
 # own scripts judge the rest: SLVT at most 8.2% (check-slvt), SRAM-input hold cells at most release 1.2's 1.31
-# an input (sram-hold), and the SRAM accesses and gated SRAM clock edges a sample on the workload (sram-activity).
+# an input (sram-hold), and on the workload at most 1.05 SRAM accesses and 1.05 SRAM clock edges a written
+# sample, half the 256x32 part's two accesses plus 5%, with no edge but an access's (sram-activity).
 [[goal]]
 figure = "placed_cells"
 max = 67800
