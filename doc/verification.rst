@@ -363,6 +363,179 @@ The four runs stand among the configuration's extra runs (signoff/cnc_bus_error.
 since the release's twelve fill the design's list. They fail on the unpatched RTL and catch eleven hand-made
 mutants of the decode (the ECO record, Testbench). What they leave out is listed there and in the README.
 
+Derivative with 128x64 SRAMs
+----------------------------
+
+The derivative must behave exactly as the bus-error configuration at every output port in every functional
+cycle, so it runs that configuration's bench unchanged (the design's twelve runs and the seven bypass and
+bus-error runs), and three more checks stand beside the sign-off command's bench, coverage and mutant checks.
+
+History unit test
+~~~~~~~~~~~~~~~~~
+
+``tests/unit/hist128/run.sh`` runs the derivative's history beside the 256x32 history of rtl/ on the same
+stimulus, each from its own library since both keep the module name. Writes come up to one a cycle in bursts,
+reads at least four cycles apart with random and sequential addresses, with starts, stops and resets, offsets
+small enough to reach the pairing register, reads in the cycle in which their word is written, bank collisions
+and counts past 512, 1,024 and 65,536. Every read at a distance of 1 to 510 that is filled must return the same
+data from both, and the counts must agree in every cycle. Three random runs of 2 M cycles and three steady runs
+(offsets 1, 40 and 494) compare about 890,000 reads with no mismatch. The random runs fail if any source or case
+is never reached. Two bad inputs (``held_not_cleared.patch``, ``pair_disabled.patch``) make it fail with 600 to
+1,900 mismatches a run.
+
+
+A derivative of the bus-error configuration that keeps the top module and its ports must give the same value at
+every output port in every functional cycle. We check that by running the released testbench, unchanged, on both
+source trees and comparing what leaves ``cnc`` edge by edge. A second probe counts what the 16 history SRAMs do
+on the workload run, so that a derivative with other macros can be compared on its SRAM activity too.
+
+Port traces
+~~~~~~~~~~~
+
+``tests/trace/cnc_port_trace.sv`` is bound into ``cnc_tb`` and reads the ports of its ``dut`` instance. At every
+rising edge of core_clk and of hclk while scan_en is low it writes one line with the simulation time in ns, the
+clock and the outputs timed by that clock. Edges inside a reset are written as well. The values are those before
+the edge's own updates, as a flop outside the block would capture them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - line
+     - example
+   * - core_clk
+     - time, ``core``, res_valid, res_ant, res_data and scan_out in hex
+     - ``652.917 core 1 0 fffd0005 0000``
+   * - hclk
+     - time, ``hclk``, hrdata in hex, hreadyout, hresp
+     - ``264.200 hclk 00020000 1 0``
+
+``tests/trace/compare.py`` builds the bench of two source trees with the probe, runs every run on both and
+compares the traces. A tree is a folder with rtl/ and tb/, and the sources are those of its ``tb/cnc_tb.f``. A
+tree given as ``FOLDER:LIST`` takes another list instead, either a ``.f`` file whose entries are relative to the
+folder or a design file (``.json``) whose files are relative to the top of the checkout. The folder's
+``tb/models`` is searched for any module that the list leaves out, such as a new SRAM model. The default runs are
+the twelve of the bus-error design file and the seven extra runs of its sign-off configuration (the bypass and
+bus-error runs).
+
+The traces are compared clock by clock, because the order of a core_clk and an hclk edge at the same instant is
+up to the scheduler. The instant at which a run ends is left out of both traces, since the bench's ``$finish`` and
+the probe race at that core edge. For each run the script prints both bench verdicts, the run times and either
+``same, N lines`` or the first differing line of each trace with its clock, edge number and time. It exits with
+1 if any run differs, a trace is empty, the two traces of a run differ in length, a build fails, a run does not
+finish (no verdict, the watchdog, or 30 minutes of wall time), or the two bench verdicts differ. The traces of a
+run that differs are kept under ``build/trace/NAME/runs``, the others are deleted unless ``--keep`` is given.
+
+Each tree is built in its own folder (``build/trace/a`` and ``build/trace/b``, or the names given with
+``--names``), two builds side by side and then up to four runs at a time. The bench's main process compiles into
+one coroutine of about 110,000 lines of C++, which takes about 20 minutes at Verilator's default -Os and under
+2 minutes at -O0, so these builds use -O0. The runs are then about five times slower, and all 19 take about 3
+minutes with both builds. A build whose command and sources have not changed is reused.
+
+To compare a derivative with the bus-error configuration:
+
+.. code-block:: sh
+
+   make ECO=bus_error eco-sources
+   python3 tests/trace/compare.py build/eco_bus_error/src path/to/derivative
+
+The bus-error sources against themselves give ``same`` on all 19 runs, with 6,946 to 102,209 lines a run, in about
+3 minutes with both builds.
+
+The failing case is ``tests/trace/latency.patch``. It makes the testbench instantiate ``cnc_late``, a wrapper
+that registers res_data, res_valid and res_ant of an unchanged ``cnc`` once more, so the residuals leave one core
+cycle late. Applied to a copy it must fail every run at the first residual:
+
+.. code-block:: sh
+
+   cp -r build/eco_bus_error/src /tmp/cnc_late
+   patch -d /tmp/cnc_late -p1 < tests/trace/latency.patch
+   python3 tests/trace/compare.py build/eco_bus_error/src /tmp/cnc_late --names ref,late
+
+For the workload run it reports::
+
+   +test=workload                 pass/fail      3.3    3.8  differs at line 816 of ref and 816 of late, core edge 653 at 652.917 ns, 17339 and 17339 lines
+       ref: 652.917 core 1 0 fffd0005 0000
+       late: 652.917 core 0 0 00000000 0000
+       bench verdicts differ
+
+SRAM activity
+~~~~~~~~~~~~~
+
+``tests/sram_activity/activity.py`` builds the bench of one tree (default ``build/eco_bus_error/src``) in
+``build/sram_activity`` and runs ``+test=workload``. A probe is bound into every SRAM model, either those that the
+design file names as macros or every ``fakeram`` model in the tree's ``tb/models``. On the model's own pins it
+counts the rising edges of ``clk`` and the accesses, which are rising edges with ``ce_in`` high (writes when
+``we_in`` is high too), so a clock gated in the SRAM wrapper is counted where it arrives. Each probe reports the
+hierarchy of its macro, and the script fails unless exactly 16 are found, all under ``cnc_tb.dut.u_hist``
+(``--macros`` and ``--under`` change both). The 256x32 macros are
+``cnc_tb.dut.u_hist.g_ant[A].u_pre.u_bankB.u_ram`` and the same with ``u_post``, for A from 0 to 3 and B 0 or 1.
+
+A second probe on the testbench counts the transmit samples from the ports. A sample is accepted when its valid is
+high at a core_clk edge while the core domain is out of reset, which a two-flop copy of the reset synchronizer
+gives (the first sample accepted after a release is the one at the third edge). The samples written into the
+histories are, for each antenna and stream, the accepted samples less the free index of history sample 0, which
+the probe takes from the last BASE read that the bench makes. That count holds for one history start per run, and
+the script says so when BASE changed more than once. The figures are given per written and per accepted sample.
+
+On the bus-error configuration (13,872 core edges):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - total
+     - per written sample
+     - per accepted sample
+   * - transmit samples
+     - 26,739 written, 27,071 accepted
+     -
+     -
+   * - SRAM accesses
+     - 53,058
+     - 1.984
+     - 1.960
+   * - writes
+     - 27,007
+     - 1.010
+     - 0.998
+   * - reads
+     - 26,051
+     - 0.974
+     - 0.962
+   * - clock edges at the macros
+     - 221,952
+     - 8.301
+     - 8.199
+
+Every macro sees an edge at each of the 13,872 core edges. The macros take about one write per accepted sample,
+so they are written before the history start as well (the pre history of antenna 0 takes 3,387 writes for 3,390
+accepted samples, of which 3,348 follow its start), and the writes per written sample are therefore a little
+above one.
+
+On the derivative, at commit d75f2bc, the same run gives 26,528 accesses (13,500 writes, 13,028 reads) and as
+many clock edges, 0.992 of each a written sample, and each macro sees 1,654 to 1,662 edges. Its goals are at most
+1.05 of each.
+
+``make DERIVATIVE=ram128x64 sram-activity`` runs both trees and judges the derivative's against its goals, and
+``make DERIVATIVE=ram128x64 compare`` runs the comparison. At commit d75f2bc the derivative's traces equal the
+bus-error configuration's on all 19 runs, 6,946 to 102,209 lines a run.
+
+What they leave out
+~~~~~~~~~~~~~~~~~~~
+
+- Outputs are compared at rising edges only, so a glitch or a change between edges is not seen. The bench's own
+  residual monitor samples at the falling edge and still checks its part.
+- The runs keep scan_en low, so nothing is compared in shift mode.
+- Only the bench's stimulus is covered, with the gaps that the README lists among its open items, and only in
+  two-state simulation, so an X that the four-state check would see is not.
+- The core edge at which each run ends is not compared.
+- Internal state is compared only through the ports, such as the SRAM contents through the residuals and the
+  registers through bus reads.
+- The activity counts come from RTL simulation at the models' pins. They are not power, and they cover the whole
+  workload run, configuration included. The written-sample count depends on the bench's BASE reads, and a new
+  SRAM model must keep the pin names ``clk``, ``ce_in`` and ``we_in``.
+
 The 1.10 GHz grade
 ------------------
 
