@@ -125,7 +125,7 @@ endef
 .PHONY: synth floorplan pins pdn scan place cts route eco finish check-floor check-final check-slvt grade-unchanged \
         check-core-clock check-lanes checks spef clock-tables ir-estimate handoff signoff picture clean \
         equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci eco-sources eco-sources-locked \
-        bench-bypass release-synth release-finish equivalence-incremental breakdown signoff-config sram-hold sram-activity compare
+        bench-bypass release-synth release-finish equivalence-incremental breakdown signoff-config sram-hold sram-activity compare strap-check
 
 # Patched sources of an ECO, made from rtl/, tb/ and the patch on every call; a copy that is already the
 # same is left in place, so that a run reading it is not disturbed. A grade's testbench also takes the
@@ -246,6 +246,15 @@ finish: eco $(if $(GRADE)$(DERIVATIVE),release-finish)
 	$(call run_stage,$(LAYOUT_DIR)/cnc_gds,$(LAYOUT_DIR)/8_final.def flow/stream.py,$(STREAM_CMD) flow/stream.py -rd def=$(LAYOUT_DIR)/8_final.def -rd gds=$(LAYOUT_DIR)/cnc.gds -rd platform=$(PLATFORM_DIR))
 	@tail -n 1 $(LAYOUT_DIR)/cnc_gds.log
 
+# A derivative is frozen against the 1.00 GHz base's final DEF, which places SRAMs that the derivative's
+# libraries do not hold, so its frozen check reads a copy without them.
+ifneq ($(DERIVATIVE),)
+finish: $(DERIVATIVE_DIR)/frozen_start.def
+
+$(DERIVATIVE_DIR)/frozen_start.def: release-finish scripts/frozen_start.py
+	python3 scripts/frozen_start.py $(BUILD)/layout/8_final.def --drop-master fakeram7_256x32 -o $@
+endif
+
 # Own checks
 # Each prints one line a check and fails on any miss. CHECK_DB points them at another database.
 check-floor: place
@@ -293,6 +302,10 @@ grade-unchanged: $(if $(GRADE),finish)
 	actual=$$(sha256sum < $(GRADE_FINAL_DEF) | cut -d' ' -f1); \
 	echo "grade-unchanged: $(GRADE_FINAL_DEF) $$actual, release 1.3.1 (r58) $$expected"; \
 	test -n "$$expected" && test "$$actual" = "$$expected"
+
+# The M9 supply straps, the abstract's supply pins, as the 1.00 GHz base has them (the derivative's drop-in)
+strap-check: finish
+	python3 scripts/strap_check.py $(BUILD)/layout/8_final.def $(LAYOUT_DIR)/8_final.def --layer M9
 
 # SRAM-input hold cells of the final netlist per SRAM input. The derivative's bound is its goal (release
 # 1.2's 882 on 672 inputs); the 256x32 builds are measured against the same bound.
@@ -481,7 +494,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS   := check-final check-slvt check-core-clock check-lanes equivalence-final scan-sim-final xcheck
 # Checks of one build's kind beyond those: an ECO's incremental netlist, a grade's unchanged base, and the
 # derivative's own figures and its comparison with the bus-error configuration
-DERIVATIVE_CHECKS := sram-hold sram-activity compare
+DERIVATIVE_CHECKS := strap-check sram-hold sram-activity compare
 KIND_CHECKS  := $(if $(ECO),equivalence-incremental)$(if $(GRADE),grade-unchanged)$(if $(DERIVATIVE),$(DERIVATIVE_CHECKS))
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 

@@ -82,7 +82,10 @@ place_along north $tx_begin [expr {$middle - 2.0}] $tx_pre
 place_along north [expr {$middle + 2.0}] $sram_east $tx_post
 
 # Residual, east edge below the SRAMs
-place_along east [expr {$margin + 2.0}] [expr {$sram_y - 2.0}] [port_names {res_data* res_valid res_ant*}]
+# The block's south edge is taken on the 2.16 um grid, because the 128x64 derivative's lowest macros stand
+# 1.08 um above it (floorplan notes, Derivative with 128x64 SRAMs) and its pins must be release 1.4's.
+set sram_south [expr {floor($sram_y / 2.16 + 1e-6) * 2.16}]
+place_along east [expr {$margin + 2.0}] [expr {$sram_south - 2.0}] [port_names {res_data* res_valid res_ant*}]
 
 # AHB-Lite, south edge just east of the keep-out
 set ahb [port_names {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp}]

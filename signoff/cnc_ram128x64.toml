@@ -20,12 +20,14 @@ def = "build/ram128x64/layout/8_final.def"
 gds = "build/ram128x64/layout/cnc.gds"
 
 # A drop-in for release 1.4's part: its ports, pin shapes, pin order and outline are those of release 1.4's
-# final layout, and so are the M9 straps, which are the abstract's supply pins.
+# final layout, read from a copy of that DEF without its 256x32 SRAMs (scripts/frozen_start.py), which the
+# derivative's libraries do not hold. The M9 straps, the abstract's supply pins, stay too, and the own check
+# make DERIVATIVE=ram128x64 strap-check compares their wires: the layer's comparison here would also take in
+# the M8-to-M9 vias under them, which follow the macros' grids and the rows below and so must differ.
 [frozen]
-start = "build/layout/8_final.def"
+start = "build/ram128x64/frozen_start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-layers = ["M9"]
-reason = "drop-in for the 1.00 GHz part: the SoC's floorplan, pins and supply straps must not change"
+reason = "drop-in for the 1.00 GHz part: the SoC's floorplan and pins must not change"
 
 # Goals, from the trial synthesis r69 (run record: Derivative with 128x64 SRAMs, Goals), written before the
 # derivative's first layout. Placed instances: its 59,730 synthesized cells with release 1.4's layout growth
