@@ -335,15 +335,18 @@ two multipliers was mapped unlike the release netlist that the ECO layout keeps,
 product registers undecided (runs r29 to r34).
 
 Release 1.4: ERROR for stray bus accesses
-----------------------------------------
+-----------------------------------------
 
 The change is tested on the sources that both patches give (eco/bypass.patch, then eco/bus_error.patch). The
 model's package holds the rule (a wrong size or alignment, any word from 0x080 up, 0x024 to 0x02C and 0x044 to
 0x04C, and a write to 0x050 to 0x07C), and the bus checker predicts the response of every transfer from it: the
 ERROR shape cycle by cycle (one cycle of ``hresp`` high with ``hreadyout`` low, then both high, ``hrdata`` zero),
 OKAY with no wait for a transfer taken while hresetn is low, and up to three waits with ``hresp`` low for a
-transfer taken in the first cycles after hresetn rises. The released ``bus`` run's read-only and unmapped
-accesses now expect ERROR; its other checks are unchanged.
+transfer taken in the first cycles after hresetn rises. From the first hclk edge with hresetn low it expects the
+slave's reset values (``hreadyout`` high, ``hresp`` low, ``hrdata`` zero), so an ERROR cut in its first cycle
+ends in the second with OKAY. The master can hold ``hready`` low for several cycles before an address phase, as
+another slave's wait states would, at the start of a batch or behind an unselected transfer. The released ``bus``
+run's read-only and unmapped accesses now expect ERROR; its other checks are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -354,14 +357,30 @@ accesses now expect ERROR; its other checks are unchanged.
      - every unmapped word class and read-only register by read and write; registers, STATUS and the
        configuration handshake (STATUS.BUSY) untouched by refused writes; transfers right after an ERROR, back to
        back, after IDLE or BUSY, after a second ERROR, with NONSEQ only in the second ERROR cycle, and cancelled
-       there; STATUS writes still OKAY and clearing; wrong sizes to unmapped words still ERROR
+       there; STATUS writes still OKAY and clearing; wrong sizes to unmapped words still ERROR.
+       Refused transfers whose address phase sees ``hready`` low for one to three cycles must start their ERROR
+       only after ``hready`` rises.
+       SEQ bursts, incrementing and wrapping, read and written, run from mapped words into unmapped or read-only
+       ones or lie wholly in unmapped words, some with a BUSY beat, and every refused beat gets its own ERROR.
+       Refused writes behind a configuration write must leave the STATUS.BUSY trace of its transfer as it is
+       with IDLE cycles in their place, and behind an aimed BYPASS change, writes to aliases of the same ADAPT
+       register must leave the residuals at its apply edge as the write alone gives them
    * - ``+test=bus_error_resets`` (also ``+seed=3``)
      - refused and mapped transfers inside and in the first cycle after five hresetn, two core_rst_n and two
-       rx_rst_n resets, with the model checking the traffic after each
+       rx_rst_n resets, with the model checking the traffic after each.
+       hresetn falling in the first or the second ERROR cycle, with reads of the reset values afterwards, and
+       core_rst_n or rx_rst_n falling in either ERROR cycle, which must leave the ERROR and the transfers behind
+       it as they are
+   * - ``+test=bus_error_all``
+     - both runs above in one, with the resets after the aligned traffic
 
-The four runs stand among the configuration's extra runs (signoff/cnc_bus_error.toml), beside the bypass runs,
-since the release's twelve fill the design's list. They fail on the unpatched RTL and catch eleven hand-made
-mutants of the decode (the ECO record, Testbench). What they leave out is listed there and in the README.
+The sign-off counts only the design's list for mutants and coverage at a release, and that list holds at most
+twelve runs. So ``bus_error_all`` stands in it in place of the bursts run of seed 2, which moves to the
+configuration's extra runs beside the four runs above and the bypass runs. The bus-error runs fail on the
+unpatched RTL and catch eleven hand-made mutants of the decode (the ECO record, Testbench). The newer checks also
+catch five hand-made faults of the slave that the earlier runs passed: a refused address phase taken while
+``hready`` is low, ``hresp`` not cleared by hresetn, the second ERROR cycle given priority over hresetn, the rule
+applied to NONSEQ alone, and a refused transfer that sets the pending flag while a transfer is in flight.
 
 Derivative with 128x64 SRAMs
 ----------------------------

@@ -46,12 +46,29 @@ diff -ruN a/tb/cnc_model.sv b/tb/cnc_model.sv
 diff -ruN a/tb/cnc_tb.sv b/tb/cnc_tb.sv
 --- a/tb/cnc_tb.sv
 +++ b/tb/cnc_tb.sv
-@@ -495,7 +495,22 @@
+@@ -464,7 +464,7 @@
+     logic [2:0]  size;
+     logic [1:0]  trans;
+     bit          select;
+-    bit          hold;
++    int          hold;
+   } bus_request_t;
+ 
+   typedef struct {
+@@ -472,6 +472,7 @@
+     bit          error;
+     int          waits;
+     real         done_ns;
++    bit          cut;
+   } bus_response_t;
+ 
+   bit          bus_owned;
+@@ -495,12 +496,28 @@
    endfunction
  
    function automatic bit expects_error(bus_request_t item);
 -    return item.select && item.trans[1] && !item.hold && (item.size != 3'b010 || item.addr[1:0] != 2'b00);
-+    return item.select && item.trans[1] && !item.hold && bus_refused(item.write, item.addr, item.size);
++    return item.select && item.trans[1] && bus_refused(item.write, item.addr, item.size);
 +  endfunction
 +
 +  function automatic string direction(bit write);
@@ -70,7 +87,21 @@ diff -ruN a/tb/cnc_tb.sv b/tb/cnc_tb.sv
    endfunction
  
    // Drives the requests back to back, from the next rising edge or, when already_aligned is set,
-@@ -541,7 +556,10 @@
+-  // from the current cycle. A request with hold set sees hready low for one cycle first, as when
+-  // another slave is still in its data phase.
++  // from the current cycle. A request with hold set sees hready low for that many cycles first, as when
++  // another slave is still in its data phase. That applies at the start of a batch and behind an
++  // unselected transfer.
+   bus_request_t  bus_batch [$];
+   bus_response_t bus_answers [$];
+   bit            bus_go;
+@@ -536,14 +553,18 @@
+     int           next;
+     bit           address_busy;
+     bit           data_busy;
+-    bit           hold_left;
++    int           hold_left;
+     bit           ready;
      bus_request_t address_item;
      bus_request_t data_item;
      int           waits;
@@ -81,8 +112,11 @@ diff -ruN a/tb/cnc_tb.sv b/tb/cnc_tb.sv
 +    real          taken_ns;
      bit           moved;
      bit           in_reset;
++    bit           cut;
  
-@@ -551,7 +569,9 @@
+     responses.delete();
+     next = 0;
+@@ -551,8 +572,11 @@
      data_busy = 0;
      hold_left = 0;
      waits = 0;
@@ -91,12 +125,42 @@ diff -ruN a/tb/cnc_tb.sv b/tb/cnc_tb.sv
 +    wait_after_error = 0;
 +    taken_ns = 0.0;
      in_reset = 0;
++    cut = 0;
      if (!already_aligned) begin
        @(posedge hclk);
-@@ -576,9 +596,13 @@
+       #0.3;
+@@ -569,16 +593,39 @@
+       htrans = address_busy ? address_item.trans : 2'b00;
+       hwrite = address_busy ? address_item.write : 1'(test_range(0, 1));
+       hsize = address_busy ? address_item.size : 3'b010;
+-      hready_hold = address_busy && hold_left && !data_busy;
++      hready_hold = address_busy && hold_left > 0 && (!data_busy || !data_item.select);
+       hwdata = (data_busy && data_item.write) ? data_item.data : next_test();
+       read_phase = data_busy && !data_item.write && data_item.trans[1] && data_item.select;
+ 
        @(negedge hclk);
        ready = (hreadyout === 1'b1) && !hready_hold;
-       if (data_busy) begin
+-      if (data_busy) begin
++      if (data_busy && !data_item.select && hready_hold) begin
++        // another slave's wait state, in which this slave must stay idle
++        if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
++          fail($sformatf("address %03h waiting for hready: hreadyout %b hresp %b", address_item.addr, hreadyout, hresp));
++        end
++      end else if (data_busy && cut) begin
++        // An edge with hresetn low inside the data phase ends it, with the slave back at its reset values.
++        bus_response_t response;
++        if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'd0) begin
++          fail($sformatf("address %03h %s cut by hresetn: hreadyout %b hresp %b hrdata %h", data_item.addr,
++                         direction(data_item.write), hreadyout, hresp, hrdata));
++        end
++        response.data = hrdata;
++        response.error = (hresp === 1'b1);
++        response.waits = waits;
++        response.done_ns = $realtime;
++        response.cut = 1;
++        responses.push_back(response);
++        data_busy = 0;
++      end else if (data_busy) begin
 +        // a transfer taken while hresetn is low is answered OKAY, whatever its address
 +        refused = expects_error(data_item) && !in_reset;
          if (hreadyout !== 1'b1) begin
@@ -108,9 +172,11 @@ diff -ruN a/tb/cnc_tb.sv b/tb/cnc_tb.sv
          end else begin
            bus_response_t response;
            bit            real_transfer;
-@@ -587,12 +611,15 @@
+@@ -586,13 +633,17 @@
+           response.error = (hresp === 1'b1);
            response.waits = waits;
            response.done_ns = $realtime;
++          response.cut = 0;
            real_transfer = data_item.trans[1] && data_item.select;
 -          if (expects_error(data_item)) begin
 -            if (!response.error || !error_seen || waits != 1) begin
@@ -129,7 +195,7 @@ diff -ruN a/tb/cnc_tb.sv b/tb/cnc_tb.sv
            end
            if (!real_transfer && waits != 0) fail("IDLE, BUSY or unselected transfer was waited");
            if (in_reset) begin
-@@ -601,10 +628,10 @@
+@@ -601,10 +652,10 @@
                               data_item.addr, response.data, waits));
              end
            end else begin
@@ -142,7 +208,16 @@ diff -ruN a/tb/cnc_tb.sv b/tb/cnc_tb.sv
                check_read(data_item.addr, response.data);
              end
            end
-@@ -620,14 +647,18 @@
+@@ -613,6 +664,8 @@
+         end
+       end else if (hreadyout !== 1'b1 && hresetn === 1'b1) begin
+         fail("hreadyout low outside a data phase");
++      end else if (hresp !== 1'b0 && hresetn === 1'b1) begin
++        fail("hresp high outside a data phase");
+       end
+       moved = 0;
+       if (address_busy && ready) begin
+@@ -620,14 +673,23 @@
          data_busy = 1;
          address_busy = 0;
          waits = 0;
@@ -150,6 +225,8 @@ diff -ruN a/tb/cnc_tb.sv b/tb/cnc_tb.sv
 +        error_waits = 0;
 +        wait_after_error = 0;
          moved = 1;
++      end else if (hready_hold) begin
++        hold_left--;
        end else begin
          hold_left = 0;
        end
@@ -159,14 +236,25 @@ diff -ruN a/tb/cnc_tb.sv b/tb/cnc_tb.sv
 +      if (moved) begin
 +        in_reset = (hresetn !== 1'b1);
 +        taken_ns = $realtime;
++        cut = 0;
++      end else if (data_busy && hresetn !== 1'b1) begin
++        cut = 1;
 +      end
        #0.3;
      end
      hsel = 0;
+@@ -791,6 +853,7 @@
+   always @(negedge hclk) begin
+     if (check_bus_zero && !read_phase && hrdata !== 32'd0) fail($sformatf("hrdata %h outside a read data phase", hrdata));
+     if (check_bus_zero && hresetn === 1'b0 && hreadyout !== 1'b1) fail("hreadyout low while hresetn is low");
++    if (check_bus_zero && hresetn === 1'b0 && hresp !== 1'b0) fail("hresp high while hresetn is low");
+     if (check_bus_zero && hresp !== 1'b0 && hreadyout === 1'b1 && !read_phase && !bus_owned) fail("hresp high with no transfer");
+   end
+ 
 diff -ruN a/tb/cnc_tb_tests.sv b/tb/cnc_tb_tests.sv
 --- a/tb/cnc_tb_tests.sv
 +++ b/tb/cnc_tb_tests.sv
-@@ -1166,6 +1166,534 @@
+@@ -1166,6 +1166,826 @@
      bypass_close_due = 2;
    endtask
  
@@ -382,10 +470,164 @@ diff -ruN a/tb/cnc_tb_tests.sv b/tb/cnc_tb_tests.sv
 +    bus_release();
 +  endtask
 +
++  // Refused transfers held by another slave's wait states, each the first of its batch or behind an
++  // unselected transfer, with a mapped transfer among them to compare
++  task automatic held_transfers();
++    bus_request_t  items [$];
++    bus_response_t answers [$];
++    for (int k = 0; k < 24; k++) begin
++      bus_request_t held;
++      case (k % 4)
++        0: held = refused_request(any_unmapped(), 0);
++        1: held = refused_request(any_unmapped(), 1);
++        2: held = refused_request(read_only_words[test_range(0, 11)], 1);
++        default: held = (k % 8 == 3) ? mapped_write() : mapped_read();
++      endcase
++      held.hold = 1 + (k / 4) % 3;
++      if (k % 3 == 2) held.trans = 2'b11;
++      items.delete();
++      if (k % 2 == 1) items.push_back('{write: 1'(test_range(0, 1)), addr: held.addr, data: next_test(), size: 3'b010,
++                                         trans: 2'b10, select: 0, hold: 0});
++      items.push_back(held);
++      if (k % 6 < 3) items.push_back(mapped_read());
++      else items.push_back(refused_request(any_unmapped(), 1'(k % 2)));
++      if (held.write && !bus_refused(1, held.addr, held.size)) items.push_back(request(0, held.addr));
++      run_checked(items, answers, $sformatf("held %0d cycles", held.hold));
++    end
++  endtask
++
++  // Bursts of SEQ beats with incrementing or wrapping addresses, from mapped words into unmapped ones and
++  // wholly in unmapped words. Write beats to writable words take small values, so traffic stays checkable.
++  function automatic bus_request_t beat(bit write, logic [11:0] addr, bit first);
++    bus_request_t item;
++    if (!write) item = request(0, addr);
++    else if (bus_refused(1, addr, 3'b010)) item = refused_request(addr, 1);
++    else if (addr == ADDR_STATUS) item = request(1, addr, 32'd0);
++    else item = request(1, addr, sane_value(addr));
++    item.trans = first ? 2'b10 : 2'b11;
++    return item;
++  endfunction
++
++  task automatic bursts_into_unmapped();
++    bus_request_t  items [$];
++    bus_response_t answers [$];
++    logic [11:0]   starts [10];
++    int            beats [10];
++    bit            wrapping [10];
++    starts = '{12'h018, 12'h03C, 12'h070, 12'h028, 12'h0A0, 12'h7E0, 12'hFF0, 12'h0B8, 12'h044, 12'h3C0};
++    beats = '{8, 8, 6, 4, 8, 8, 4, 8, 16, 16};
++    wrapping = '{0, 0, 0, 1, 0, 0, 0, 1, 0, 0};
++    for (int pass = 0; pass < 2; pass++) begin
++      foreach (starts[b]) begin
++        logic [11:0] base;
++        logic [11:0] span;
++        bit          write;
++        write = 1'((b + pass) % 2);
++        span = 12'(4 * beats[b]);
++        base = starts[b] & ~(span - 12'd1);
++        items.delete();
++        for (int k = 0; k < beats[b]; k++) begin
++          logic [11:0] addr;
++          addr = wrapping[b] ? (base | ((starts[b] + 12'(4 * k)) & (span - 12'd1))) : starts[b] + 12'(4 * k);
++          // a BUSY beat inside the burst names the next beat's address
++          if (k == 3 && b % 3 == 1) items.push_back('{write: write, addr: addr, data: next_test(), size: 3'b010,
++                                                       trans: 2'b01, select: 1, hold: 0});
++          items.push_back(beat(write, addr, k == 0));
++        end
++        items.push_back(mapped_read());
++        run_checked(items, answers, $sformatf("%s burst from %03h", direction(write), starts[b]));
++      end
++    end
++    foreach (writable_words[k]) begin
++      logic [31:0] value;
++      bus_read(writable_words[k], value);
++    end
++  endtask
++
++  // STATUS.BUSY read while a configuration transfer is in flight, with refused transfers between the
++  // reads, against the same reads with two IDLE cycles in place of each refused transfer. The traces must
++  // agree, so the transfer launches and completes as it would alone and no refused write adds one.
++  task automatic busy_trace(bus_request_t write, bus_request_t refused [$], bit with_refused, output bit trace [$],
++                            input string where);
++    bus_request_t  items [$];
++    bus_response_t answers [$];
++    items.push_back(request(0, ADDR_STATUS));
++    items.push_back(write);
++    foreach (refused[k]) begin
++      if (with_refused) begin
++        items.push_back(refused[k]);
++      end else begin
++        items.push_back(idle_request());
++        items.push_back(idle_request());
++      end
++      items.push_back(request(0, ADDR_STATUS));
++    end
++    for (int k = 0; k < 4; k++) items.push_back(request(0, ADDR_STATUS));
++    run_checked(items, answers, where);
++    trace.delete();
++    if (answers.size() != items.size()) return;
++    if (answers[0].data[BIT_BUSY]) fail($sformatf("%s: handshake busy before the write of %03h", where, write.addr));
++    foreach (items[k]) begin
++      if (k > 1 && items[k].addr == ADDR_STATUS && items[k].trans == 2'b10) trace.push_back(answers[k].data[BIT_BUSY]);
++    end
++    repeat (16) @(posedge hclk);
++  endtask
++
++  task automatic refused_in_flight();
++    for (int k = 0; k < 8; k++) begin
++      bus_request_t write;
++      bus_request_t refused [$];
++      bit           alone [$];
++      bit           mixed [$];
++      bit           same;
++      logic [11:0]  addr;
++      addr = writable_words[test_range(0, writable_words.size() - 1)];
++      write = request(1, addr, (k % 2 == 0) ? register_model[addr] : sane_value(addr));
++      refused.delete();
++      refused.push_back(refused_request(addr | 12'h080, 1));
++      refused.push_back(refused_request((k % 4 < 2) ? (addr | 12'h800) : read_only_words[test_range(0, 11)], 1));
++      refused.push_back(refused_request(any_unmapped(), 1'(k % 2)));
++      refused.push_back(refused_request(read_only_words[test_range(0, 11)], 1));
++      busy_trace(write, refused, 0, alone, "in flight, alone");
++      busy_trace(write, refused, 1, mixed, "in flight, with refused writes");
++      if (alone.size() == 0 || !alone[0]) fail($sformatf("in flight: write of %03h never seen busy", addr));
++      else if (alone[alone.size() - 1]) fail($sformatf("in flight: transfer for %03h still busy at the end", addr));
++      same = (mixed.size() == alone.size());
++      foreach (alone[r]) if (same && mixed[r] != alone[r]) same = 0;
++      if (!same) begin
++        string text;
++        text = "";
++        foreach (alone[r]) text = {text, $sformatf("%0d", alone[r])};
++        text = {text, " alone,"};
++        foreach (mixed[r]) text = {text, $sformatf(" %0d", mixed[r])};
++        fail($sformatf("in flight: STATUS.BUSY %s with refused writes, for the write of %03h", text, addr));
++      end
++    end
++  endtask
++
++  // A change of BYPASS aimed at an output, with refused writes behind it while its transfer is in flight:
++  // writes to aliases of the same ADAPT register that would restore the old BYPASS, a read-only write and an
++  // unmapped read. The run checks the residuals on both sides of the apply edge that the write alone gives.
++  task automatic bypass_with_refused(int a, int offset);
++    bus_request_t items [$];
++    logic [31:0]  old_word;
++    old_word = register_model[ADDR_ADAPT + 12'(4 * a)];
++    items.push_back(request(1, ADDR_ADAPT + 12'(4 * a), adapt_word(a, !old_word[9])));
++    items.push_back(request(1, 12'h0B0 + 12'(4 * a), old_word ^ 32'h0000_0103));
++    items.push_back(request(1, 12'h830 + 12'(4 * a), old_word));
++    items.push_back(refused_request(read_only_words[test_range(0, 11)], 1));
++    items.push_back(request(0, any_unmapped()));
++    items.push_back(request(1, 12'hFB0 + 12'(4 * a), old_word));
++    items.push_back(request(0, ADDR_ADAPT + 12'(4 * a)));
++    run_aimed(items, 0, a, offset);
++    refusals_checked += 5;
++  endtask
++
 +  // 15. ERROR for every unmapped word class and every read-only register, read and written, with no
 +  // effect on the registers, on STATUS or on the configuration handshake, and transfers right behind
-+  // each. Then traffic runs with refused writes to aliases of the configuration registers, so that the
-+  // reference model would see any that reached the core.
++  // each, refused transfers held by hready low, SEQ bursts and refused writes behind a configuration
++  // write. Then traffic runs with refused writes to aliases of the configuration registers, so that the
++  // reference model would see any that reached the core, and with BYPASS changes aimed past them.
 +  task automatic test_bus_error();
 +    bus_request_t  items [$];
 +    bus_response_t answers [$];
@@ -552,6 +794,12 @@ diff -ruN a/tb/cnc_tb_tests.sv b/tb/cnc_tb_tests.sv
 +    end
 +    foreach (writable_words[k]) bus_read(writable_words[k], value);
 +
++    // hready low in the address phase, SEQ bursts and refused writes while a transfer is in flight
++    held_transfers();
++    bursts_into_unmapped();
++    refused_in_flight();
++    restore_configuration();
++
 +    // traffic, with refused writes to aliases of every configuration register
 +    wait_configured("bus error");
 +    poll_on = 1;
@@ -569,10 +817,18 @@ diff -ruN a/tb/cnc_tb_tests.sv b/tb/cnc_tb_tests.sv
 +      watch_busy(refused_request(words[k], 1), 0, "refused write in traffic");
 +      if (k % 6 == 5) run_for(200.0);
 +    end
++    poll_on = 0;
++    for (int k = 0; k < 4; k++) begin
++      bypass_with_refused((k < 2) ? 0 : 2, k % 2);
++      run_for(150.0);
++    end
++    poll_on = 1;
++    bypass_changes_due = 4;
++    bypass_close_due = 4;
 +    run_for(600.0);
 +    foreach (writable_words[k]) bus_read(writable_words[k], value);
 +    $display("bus error: %0d refused transfers checked, %0d unchanged writes seen busy", refusals_checked, controls);
-+    if (refusals_checked < 200) fail($sformatf("bus error: only %0d refused transfers checked", refusals_checked));
++    if (refusals_checked < 400) fail($sformatf("bus error: only %0d refused transfers checked", refusals_checked));
 +  endtask
 +
 +  // Runs one batch inside a core or lane reset and another from the hclk cycle in which the port rises
@@ -594,13 +850,122 @@ diff -ruN a/tb/cnc_tb_tests.sv b/tb/cnc_tb_tests.sv
 +    bus_release();
 +  endtask
 +
++  // Runs a batch whose first transfer is taken at the hclk edge taken_ns
++  task automatic run_from(bus_request_t items [$], real taken_ns, output bus_response_t answers [$]);
++    bus_acquire();
++    if (taken_ns - BUS_PERIOD_NS + 0.3 < $realtime) fail($sformatf("ERROR planned at %0.3f ns, already past", taken_ns));
++    else #(taken_ns - BUS_PERIOD_NS + 0.3 - $realtime);
++    bus_run(items, answers, 1);
++    bus_release();
++  endtask
++
++  // hresetn falls 2.3 ns into the first or the second ERROR cycle. From the next edge the slave shows its
++  // reset values, so an ERROR cut in its first cycle ends in the second with OKAY. The transfers behind it
++  // are taken with hresetn low and have no effect, and the registers read their reset values afterwards.
++  task automatic error_cut_by_hresetn(bit second, bit write);
++    bus_request_t  items [$];
++    bus_request_t  first [$];
++    bus_request_t  none [$];
++    bus_response_t answers [$];
++    bus_response_t after [$];
++    logic [11:0]   addr;
++    real           taken_ns;
++    string         where;
++    if (second) where = "hresetn in the second ERROR cycle";
++    else where = "hresetn in the first ERROR cycle";
++    addr = writable_words[test_range(0, writable_words.size() - 1)];
++    items.push_back(refused_request(any_unmapped(), write));
++    items.push_back(request(1, addr, sane_value(addr)));
++    items.push_back(refused_request(read_only_words[test_range(0, 11)], 1));
++    items.push_back(request(0, addr));
++    first.push_back(request(0, addr));
++    first.push_back(refused_request(addr | 12'h800, 1));
++    first.push_back(request(1, addr, sane_value(addr)));
++    first.push_back(request(0, addr));
++    taken_ns = hclk_edge_after($realtime + 20.0);
++    fork
++      run_from(items, taken_ns, answers);
++      bus_reset(first, after, none, taken_ns + (second ? BUS_PERIOD_NS : 0.0) + 2.3);
++    join
++    if (answers.size() != items.size()) begin
++      fail($sformatf("%s: %0d answers to %0d transfers", where, answers.size(), items.size()));
++    end else if (second && (answers[0].cut || !answers[0].error || answers[0].waits != 1)) begin
++      fail($sformatf("%s: ERROR of %03h not completed (cut %0d, hresp %0d, %0d waits)", where, items[0].addr,
++                     answers[0].cut, answers[0].error, answers[0].waits));
++    end else if (!second && (!answers[0].cut || answers[0].waits != 1)) begin
++      fail($sformatf("%s: ERROR of %03h not ended by the reset (cut %0d, hresp %0d, %0d waits)", where,
++                     items[0].addr, answers[0].cut, answers[0].error, answers[0].waits));
++    end else begin
++      refusals_checked++;
++    end
++    check_answers(first, after, {where, ", first cycle after it"});
++    expect_status(4'b0000, 4'b1111, 3'b000, 3'b000, where);
++    restore_configuration();
++    wait_configured(where);
++  endtask
++
++  // A core or lane reset asserted inside the first or the second ERROR cycle leaves the bus as it is: the
++  // ERROR completes in two cycles and the transfers behind it are answered as without the reset.
++  task automatic error_during_reset(bit lanes, bit second);
++    bus_request_t  items [$];
++    bus_response_t answers [$];
++    logic [11:0]   addr;
++    real           assert_ns;
++    real           taken_ns;
++    real           fraction;
++    real           asserted_ns;
++    int            ahead;
++    string         where;
++    if (lanes) where = "rx_rst_n";
++    else where = "core_rst_n";
++    if (second) where = {where, " in the second ERROR cycle"};
++    else where = {where, " in the first ERROR cycle"};
++    addr = writable_words[test_range(0, writable_words.size() - 1)];
++    items.push_back(refused_request(any_unmapped(), 1'(second)));
++    items.push_back(request(1, addr, sane_value(addr)));
++    items.push_back(refused_request(read_only_words[test_range(0, 11)], 1));
++    items.push_back(request(0, addr));
++    items.push_back(refused_request(any_unmapped(), 0));
++    items.push_back(request(0, ADDR_STATUS));
++
++    // the reset falls near the middle of its hclk cycle
++    @(negedge core_clk);
++    fraction = real'(test_range(10, 90)) / 100.0;
++    ahead = stream_delay + 24;
++    if (lanes) begin
++      assert_ns = hclk_edge_after($realtime + 60.0) + 2.0;
++    end else begin
++      for (int x = 0; x < 4; x++) begin
++        real phase;
++        assert_ns = edge_time(core_edge + stream_delay + 24 + x) + fraction * period_ns;
++        phase = assert_ns - (hclk_edge_after(assert_ns) - BUS_PERIOD_NS);
++        if (phase >= 1.5 && phase < 1.5 + period_ns) ahead = stream_delay + 24 + x;
++      end
++      assert_ns = edge_time(core_edge + ahead) + fraction * period_ns;
++    end
++    taken_ns = hclk_edge_after(assert_ns) - BUS_PERIOD_NS - (second ? BUS_PERIOD_NS : 0.0);
++    fork
++      if (lanes) lane_reset(assert_ns - $realtime);
++      else core_reset(fraction, ahead);
++      run_from(items, taken_ns, answers);
++    join
++    asserted_ns = lanes ? lane_reset_ns[lane_reset_ns.size() - 1] : core_reset_ns[core_reset_ns.size() - 1];
++    if (asserted_ns < taken_ns + (second ? BUS_PERIOD_NS : 0.0) + 0.5
++        || asserted_ns > taken_ns + (second ? 2.0 : 1.0) * BUS_PERIOD_NS - 0.5) begin
++      fail($sformatf("%s: reset at %0.3f ns, outside the cycle planned after %0.3f ns", where, asserted_ns, taken_ns));
++    end
++    check_answers(items, answers, where);
++    wait_configured(where);
++    clear_status();
++  endtask
++
 +  // 16. ERROR around each reset: refused and mapped transfers while hresetn is low (OKAY, no effect), in the
 +  // first cycle after hresetn, core_rst_n and rx_rst_n rise, and inside the core and lane resets, when the
-+  // bus keeps working. The core ends on the bus registers, checked by traffic at the end.
-+  task automatic test_bus_error_resets();
++  // bus keeps working, and ERROR responses met by each reset. The core ends on the bus registers, checked by
++  // traffic at the end.
++  task automatic bus_error_reset_steps();
 +    int size_waits;
 +
-+    start_checked(50, 1);
 +    poll_on = 0;
 +    refusals_checked = 0;
 +    list_words();
@@ -685,6 +1050,10 @@ diff -ruN a/tb/cnc_tb_tests.sv b/tb/cnc_tb_tests.sv
 +      watch_busy(refused_request(any_unmapped(), 1), 0, {"after ", where});
 +    end
 +
++    // an ERROR cut by hresetn, and core and lane resets inside an ERROR
++    for (int k = 0; k < 4; k++) error_cut_by_hresetn(k % 2, k / 2);
++    for (int k = 0; k < 4; k++) error_during_reset(k / 2, k % 2);
++
 +    restore_configuration();
 +    wait_configured("bus error resets");
 +    poll_on = 1;
@@ -695,18 +1064,30 @@ diff -ruN a/tb/cnc_tb_tests.sv b/tb/cnc_tb_tests.sv
 +      bus_read(writable_words[k], value);
 +    end
 +    $display("bus error resets: %0d refused transfers checked", refusals_checked);
-+    if (refusals_checked < 42) fail($sformatf("bus error resets: only %0d refused transfers checked", refusals_checked));
++    if (refusals_checked < 62) fail($sformatf("bus error resets: only %0d refused transfers checked", refusals_checked));
++  endtask
++
++  task automatic test_bus_error_resets();
++    start_checked(50, 1);
++    bus_error_reset_steps();
++  endtask
++
++  // 17. Runs 15 and 16 in one, with the resets after the aligned traffic of 15
++  task automatic test_bus_error_all();
++    test_bus_error();
++    bus_error_reset_steps();
 +  endtask
 +
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -1182,6 +1710,8 @@
+@@ -1182,6 +2002,9 @@
        "bypass": test_bypass();
        "bypass_sweep": test_bypass_sweep();
        "bypass_resets": test_bypass_resets();
 +      "bus_error": test_bus_error();
 +      "bus_error_resets": test_bus_error_resets();
++      "bus_error_all": test_bus_error_all();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
    endtask

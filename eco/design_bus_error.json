@@ -98,7 +98,7 @@
    "+test=bus",
    "+test=lanes",
    "+test=freeze",
-   "+test=bursts +seed=2"
+   "+test=bus_error_all"
   ],
   "timescale": "1ns/1ps"
  },

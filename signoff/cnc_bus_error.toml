@@ -5,14 +5,17 @@
 include = "signoff/cnc.limits.toml"
 design = "eco/design_bus_error.json"
 
-# The bypass and bus-error tests run beside the release's twelve runs, which fill the design's bench list.
+# The bypass runs and the two bus-error runs at both seeds run beside the design's bench list. The bursts run
+# of seed 2 moved here from that list, which holds at most 12 runs, to make room for bus_error_all (both
+# bus-error tests in one run), because at a release the mutant and coverage checks count the design's list
+# alone.
 [[extra_bench]]
 top = "cnc_tb"
 files = ["build/eco_bus_error/src/tb/cnc_model.sv", "build/eco_bus_error/src/tb/cnc_tb_tests.sv", "build/eco_bus_error/src/tb/cnc_tb.sv"]
 inc = ["build/eco_bus_error/src/tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=bypass", "+test=bypass_sweep", "+test=bypass_resets", "+test=bus_error", "+test=bus_error +seed=5",
-            "+test=bus_error_resets", "+test=bus_error_resets +seed=3"]
+plusargs = ["+test=bursts +seed=2", "+test=bypass", "+test=bypass_sweep", "+test=bypass_resets", "+test=bus_error",
+            "+test=bus_error +seed=5", "+test=bus_error_resets", "+test=bus_error_resets +seed=3"]
 
 # The synthesised netlist is the incremental synthesis of the patched RTL: the bypass ECO's incremental
 # netlist with the changed cones of the patched RTL's own netlist grafted in (scripts/graft_cones.py), itself

@@ -5,14 +5,15 @@
 include = "signoff/cnc_ram128x64.limits.toml"
 design = "design_ram128x64.json"
 
-# The bypass and bus-error tests run beside the design's bench list.
+# The bench lists are the bus-error configuration's: the same twelve runs in the design file and the same
+# extra runs beside them.
 [[extra_bench]]
 top = "cnc_tb"
 files = ["build/ram128x64/src/tb/cnc_model.sv", "build/ram128x64/src/tb/cnc_tb_tests.sv", "build/ram128x64/src/tb/cnc_tb.sv"]
 inc = ["build/ram128x64/src/tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=bypass", "+test=bypass_sweep", "+test=bypass_resets", "+test=bus_error", "+test=bus_error +seed=5",
-            "+test=bus_error_resets", "+test=bus_error_resets +seed=3"]
+plusargs = ["+test=bursts +seed=2", "+test=bypass", "+test=bypass_sweep", "+test=bypass_resets", "+test=bus_error",
+            "+test=bus_error +seed=5", "+test=bus_error_resets", "+test=bus_error_resets +seed=3"]
 
 [files]
 synth = "build/ram128x64/synth/cnc.v"
