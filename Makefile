@@ -320,7 +320,7 @@ sram-hold: finish
 SRAM_ACTIVITY_BOUNDS := $(if $(DERIVATIVE),--max-accesses 1.05 --max-edges 1.05)
 
 sram-activity: $(if $(PATCHED),eco-sources)
-	$(MAKE) ECO=bus_error eco-sources
+	$(MAKE) ECO=bus_error DERIVATIVE= eco-sources
 	python3 tests/sram_activity/activity.py $(BUILD)/eco_bus_error/src --build $(BUILD)/sram_activity/bus_error
 	$(if $(DERIVATIVE),python3 tests/sram_activity/activity.py $(ECO_SOURCES) --build $(BUILD)/sram_activity/$(DERIVATIVE) \
 		$(SRAM_ACTIVITY_BOUNDS))
@@ -331,7 +331,7 @@ sram-activity: $(if $(PATCHED),eco-sources)
 TRACE_B ?= $(ECO_SOURCES)
 
 compare: $(if $(PATCHED),eco-sources)
-	$(MAKE) ECO=bus_error eco-sources
+	$(MAKE) ECO=bus_error DERIVATIVE= eco-sources
 	python3 tests/trace/compare.py $(BUILD)/eco_bus_error/src $(TRACE_B) --names bus_error,$(or $(DERIVATIVE),$(ECO),other)
 
 # Equivalence of a layout netlist with the RTL
