@@ -472,10 +472,22 @@ on the register tree two levels above the macro's read registers' leaf, as relea
 the SRAM clock schedule carries over with the gate's delay (about 58 ps at SS into the 25 fF clock pin) in place
 of the buffer's (65 ps). Hold at the macro inputs is judged at FF as in release 1.4, on 73 inputs a macro.
 
+As built
+~~~~~~~~
+
+In r71 the block stands at (99.792, 45.36) um, 130.336 x 90.72 um, as planned. Every SRAM output is read by a
+flop within 5 um of its pin edge (1,024 registers). 13 of the global router's 80 congested gcells lie in the
+block, 10 of them 1 to 3 tracks over capacity, all within 2.6 um of a bank-1 pin edge (x 144.8 and 210.3 um) near
+the boundary between the two group rows, and detailed routing left no violation. The SRAM clock gates keep
+core_clk's skew at 55.9 ps at SS and 42.5 ps at FF (release 1.4: 53.5 and 39.5) and its insertion at 263.8 ps at
+SS, and the SRAM inputs took 1,004 hold cells on 1,168 inputs, 0.86 an input (release 1.4: 781 on 672, 1.16).
+The spare plan has 50 clusters of 17 cells, the farthest cell 27.7 um from a spare of each type.
+
 Power
 ~~~~~
 
 Sign-off charges each macro its Liberty energy at its simulated activity plus the specification's 0.8 mW. In
 release 1.4 that came to 58.0 mW for the sixteen macros, 3.6 mW each, of which 2.7 pJ a cycle is clock energy.
-With the gates the derivative's macros see an edge in about 0.12 of the cycles, for about 1.2 mW each, so the
-macro current and the static drop fall to about a third of release 1.4's (0.98% in r67).
+With the gates the derivative's macros see an edge in about 0.12 of the cycles, for about 1.2 mW each. In r71
+sign-off gives the macros 20.09 mW of the part's 55.42 mW, 1.26 mW each, and a static drop of 1.08% (release 1.4:
+0.98%). The drop did not fall with the macro current; its worst point was not analysed.

@@ -682,3 +682,42 @@ still fit. ``make ECO=bypass handoff`` writes the 1.1 views in build/eco/handoff
 their timing is the 1.0 timing within 0.1 ps at every corner (runs/eco_bypass.rst). Software written for 1.0
 must write ADAPT bit 9 as zero, since 1.1 acts on it. In shift mode chains 1, 5 and 8 are longer (Scan in the
 specification), so test patterns need the 1.1 netlist.
+
+Derivative with 128x64 SRAMs
+----------------------------
+
+``cnc_ram128x64`` drops into the place of release 1.4's 1.00 GHz part. Its top module, ports, outline, pin
+positions and order and M9 supply straps are release 1.4's (the sign-off command's frozen check and
+``make DERIVATIVE=ram128x64 strap-check``), and its output ports give the same value as the bus-error
+configuration's in every functional cycle of the bench's 20 runs (``make DERIVATIVE=ram128x64 compare``), so the
+converter and DFE sides and the software see no change. ``make DERIVATIVE=ram128x64 handoff`` writes its views in
+build/ram128x64/handoff and reads each back as for release 1.4. What differs for the SoC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4 (r67)
+     - derivative (r71)
+   * - memories
+     - 16 ``fakeram7_256x32``
+     - 16 ``fakeram7_128x64``, each behind its own clock gate
+   * - macro cells in the GDS
+     - an empty cell ``fakeram7_256x32``, since the kit has no layout of it
+     - an empty cell ``fakeram7_128x64``, likewise
+   * - M8 obstructions in the abstract (straps over the SRAMs and the via stacks' pads)
+     - 400 shapes, 7,392 um2
+     - 261 shapes, 8,340 um2, the straps over the SRAMs following the new macros
+   * - core_clk scan chains 0 to 7
+     - 1,664 to 1,670 flops
+     - 1,804 to 1,811 flops (the pairing registers and held words), so a shift is 141 cycles longer
+   * - chains 8 to 12 (hclk and the lanes)
+     - 660 and 588
+     - 660 and 588
+   * - SRAM accesses and macro clock edges a written sample, workload run
+     - 1.98 and 8.30
+     - 0.99 and 0.99
+
+The lane figures of r71's final layout, as the lane report gives them: insertion at most 146.7 ps at SS and
+89.6 ps at FF, and clock minus data on every capture flop from -42.3 to +4.3 ps at SS and from -25.8 to -0.5 ps
+at FF, inside the +/-120 ps window. Test patterns need the derivative's netlist, since its chains differ.

@@ -7,6 +7,40 @@ it decided something, a record in runs/.
 
 Each release is named by its commit, because a clone carries no tags. The tag is given beside it.
 
+Release 1.5 (in progress)
+-------------------------
+
+Release 1.5 adds the derivative ``cnc_ram128x64``, the 1.00 GHz part as release 1.4 ships it with its sixteen
+history SRAMs taken from the kit's 128x64 macro, two samples a word, and each macro's clock gated in its SRAM
+wrapper (specification and floorplan notes, Derivative with 128x64 SRAMs). It is a drop-in: release 1.4's
+ports, pins, pin order, outline and M9 straps, and the same value at every output port in every functional
+cycle of the bench. It also closes two items that release 1.4 left open: the bus-error runs now stand in that
+configuration's design list, so they count for mutants at the release bars, and the bench tests the four
+gaps that 1.4 listed. CI runs the bus-error bench and the derivative.
+
+Not yet released. The plans were reviewed (design review, Derivative with 128x64 SRAMs, commit 10c9db9) before
+the first derivative RTL commit (dc352aa), and the derivative's layout r71 passes every sign-off check but
+record, and every own check (run record Derivative with 128x64 SRAMs). r72 records its figures.
+
+Open
+~~~~
+
+- No ``make signoff SIGNOFF_FLAGS=--release`` of the five configurations has run yet. It has to show the final
+  DEFs of cnc, cnc_bypass and cnc_bus_error equal to r67's and the grade's to r58's. A scratch rebuild of all
+  four from the flow with the SRAM macro as a setting (before the review's commit, so not a run of this job)
+  gave DEFs equal to r67's and r58's by SHA-256.
+- r68, a scratch layout of the draft RTL, ran before the review's commit, which the job asked every run to
+  follow.
+- One mutant of the derivative's history survives (the held word's overwrite term with ``word_write``
+  inverted); no run can see it, since a held word is overwritten only 512 samples after its fetch, beyond the
+  read window (run record Derivative with 128x64 SRAMs).
+- The frozen check takes ports, pins, pin order and outline from release 1.4's DEF; the M9 straps are compared
+  by an own check (``make DERIVATIVE=ram128x64 strap-check``), since the check's layer comparison would take in
+  the vias under them, which follow the macros.
+- The latency case that the trace comparison is seen to fail on delays the residuals in a wrapper around an
+  unchanged ``cnc``, not inside the history.
+- The derivative's SRAM views are typical only, as the 256x32's are.
+
 Release 1.4
 -----------
 

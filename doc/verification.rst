@@ -538,7 +538,8 @@ many clock edges, 0.992 of each a written sample, and each macro sees 1,654 to 1
 
 ``make DERIVATIVE=ram128x64 sram-activity`` runs both trees and judges the derivative's against its goals, and
 ``make DERIVATIVE=ram128x64 compare`` runs the comparison. At commit d75f2bc the derivative's traces equal the
-bus-error configuration's on all 19 runs, 6,946 to 102,209 lines a run.
+bus-error configuration's on all 19 runs, 6,946 to 102,209 lines a run, and at commit 89eb255, with the
+bus-error runs' new tests and lists, on all 20 runs, 8,654 to 102,209 lines a run.
 
 What they leave out
 ~~~~~~~~~~~~~~~~~~~

@@ -123,7 +123,8 @@ lock, design, bench, coverage and mutant checks on the patched sources (``make E
 20 bench runs, lines 97.8% and branches 96.8% by the design's own bench, mutants 2 of 2 items. Not checked by the
 bench: a refused transfer that first sees ``hready`` low, an ERROR cut short by a reset, a refused write while a
 configuration transfer is in flight, SEQ bursts into unmapped words, and the core's configuration other than
-through BUSY and the residuals. The patched design answers a refused transfer in the first cycle after hresetn
+through BUSY and the residuals. (For release 1.5 the first four got tests at commit ace5428, with the RTL
+unchanged: the verification notes, Release 1.4: ERROR for stray bus accesses.) The patched design answers a refused transfer in the first cycle after hresetn
 at once, where a mapped one waits two cycles, as the wrong-size case always did. The interface description does
 not say which is right, and the bench requires the refused one to be answered as a wrong size is.
 

@@ -505,6 +505,54 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 0
      - 0 (sign-off drc)
      - 10,883 / 10,899 (sign-off)
+   * - r68
+     - b2d6673, draft RTL (scratch)
+     - trial layout of the derivative before its review's commit: DRT-0073 on the flipped macros' 1,104 pins,
+       181.8 ps of SRAM clock slew; routed once both were fixed
+     - +7.2
+     - 0
+     - +8.3 (FF)
+     -
+     - 0
+     -
+   * - r69
+     - dc352aa
+     - derivative synthesis: 59,730 cells, 17,557 registers; the goals
+     - -9 (estimate)
+     -
+     -
+     -
+     -
+     - 15,157 (synthesis)
+   * - r70
+     - d5891e7
+     - derivative from nothing: 28 sign-off checks pass; frozen (33 residual pins moved, unreadable start) and
+       record fail
+     - +13.7 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     - 11,619 (sign-off)
+   * - r71
+     - 7219516
+     - derivative with release 1.4's pins: 29 sign-off checks pass, record fails (no row yet); every own check
+       passes
+     - +27.2 (sign-off)
+     - 0
+     - +6.9 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     - 11,608 (sign-off)
+   * - r72
+     - ace5428
+     - sign-off with ``--record`` on r71's layout with the new bench lists
+     - see its record
+     -
+     -
+     -
+     -
+     -
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -643,3 +691,10 @@ script passed on the four layouts, the hand-off of the bus-error change with its
 comparison with r58 included. Its 1.00 GHz final DEFs equal r66's, and the grade's equals r58's by SHA-256. Its
 --record renewed runs/signoff.csv for the three 1.00 GHz configurations and left the grade's rows as they were.
 The excerpt is r67_signoff.txt.
+
+r68 to r72 build the derivative with 128x64 SRAMs (run record Derivative with 128x64 SRAMs). r68 was a scratch
+layout of the draft RTL that ran before the review's commit (10c9db9), which the job asked every run to follow;
+of its figures only its first placement's 952 spares entered a goal (placed instances).
+ r69 to r72 ran from commits that have the review's commit as
+an ancestor.
+
