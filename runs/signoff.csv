@@ -55,3 +55,17 @@ cnc_bypass,setup_slack_ns,0.019807
 cnc_bypass,synth_cells,57044
 cnc_bypass,timed_endpoints,67060
 cnc_bypass,wire_length_um,432718
+cnc_ram128x64,bench_residual_msps,245.82
+cnc_ram128x64,cell_area_um2,11608.4
+cnc_ram128x64,core_area_um2,32702.1
+cnc_ram128x64,die_area_um2,33510.2
+cnc_ram128x64,excepted_endpoints,2798
+cnc_ram128x64,exceptions,7
+cnc_ram128x64,hold_slack_ns,0.006887
+cnc_ram128x64,max_delays_ns,3.8
+cnc_ram128x64,period_ns,1
+cnc_ram128x64,power_mw,55.4159
+cnc_ram128x64,setup_slack_ns,0.027249
+cnc_ram128x64,synth_cells,59714
+cnc_ram128x64,timed_endpoints,72670
+cnc_ram128x64,wire_length_um,484147
