@@ -125,7 +125,7 @@ endef
 .PHONY: synth floorplan pins pdn scan place cts route eco finish check-floor check-final check-slvt grade-unchanged \
         check-core-clock check-lanes checks spef clock-tables ir-estimate handoff signoff picture clean \
         equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci eco-sources eco-sources-locked \
-        bench-bypass release-synth release-finish equivalence-incremental breakdown signoff-config sram-hold sram-activity compare strap-check
+        bench-bypass release-synth release-finish equivalence-incremental breakdown signoff-config sram-hold sram-activity compare strap-check lef-pins
 
 # Patched sources of an ECO, made from rtl/, tb/ and the patch on every call; a copy that is already the
 # same is left in place, so that a run reading it is not disturbed. A grade's testbench also takes the
@@ -306,6 +306,12 @@ grade-unchanged: $(if $(GRADE),finish)
 # The M9 supply straps, the abstract's supply pins, as the 1.00 GHz base has them (the derivative's drop-in)
 strap-check: finish
 	python3 scripts/strap_check.py $(BUILD)/layout/8_final.def $(LAYOUT_DIR)/8_final.def --layer M9
+
+# The derivative's abstract against the 1.00 GHz base's: every pin the same. Both hand-offs must have run
+# (the signoff target runs this once all its configurations are done).
+lef-pins:
+	@test -n "$(DERIVATIVE)" || { echo "lef-pins: only with DERIVATIVE=<name>"; exit 1; }
+	python3 scripts/lef_pins.py $(BUILD)/handoff/cnc.lef $(HANDOFF_DIR)/cnc.lef
 
 # SRAM-input hold cells of the final netlist per SRAM input. The derivative's bound is its goal (release
 # 1.2's 882 on 672 inputs); the 256x32 builds are measured against the same bound.
@@ -528,6 +534,8 @@ signoff: clean
 		( $(MAKE) $(build) SIGNOFF_JOBS=$(SIGNOFF_PARALLEL_JOBS) signoff-config > $(SIGNOFF_LOGS)/$(subst =,_,$(build)).log 2>&1 \
 		  || touch $(SIGNOFF_LOGS)/failed ) & ) \
 	wait; \
+	$(foreach derivative,$(DERIVATIVES),$(MAKE) DERIVATIVE=$(derivative) lef-pins >> $(SIGNOFF_LOGS)/lef_pins.log 2>&1 \
+		|| touch $(SIGNOFF_LOGS)/failed; ) \
 	for log in $(SIGNOFF_LOGS)/*.log; do echo "== $$log"; grep -E '^SIGNOFF|failed|Error' $$log | tail -n 5; done; \
 	test $$status -eq 0 && test ! -e $(SIGNOFF_LOGS)/failed
 
