@@ -367,9 +367,9 @@ xcheck: $(if $(PATCHED),eco-sources)
 early: place
 	$(SIGNOFF_CMD) run -j $(BENCH_JOBS) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_place.def --out $(CHECK_DIR)/signoff_early
 
-# Cores of each bench run and early sign-off, pinned so that runs repeat, and so that CI's five benches side by
+# Cores of each bench run and early sign-off, pinned so that runs repeat, and so that CI's three benches side by
 # side fit the machine
-BENCH_JOBS ?= 3
+BENCH_JOBS ?= 4
 # Sign-off's lock, design, bench, coverage and mutant checks; misses listed in signoff/pending leave it open, not failed
 bench: $(if $(PATCHED),eco-sources)
 	$(SIGNOFF_CMD) run -j $(BENCH_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/signoff_bench
@@ -383,24 +383,22 @@ coefficients:
 	python3 scripts/decimator_coefficients.py --check
 
 # Continuous integration: every part runs, and the target fails if any did. Each chain runs its parts in
-# order, and the chains run side by side: each sign-off bench (the 1.00 GHz part's after the decimator check,
-# the bypass ECO's, the grade's, the bus-error configuration's and the derivative's) in a chain of its own, and
-# the placed parts of the 1.00 GHz part, the grade and the derivative in one chain each. No two chains write
-# the same folder under the build folder. A part named VARIABLE=value:target runs the target of that build.
-# Each part's output goes to its own log, printed when all are done.
+# order, and the chains run side by side: the three sign-off benches that CI keeps (the 1.00 GHz part's after
+# the decimator check, the bus-error configuration's and the derivative's) in a chain each, and the placed parts
+# of the 1.00 GHz part, the grade and the derivative in one chain each. The bypass ECO's bench and the grade's
+# bench and early sign-off are left to make signoff, since with them CI took 25 minutes. No two chains write the
+# same folder under the build folder. A part named VARIABLE=value:target runs the target of that build. Each
+# part's output goes to its own log, printed when all are done.
 GRADES         := 1100mhz
 DERIVATIVES    := ram128x64
 CI_PLACED_JOBS := place check-floor equivalence early
 CI_BENCH       := coefficients bench
-CI_BENCH_BYPASS := bench-bypass
 CI_LAYOUT      := $(CI_PLACED_JOBS) xcheck scan-sim
-CI_GRADE       := $(foreach grade,$(GRADES),$(addprefix GRADE=$(grade):,$(CI_PLACED_JOBS)))
-CI_GRADE_BENCH := $(foreach grade,$(GRADES),GRADE=$(grade):bench)
+CI_GRADE       := $(foreach grade,$(GRADES),$(addprefix GRADE=$(grade):,place check-floor equivalence))
 CI_BUS_ERROR   := ECO=bus_error:bench
 CI_DERIVATIVE  := $(foreach derivative,$(DERIVATIVES),$(addprefix DERIVATIVE=$(derivative):,$(CI_PLACED_JOBS)))
 CI_DERIVATIVE_BENCH := $(foreach derivative,$(DERIVATIVES),DERIVATIVE=$(derivative):bench)
-CI_CHAINS      := CI_BENCH CI_BENCH_BYPASS CI_GRADE_BENCH CI_BUS_ERROR CI_DERIVATIVE_BENCH CI_LAYOUT CI_GRADE \
-                  CI_DERIVATIVE
+CI_CHAINS      := CI_BENCH CI_BUS_ERROR CI_DERIVATIVE_BENCH CI_LAYOUT CI_GRADE CI_DERIVATIVE
 CI_LOGS        := $(BUILD)/ci
 
 ci:
