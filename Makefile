@@ -368,8 +368,9 @@ early: place
 	$(SIGNOFF_CMD) run -j $(BENCH_JOBS) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_place.def --out $(CHECK_DIR)/signoff_early
 
 # Cores of each bench run and early sign-off, pinned so that runs repeat, and so that CI's three benches side by
-# side fit the machine
-BENCH_JOBS ?= 4
+# side fit the machine: the bus-error configuration's and the derivative's, with eight extra runs each, take
+# six, the others three.
+BENCH_JOBS ?= $(if $(or $(ECO),$(DERIVATIVE)),6,3)
 # Sign-off's lock, design, bench, coverage and mutant checks; misses listed in signoff/pending leave it open, not failed
 bench: $(if $(PATCHED),eco-sources)
 	$(SIGNOFF_CMD) run -j $(BENCH_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/signoff_bench

@@ -6,36 +6,40 @@ SRAMs. Noise and four DDR receive lanes are decimated to 61.44 Msps, and an adap
 leak is subtracted from each receive stream. The block is one flat ASAP7 macro with an AHB-Lite slave, a scan shift
 mode and hand-off views, in two grades with one outline and pin order: 1.00 GHz (cnc, its cancellation bypass ECO
 cnc_bypass, and cnc_bus_error, the ERROR response for unmapped and read-only bus accesses made in metal only on
-release 1.4's spare cells) and 1.10 GHz (cnc_1100mhz). Design documents are in doc/, run records in runs/.
+release 1.4's spare cells) and 1.10 GHz (cnc_1100mhz). cnc_ram128x64 is a drop-in derivative of the 1.00 GHz part
+with 128x64 history SRAMs, two samples a word, whose macro clocks are gated. Design documents are in doc/, run
+records in runs/.
 
 ![1.00 GHz base of release 1.4 with its 45 spare clusters marked (r66)](runs/layout.png)
 
-The [bus-error change](runs/layout_eco_bus_error.png) marks its 11 spares (the release history, section Release 1.4).
+The [bus-error change](runs/layout_eco_bus_error.png) marks its 11 spares (the release history, section Release 1.4),
+and [the derivative](runs/layout_ram128x64.png) (r71) its 50 spare clusters.
 
 ## Targets and results
 
 The 1.00 GHz figures are from r67, `make signoff SIGNOFF_FLAGS=--record` at commit 3d918ae. The grade's final DEF
 equals r58's, so its figures hold (r49 and r50 at e8a7b1d, r53 at 5913010, r58 at 6214c8d). cnc_ram128x64 is the
-derivative with 128x64 SRAMs (the specification, section Derivative with 128x64 SRAMs).
+derivative with 128x64 SRAMs (the specification, section Derivative with 128x64 SRAMs): its layout figures are
+r71's (commit 7219516), its bench figures r72's (commit ace5428, r71's layout with the new bench lists).
 
 | target | bound | cnc, 1.000 ns | cnc_bypass | cnc_bus_error | cnc_1100mhz, 0.909 ns | cnc_ram128x64 |
 |---|---|---|---|---|---|---|
-| setup at SS, func, 5% OCV / hold at FF | slack >= 0 / at least +6.2 ps (goal) | +19.8 / +7.3 ps (r67) | +19.8 / +7.3 ps (r67) | +19.8 / +7.3 ps (r67) | +17.0 / +8.1 ps (r53) | to come |
-| core_clk skew, then insertion, at SS / FF | at most 80 ps, 350 ps | 53.5 / 39.5 ps, 277.5 / 163.2 ps (r67) | 53.5 / 39.6 ps, 277.5 / 163.3 ps (r67) | 53.5 / 39.6 ps, 277.5 / 163.3 ps (r67) | 51.1 / 31.4 ps, 267.3 / 155.8 ps (r49) | to come |
-| transmit and residual port registers from the mean, SS and FF | within 40 ps | -10.2 to +24.2 ps (r67) | -10.2 to +24.3 ps (r67) | -10.2 to +24.3 ps (r67) | -11.3 to +14.5 ps (r49) | to come |
-| lane clock minus data, every bit, SS and FF | within +/-120 ps | -42.9 to +0.5 ps (r67) | -42.9 to +0.5 ps (r67) | -42.9 to +0.5 ps (r67) | -44.2 to -0.3 ps (r49) | to come |
-| lane insertion, worst lane at SS | under 350 ps | 140.6 ps (r67) | 140.6 ps (r67) | 140.6 ps (r67) | 146.2 ps (r49) | to come |
-| SLVT share | under 25%, at most 8.2% at 1.00 GHz | 5.52% (r67) | 5.50% (r67) | 5.50% (r67) | 9.06% (r58) | to come |
-| spare cells, share of the cell area, spares used | at most 1%, every cell within 30 um | 765, 0.80%, 28.0 um (r67) | 0 used (r67) | 11 used (r67) | none | to come |
-| ECO cells added / moved / nets routed again | bypass 200 / 0 / 400; bus error 0 / 0 / 27, none removed or resized | | 140 / 0 / 307 (r67) | 0 / 0 / 26, 0 removed, 0 resized (r67) | | to come |
-| power at TT with the workload | at most 92.2 mW (1.00 GHz) and 100.9 mW (grade) | 91.87 mW (r67) | 91.89 mW (r67) | 91.89 mW (r67) | 98.5 mW (r53) | to come |
-| static drop, worst rail | under 3% | 0.98% (r67) | 0.98% (r67) | 0.98% (r67) | 1.69%, VSS (r53) | to come |
-| die area, with ports, pins, pin order and outline frozen | at most 33,510.3 um2, frozen items unchanged | 33,510.2 um2 (r67) | unchanged (r67) | unchanged, base layers and V7 to M9 too (r67) | unchanged (r58) | to come |
-| residual rate | at least 245.0 Msps | 245.82 Msps (r67) | 245.82 Msps (r67) | 245.82 Msps (r67) | 245.82 Msps (r50) | to come |
-| synthesized cells / placed instances, spares included | at most 100,000 / 63,600 (cnc), 63,800 (ECOs), 68,400 (grade) | 56,682 / 63,029 (r67) | 57,044, incremental / 63,169 (r67) | 57,019, incremental / 63,169 (r67) | 56,078 (r50) / 62,629 (r58) | to come |
-| coverage of lines / branches, mutants of the draw / control | 90%, 85% / 70% | 98.1% / 97.1%, 90% / 85% (r67) | 98.1% / 97.1%, 90% / 85% (r67) | 98.1% / 97.1%, 90% / 85% (r67) | 97.8% / 96.8% (r53), 90.0% / 85.0% (r58) | to come |
-| sign-off | SIGNOFF PASS | 28 checks (r67) | 29 checks (r67) | 29 checks (r67) | 29 checks (r67); 30 with the release bars (r58) | to come |
-| own scripts (floorplan, scan and spares, SLVT, skew and insertion, lanes, port registers, equivalence, scan shift, four-state) and hand-off views, written and read back | pass | pass (r67) | pass, with the incremental netlist's proof (r67) | pass, with the incremental netlist's proof and the changed masks (r67) | pass, and its DEF equal to r58's (r67) | to come |
+| setup at SS, func, 5% OCV / hold at FF | slack >= 0 / at least +6.2 ps (goal) | +19.8 / +7.3 ps (r67) | +19.8 / +7.3 ps (r67) | +19.8 / +7.3 ps (r67) | +17.0 / +8.1 ps (r53) | +27.2 / +6.9 ps (r71) |
+| core_clk skew, then insertion, at SS / FF | at most 80 ps, 350 ps | 53.5 / 39.5 ps, 277.5 / 163.2 ps (r67) | 53.5 / 39.6 ps, 277.5 / 163.3 ps (r67) | 53.5 / 39.6 ps, 277.5 / 163.3 ps (r67) | 51.1 / 31.4 ps, 267.3 / 155.8 ps (r49) | 55.9 / 42.5 ps, 263.8 / 156.1 ps (r71) |
+| transmit and residual port registers from the mean, SS and FF | within 40 ps | -10.2 to +24.2 ps (r67) | -10.2 to +24.3 ps (r67) | -10.2 to +24.3 ps (r67) | -11.3 to +14.5 ps (r49) | -10.3 to +22.5 ps (r71) |
+| lane clock minus data, every bit, SS and FF | within +/-120 ps | -42.9 to +0.5 ps (r67) | -42.9 to +0.5 ps (r67) | -42.9 to +0.5 ps (r67) | -44.2 to -0.3 ps (r49) | -42.3 to +4.3 ps (r71) |
+| lane insertion, worst lane at SS | under 350 ps | 140.6 ps (r67) | 140.6 ps (r67) | 140.6 ps (r67) | 146.2 ps (r49) | 146.7 ps (r71) |
+| SLVT share | under 25%, at most 8.2% at 1.00 GHz | 5.52% (r67) | 5.50% (r67) | 5.50% (r67) | 9.06% (r58) | 5.38% (r71) |
+| spare cells, share of the cell area, spares used | at most 1%, every cell within 30 um | 765, 0.80%, 28.0 um (r67) | 0 used (r67) | 11 used (r67) | none | 850 in 50 clusters, 27.7 um (r71) |
+| ECO cells added / moved / nets routed again | bypass 200 / 0 / 400; bus error 0 / 0 / 27, none removed or resized | | 140 / 0 / 307 (r67) | 0 / 0 / 26, 0 removed, 0 resized (r67) | |  |
+| power at TT with the workload | at most 92.2 mW (1.00 GHz) and 100.9 mW (grade) | 91.87 mW (r67) | 91.89 mW (r67) | 91.89 mW (r67) | 98.5 mW (r53) | 55.42 mW, goal 57.0 (r71) |
+| static drop, worst rail | under 3% | 0.98% (r67) | 0.98% (r67) | 0.98% (r67) | 1.69%, VSS (r53) | 1.08% (r71) |
+| die area, with ports, pins, pin order and outline frozen | at most 33,510.3 um2, frozen items unchanged | 33,510.2 um2 (r67) | unchanged (r67) | unchanged, base layers and V7 to M9 too (r67) | unchanged (r58) | 33,510.2 um2, ports, pins, pin order and outline as release 1.4, M9 wires unchanged (r71) |
+| residual rate | at least 245.0 Msps | 245.82 Msps (r67) | 245.82 Msps (r67) | 245.82 Msps (r67) | 245.82 Msps (r50) | 245.82 Msps (r71) |
+| synthesized cells / placed instances, spares included | at most 100,000 / 63,600 (cnc), 63,800 (ECOs), 68,400 (grade) | 56,682 / 63,029 (r67) | 57,044, incremental / 63,169 (r67) | 57,019, incremental / 63,169 (r67) | 56,078 (r50) / 62,629 (r58) | 59,730 / 67,327, goal 67,800 (r69, r71) |
+| coverage of lines / branches, mutants of the draw / control | 90%, 85% / 70% | 98.1% / 97.1%, 90% / 85% (r67) | 98.1% / 97.1%, 90% / 85% (r67) | 98.1% / 97.1%, 90% / 85% (r67) | 97.8% / 96.8% (r53), 90.0% / 85.0% (r58) | 98.2% / 97.2%, 90% / 85% (r72) |
+| sign-off | SIGNOFF PASS | 28 checks (r67) | 29 checks (r67) | 29 checks (r67) | 29 checks (r67); 30 with the release bars (r58) | 29 checks (r72, with --record on r71's layout) |
+| own scripts (floorplan, scan and spares, SLVT, skew and insertion, lanes, port registers, equivalence, scan shift, four-state) and hand-off views, written and read back | pass | pass (r67) | pass, with the incremental netlist's proof (r67) | pass, with the incremental netlist's proof and the changed masks (r67) | pass, and its DEF equal to r58's (r67) | pass, with the traces equal to cnc_bus_error's on 20 runs, 0.99 SRAM accesses and edges a sample (1.98 and 8.30 in 1.4), 0.86 SRAM-input hold cells an input (r71, 89eb255) |
 
 ## Releases
 
@@ -49,6 +53,7 @@ Each release is named by its commit, because a clone carries no tags. The tag is
 | 1.3, 1.10 GHz speed grade beside 1.2 | 41b07ff | v1.3 | r54 (cnc and cnc_bypass at 5361b57) and r56 (the grade at 55ece39) |
 | 1.3.1, the grade's seed-2 lanes run in its design file, CI in three chains | b473046 | v1.3.1 | r58 (all three at 6214c8d) |
 | 1.4, spare cells in the 1.00 GHz base and the bus-error change in metal only | 4c1683e | v1.4 | r67 (all four at 3d918ae, with --record, not the release bars) |
+| 1.5, the derivative with 128x64 SRAMs (in progress) | not released | | r71 and r72 for the derivative; no release run yet |
 
 ## Open items
 
@@ -56,11 +61,15 @@ signoff/pending is empty. These items fail no check, and the release history giv
 
 | open item | release history |
 |---|---|
-| r67 signed off with --record, not with the release bars, which no run of 1.4 has met yet. At the release bars the extra runs do not count, so the bus-error runs would not judge the change's mutants there. | Release 1.4, Open items |
+| No run has met the release bars since 1.3.1: r67 signed off with --record, and the five-configuration `make signoff SIGNOFF_FLAGS=--release` of 1.5 has not run. The bus-error runs now stand in that configuration's design list (bus_error_all), so they count for mutants there. | Release 1.5 (in progress), Open |
+| r68, a scratch layout of the derivative's draft RTL, ran before the review's commit, which every run of the job was to follow. | Release 1.5 (in progress), Open |
+| One mutant of the derivative's history survives (word_write inverted in the held word's overwrite term); no run can see it, since a held word is overwritten only beyond the read window. | Release 1.5 (in progress), Open |
+| The derivative's frozen check covers ports, pins, pin order and outline; its M9 straps are compared wire by wire by an own check (strap-check), since the check's layer comparison takes in the vias under them. | Release 1.5 (in progress), Open |
+| The trace comparison is seen to fail on residuals delayed by one cycle in a wrapper, not on a change inside the history. | Release 1.5 (in progress), Open |
 | CI does not run the bus-error configuration's bench (about 13 minutes with its mutants). `make ECO=bus_error bench` does. | Release 1.4, Open items |
 | The bus-error patch is mapped on the spare types by hand (the stage's table in eco/bus_error.tcl) and trusted through the equivalence of the final netlist with the patched RTL. No tool computes the patch. | Release 1.4, Open items |
 | The change's incremental netlist takes the cones of all 156 of the slave's registers by name (scripts/graft_cones.py --take), since the change adds no register for its rule to find. | Release 1.4, Open items |
-| The bench sends no refused transfer that first sees hready low, no ERROR cut by a reset, no refused write during a configuration transfer and no SEQ burst into unmapped words. A refused transfer in the first cycle after hresetn is answered at once, like a wrong size, where a mapped one waits two cycles. | Release 1.4, Open items |
+| A refused transfer in the first cycle after hresetn is answered at once, like a wrong size, where a mapped one waits two cycles. (The four other bench gaps of 1.4 are tested from commit ace5428.) | Release 1.4, Open items |
 | The spare cover is built over the cells at placement. Empty row sites lie up to 31.7 um from a spare type (review finding S7), so a cell that a later change puts there could miss it. The floorplan check judges every layout. | Release 1.4, Open items |
 | The number of spares that the ECOs use (11) is a literal in the Makefile, as is the bypass ECO's chain count. | Release 1.4, Open items |
 | The grade signs off with its own patched testbench. The released tb/ fails four runs at 0.909 ns (offsets, core_reset, all_resets seed 7, convergence, r51), and no target runs it there. | Release 1.3: 1.10 GHz speed grade, Open items |
@@ -96,18 +105,24 @@ gives their versions and the step each one runs, as well as OpenROAD, KLayout, V
 | command | what it does |
 |---|---|
 | `make route`, `make finish`, `make handoff` | RTL to a routed database under build/, then the ECO stage, fill, supplies, the final database and the merged GDS, then the hand-off views in build/handoff/, each read back before the target ends |
-| `make signoff` | every part from a clean checkout to GDS and hand-off views, then the whole sign-off and the own checks of all four configurations |
+| `make signoff` | every part from a clean checkout: the 1.00 GHz base, then the other four layouts side by side, then the sign-off and own checks of all five configurations side by side, each logged in build/signoff_logs (`signoff-config` does one configuration) |
 | `make picture`, `make breakdown` | the layout picture of the final DEF, and the layout's added cells by cause and the power by group |
-| `ECO=bypass`, `ECO=bus_error` or `GRADE=1100mhz` added to any target above | release 1.1's ECO on the released layout (build/eco), release 1.4's bus-error change in metal only on the bypass ECO's final database (build/eco_bus_error, whose hand-off adds the list of changed masks), or the 1.10 GHz grade from synthesis on, after the 1.00 GHz layout whose outline it keeps (build/grade_1100mhz) |
+| `ECO=bypass`, `ECO=bus_error`, `GRADE=1100mhz` or `DERIVATIVE=ram128x64` added to any target above | release 1.1's ECO on the released layout (build/eco), release 1.4's bus-error change in metal only on the bypass ECO's final database (build/eco_bus_error, whose hand-off adds the list of changed masks), the 1.10 GHz grade from synthesis on, after the 1.00 GHz layout whose outline it keeps (build/grade_1100mhz), or the derivative with 128x64 SRAMs likewise (build/ram128x64) |
+| `make DERIVATIVE=ram128x64 compare`, `sram-activity`, `strap-check`, `sram-hold`, `lef-pins` | the derivative's output ports against the bus-error configuration's over its 20 runs, SRAM accesses and clock edges a sample on the workload against its goals, its M9 straps against release 1.4's, SRAM-input hold cells an input, and its abstract's pins against the base's (both hand-offs built) |
 | `make bench-bypass`, `make ECO=bus_error bench` | sign-off's lock, design, bench, coverage and mutant checks on the sources with the bypass patch, or with both patches |
 | `make ECO=bypass equivalence-incremental`, `make GRADE=1100mhz grade-unchanged` | proves the ECO's incremental netlist equal to the patched RTL, and compares the grade's final DEF with release 1.3.1's (r58) by SHA-256 |
 
-`make ci` is the test command, and .ci/run calls it. It runs 14 parts in three chains side by side (the 1.00 GHz
-benches, the 1.00 GHz layout parts and the grade's parts). A clean clone of commit 9e2feaf with an empty HOME, alone
-on the machine, passed in 13.1 minutes against a 20-minute budget. The parts and earlier times are in the release
-history, section Release 1.3.1, Continuous integration.
+`make ci` is the test command, and .ci/run calls it. It runs 16 parts in six chains side by side: the 1.00 GHz
+bench, the bus-error configuration's bench and the derivative's bench, each with its coverage and mutants, and
+the placed parts of the 1.00 GHz part, the grade (placement, floorplan check, equivalence) and the derivative
+(placement, floorplan check, equivalence, early sign-off). CI_TIME It leaves out every layout after
+placement, the whole sign-offs, the bypass ECO's bench, the grade's bench and early sign-off, the derivative's
+comparison and activity targets and the unit tests, all of which `make signoff`, their own targets or tests/unit run.
+Earlier times are in the release history,
+section Release 1.3.1, Continuous integration.
 
-`make signoff SIGNOFF_FLAGS=--release` is the release run (r58 took 2 hours 50 minutes). Every part runs even when
+`make signoff SIGNOFF_FLAGS=--release` is the release run (r58 took 2 hours 50 minutes for three configurations
+one after another; the five of release 1.5 run side by side and have not run yet). Every part runs even when
 an earlier one fails, and the target fails if any did. `make handoff` builds the hand-off views (GDS, abstracts,
 Liberty at SS, TT and FF, SPEF, flat SDC for both modes, netlists with and without supply pins, the lane report),
 which are not committed (the integration notes, section Views, and the run record Hand-off views: read-back).
