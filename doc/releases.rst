@@ -20,7 +20,23 @@ gaps that 1.4 listed. CI runs the bus-error bench and the derivative.
 
 Not yet released. The plans were reviewed (design review, Derivative with 128x64 SRAMs, commit 10c9db9) before
 the first derivative RTL commit (dc352aa), and the derivative's layout r71 passes every sign-off check but
-record, and every own check (run record Derivative with 128x64 SRAMs). r72 records its figures.
+record, and every own check (run record Derivative with 128x64 SRAMs). r72, the sign-off with ``--record`` on
+r71's layout at commit ace5428, gave SIGNOFF PASS with 29 checks and wrote the derivative's rows of
+runs/signoff.csv.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+CI gains the bus-error configuration's bench and the derivative's placement (with its floorplan check,
+equivalence and early sign-off) and bench, 20 parts in all. From a clean clone of commit c38f89c with an empty
+HOME, alone on the machine, six chains with the benches at four cores passed all 20 parts in 23.4 minutes, over
+the 20-minute budget, with the 1.00 GHz bench and the bypass bench one after the other in the longest chain.
+Eight chains with every bench at three cores passed in 25.1 minutes (commit f9edf82), since the machine's cores
+were the limit. CI then left the bypass ECO's bench and the grade's bench and early sign-off to ``make signoff``:
+six chains of 17 parts, every bench at four cores, passed in 22.5 minutes (commit 8dd94dd), with the bus-error
+and derivative benches running alone for their last 11 minutes. With those two benches at six
+cores and the others at three, a clean clone of commit 767f415 with an empty HOME, alone on the machine, passed
+all 17 parts in 15.2 minutes.
 
 Open
 ~~~~

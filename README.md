@@ -66,7 +66,7 @@ signoff/pending is empty. These items fail no check, and the release history giv
 | One mutant of the derivative's history survives (word_write inverted in the held word's overwrite term); no run can see it, since a held word is overwritten only beyond the read window. | Release 1.5 (in progress), Open |
 | The derivative's frozen check covers ports, pins, pin order and outline; its M9 straps are compared wire by wire by an own check (strap-check), since the check's layer comparison takes in the vias under them. | Release 1.5 (in progress), Open |
 | The trace comparison is seen to fail on residuals delayed by one cycle in a wrapper, not on a change inside the history. | Release 1.5 (in progress), Open |
-| CI does not run the bus-error configuration's bench (about 13 minutes with its mutants). `make ECO=bus_error bench` does. | Release 1.4, Open items |
+| From 1.5 CI runs the bus-error and derivative benches and leaves out the bypass ECO's bench and the grade's bench and early sign-off, which `make signoff` runs. It passed in 15.2 minutes (767f415). | Release 1.5 (in progress), Continuous integration |
 | The bus-error patch is mapped on the spare types by hand (the stage's table in eco/bus_error.tcl) and trusted through the equivalence of the final netlist with the patched RTL. No tool computes the patch. | Release 1.4, Open items |
 | The change's incremental netlist takes the cones of all 156 of the slave's registers by name (scripts/graft_cones.py --take), since the change adds no register for its rule to find. | Release 1.4, Open items |
 | A refused transfer in the first cycle after hresetn is answered at once, like a wrong size, where a mapped one waits two cycles. (The four other bench gaps of 1.4 are tested from commit ace5428.) | Release 1.4, Open items |
@@ -112,14 +112,15 @@ gives their versions and the step each one runs, as well as OpenROAD, KLayout, V
 | `make bench-bypass`, `make ECO=bus_error bench` | sign-off's lock, design, bench, coverage and mutant checks on the sources with the bypass patch, or with both patches |
 | `make ECO=bypass equivalence-incremental`, `make GRADE=1100mhz grade-unchanged` | proves the ECO's incremental netlist equal to the patched RTL, and compares the grade's final DEF with release 1.3.1's (r58) by SHA-256 |
 
-`make ci` is the test command, and .ci/run calls it. It runs 16 parts in six chains side by side: the 1.00 GHz
+`make ci` is the test command, and .ci/run calls it. It runs 17 parts in six chains side by side: the 1.00 GHz
 bench, the bus-error configuration's bench and the derivative's bench, each with its coverage and mutants, and
 the placed parts of the 1.00 GHz part, the grade (placement, floorplan check, equivalence) and the derivative
-(placement, floorplan check, equivalence, early sign-off). CI_TIME It leaves out every layout after
+(placement, floorplan check, equivalence, early sign-off). A clean clone of commit 767f415 with an empty HOME, alone on the machine, passed all 17 in 15.2
+minutes against a 20-minute budget. It leaves out every layout after
 placement, the whole sign-offs, the bypass ECO's bench, the grade's bench and early sign-off, the derivative's
 comparison and activity targets and the unit tests, all of which `make signoff`, their own targets or tests/unit run.
-Earlier times are in the release history,
-section Release 1.3.1, Continuous integration.
+Earlier times are in the release history, section Release 1.5 (in progress),
+Continuous integration.
 
 `make signoff SIGNOFF_FLAGS=--release` is the release run (r58 took 2 hours 50 minutes for three configurations
 one after another; the five of release 1.5 run side by side and have not run yet). Every part runs even when
