@@ -114,7 +114,9 @@ r71 built the derivative from nothing at commit 7219516 with the pins fixed. Its
 frozen one included (ports, pins, pin order and outline against release 1.4), and failed only record. r72 is the
 sign-off with ``--record`` at commit ace5428, on r71's layout copied into a fresh checkout (every layout stage up
 to date, since only the bench lists and the testbench had changed), with the bus-error configuration's new bench
-lists. Its figures are in runs/signoff.csv.
+lists. It gave SIGNOFF PASS with 29 checks (record not applicable on a recording run), the same layout figures
+as r71 and the same coverage and mutant figures, and wrote the derivative's rows of runs/signoff.csv. Its
+excerpt is r72_signoff.txt.
 
 .. list-table::
    :header-rows: 1

@@ -546,13 +546,13 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      - 11,608 (sign-off)
    * - r72
      - ace5428
-     - sign-off with ``--record`` on r71's layout with the new bench lists
-     - see its record
+     - sign-off with ``--record`` on r71's layout with the new bench lists: SIGNOFF PASS (29 checks)
+     - +27.2 (sign-off)
+     - 0
+     - +6.9 (sign-off, FF)
      -
-     -
-     -
-     -
-     -
+     - 0 (sign-off drc)
+     - 11,608 (sign-off)
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
