@@ -57,7 +57,7 @@ Open
   unchanged ``cnc``, not inside the history.
 - The derivative's SRAM views are typical only, as the 256x32's are.
 - The README is 131 lines, against about 100 asked: the targets table with five columns and one line for each
-  of the 36 open items take most of it.
+  of the 33 open items take most of it.
 - The derivative's history unit test (tests/unit/hist128) runs by its own script, not in CI or ``make signoff``.
 
 Release 1.4
