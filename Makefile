@@ -327,8 +327,8 @@ SRAM_ACTIVITY_BOUNDS := $(if $(DERIVATIVE),--max-accesses 1.05 --max-edges 1.05)
 
 sram-activity: $(if $(PATCHED),eco-sources)
 	$(MAKE) ECO=bus_error DERIVATIVE= eco-sources
-	python3 tests/sram_activity/activity.py $(BUILD)/eco_bus_error/src --build $(CURDIR)/$(BUILD)/sram_activity/bus_error
-	$(if $(DERIVATIVE),python3 tests/sram_activity/activity.py $(ECO_SOURCES) --build $(CURDIR)/$(BUILD)/sram_activity/$(DERIVATIVE) \
+	python3 tests/sram_activity/activity.py $(BUILD)/eco_bus_error/src --build $(BUILD)/sram_activity/bus_error
+	$(if $(DERIVATIVE),python3 tests/sram_activity/activity.py $(ECO_SOURCES) --build $(BUILD)/sram_activity/$(DERIVATIVE) \
 		$(SRAM_ACTIVITY_BOUNDS))
 
 # The derivative's output ports against the bus-error configuration's, cycle by cycle, over the design runs and

@@ -68,6 +68,16 @@ def is_output(cell, pin):
     return pin in OUTPUT_PINS or (cell.startswith(SRAM_PREFIX) and pin.startswith("rd_out"))
 
 
+def input_loads(instances):
+    """Every net's loads, as (instance, pin) pairs, from a read netlist."""
+    loads = collections.defaultdict(list)
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if net and not is_output(cell, pin):
+                loads[net].append((name, pin))
+    return loads
+
+
 def cause_of(name):
     for pattern, cause in PREFIX_CAUSES:
         if re.search(pattern, name):
@@ -121,11 +131,7 @@ def main():
 
     synthesized = read_netlist(arguments.synth)
     final = read_netlist(arguments.final)
-    loads = collections.defaultdict(list)
-    for name, (cell, pins) in final.items():
-        for pin, net in pins.items():
-            if net and not is_output(cell, pin):
-                loads[net].append((name, pin))
+    loads = input_loads(final)
 
     placed = {name: cell for name, (cell, _) in final.items()
               if not NOT_PLACED.match(name) and not cell.startswith(SRAM_PREFIX)}

@@ -7,10 +7,9 @@ its clock.
 """
 
 import argparse
-import collections
 import sys
 
-from layout_breakdown import SRAM_PREFIX, hold_kind, is_output, read_netlist
+from layout_breakdown import SRAM_PREFIX, hold_kind, input_loads, is_output, read_netlist
 
 
 def main():
@@ -20,16 +19,13 @@ def main():
     arguments = parser.parse_args()
 
     final = read_netlist(arguments.netlist)
-    loads = collections.defaultdict(list)
+    loads = input_loads(final)
     inputs = 0
     macros = 0
     for name, (cell, pins) in final.items():
         if cell.startswith(SRAM_PREFIX):
             macros += 1
             inputs += sum(1 for pin, net in pins.items() if net and pin != "clk" and not is_output(cell, pin))
-        for pin, net in pins.items():
-            if net and not is_output(cell, pin):
-                loads[net].append((name, pin))
     if not macros or not inputs:
         sys.exit(f"sram_hold: no SRAM inputs found in {arguments.netlist}")
 

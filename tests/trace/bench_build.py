@@ -105,7 +105,7 @@ def run(binary, plusargs, folder, extra_args=(), timeout=1800):
     start = time.monotonic()
     with open(log_path, "w") as log:
         try:
-            subprocess.run([str(binary)] + plusargs.split() + list(extra_args), stdout=log,
+            subprocess.run([str(Path(binary).resolve())] + plusargs.split() + list(extra_args), stdout=log,
                            stderr=subprocess.STDOUT, cwd=folder, timeout=timeout)
         except subprocess.TimeoutExpired:
             return "timeout", time.monotonic() - start
