@@ -214,10 +214,13 @@ The slave answers AHB-Lite with zero wait states. A transfer is taken when ``hse
 - ``hrdata`` is zero except in the data phase of a read.
 - A read in the transfer right after a write to the same register returns the value that the write leaves in the
   register (saturated, or with the written ones cleared for STATUS). The write data is forwarded into the read path.
-- In the first cycles after ``hresetn`` rises, a captured transfer waits with ``hreadyout`` low until the slave has
-  left reset, then completes (Resets in the specification).
+- In the first cycles after ``hresetn`` rises, an accepted transfer waits with ``hreadyout`` low until the slave
+  has left reset, then completes. A refused transfer gets its ERROR at once, also in these cycles (Resets in the
+  specification).
 - A transfer whose address phase is taken while ``hresetn`` is low gets OKAY with no wait state, has no effect,
   and a read returns zero.
+- The response and the effect of a transfer whose data phase ``hresetn`` cuts are free, since AHB-Lite aborts it.
+  The registers read their reset values afterwards.
 
 Resets and first transfers
 --------------------------
@@ -362,9 +365,9 @@ STATUS:
 The sticky bits are cleared by ``hresetn`` and by writing ones. Events reach STATUS through the status
 handshake, each in one hclk cycle. If an event arrives in the cycle in which a write that clears its bit
 completes, the bit stays set, and a read whose address phase is in that cycle already shows it. An event that
-arrived in an earlier cycle is cleared by the write. ALIGNED and CONFIGURED are a few tens of nanoseconds old when
-read. They return through the status handshake, while BUSY is the bus side's own, so for about 20 ns after a
-transfer lands BUSY can read 0 before CONFIGURED reads 1.
+arrived in an earlier cycle is cleared by the write. ALIGNED and CONFIGURED are at most 40 ns old when read
+(Configuration and status transfer in the specification). They return through the status handshake, while BUSY is
+the bus side's own, so for about 20 ns after a transfer lands BUSY can read 0 before CONFIGURED reads 1.
 
 Where requests meet
 -------------------
@@ -381,7 +384,9 @@ Where requests meet
    * - a write while the transfer of an earlier write to the same register is in flight
      - the transfer in flight lands unchanged, and the later value follows in the next transfer
    * - configuration transfer changes only offsets, STEP or FREEZE
-     - applied from the next set; no restart
+     - no restart; the offsets hold for antenna ``a`` of every set that arrives at an edge ``E`` with ``E + a + 4``
+       at or after the apply edge (Read index load in the specification), and STEP and FREEZE as BYPASS (Timing of
+       a change above)
    * - configuration transfer changes BYPASS (from release 1.1)
      - no restart; the first residual to show it follows from the apply edge (Timing of a change above)
    * - BYPASS written while a configuration transfer is in flight, or as one launches (from release 1.1)

@@ -148,8 +148,7 @@ Open or reported, not failing (run records Base with spare cells and ECO record:
 - The incremental netlist of the change takes the cones of all 156 of the slave's registers by name
   (scripts/graft_cones.py --take), since the change adds no register for its rule to find.
 - The bench does not send a refused transfer that first sees hready low, an ERROR cut by a reset, a refused write
-  while a configuration transfer is in flight, or SEQ bursts into unmapped words. A refused transfer in the first
-  cycle after hresetn is answered at once, like a wrong size, where a mapped one waits two cycles.
+  while a configuration transfer is in flight, or SEQ bursts into unmapped words.
 - The cover is built over the cells at placement. Empty row sites lie up to 31.7 um from a spare type (design
   review finding S7), so a cell that a later change puts there could miss it. The floorplan check judges every
   layout.

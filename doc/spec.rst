@@ -84,9 +84,10 @@ transmit samples are not counted or written, ``res_valid`` stays low, and the bu
 
 Bus reset and the first transfer
    ``hresetn`` is released synchronously to ``hclk`` by the fabric, so the slave's address-phase capture uses it
-   directly. A transfer whose address phase falls in the first cycles after ``hresetn`` rises is captured, and its
-   data phase holds ``hreadyout`` low until the slave's synchronized reset has ended. It then completes normally:
-   the write takes effect, or the read returns the register. While ``hresetn`` is low, ``hreadyout`` is high.
+   directly. A transfer that the slave accepts and whose address phase falls in the first cycles after ``hresetn``
+   rises is captured, and its data phase holds ``hreadyout`` low until the slave's synchronized reset has ended. It
+   then completes normally: the write takes effect, or the read returns the register. A refused transfer gets its
+   ERROR at once, also in these cycles. While ``hresetn`` is low, ``hreadyout`` is high.
 
 Receive lanes
 -------------
@@ -121,7 +122,9 @@ In ALIGNED, the aligner pops one sample from every lane together, as the next se
 non-empty and at least four cycles have passed since the previous set. Set numbers ``j`` count 0, 1, 2 and so on
 from the set that gained alignment. Alignment is lost, and the set is not processed, when the set's four flags
 disagree or any of its samples is torn (FRAME_MISMATCH), when any fill level reaches 12 (FIFO_OVERFLOW), and on a
-lane reset (LANE_RESET). A loss returns the aligner to DISCARD at once.
+lane reset (LANE_RESET). A loss returns the aligner to DISCARD at once. A set whose flags disagree or that holds a
+torn sample is popped and dropped. At fill level 12 nothing is popped, and the DISCARD rules take the heads as they
+stand.
 
 Each set is processed one antenna per cycle, antenna 0 first, so lane ``a`` is antenna ``a``.
 
@@ -129,7 +132,8 @@ Gaining alignment clears the decimators' partial sums and phase, the filter's no
 the power windows, and every read index's loaded flag, and drops decimated pairs that were not yet released before
 the loss. Coefficients are kept. A set that has started leaving the aligner when alignment is lost still finishes
 its four cycles. While ``configured`` is low the DISCARD rules keep running, but rule 1 pops the four flagged
-heads without starting a set.
+heads without starting a set. When ``configured`` rises at the apply edge ``A`` (interface, Timing of a change), a
+frame set that arrives at edge ``A - 2`` or later is taken as set 0.
 
 Transmit histories
 ------------------
@@ -145,11 +149,11 @@ Free counts
    reset. The first accepted sample has free index 0.
 
 History start
-   Histories are written only after a start. A start happens in the cycle in which ``configured`` rises and in the
-   cycle in which a configuration transfer changes ``cfr_delay``. Call that cycle ``t0``. The pre histories count
-   from 0 the samples accepted from cycle ``t0`` on, and the post histories the samples accepted from cycle
-   ``t0 + cfr_delay`` on, with ``cfr_delay`` as applied at ``t0``. BASE records, for each antenna, ``F_pre`` at
-   ``t0`` and ``F_post`` at ``t0 + cfr_delay``, the free indices of each history's sample 0. Because the post
+   Histories are written only after a start. A start happens at the apply edge ``A`` (interface, Timing of a
+   change) of the transfer that sets ``configured`` and of each transfer that changes ``cfr_delay``. Sample 0 of
+   each pre history is the first pre sample taken at an edge after ``A``, and sample 0 of each post history the
+   first post sample taken at an edge after ``A + cfr_delay``, with ``cfr_delay`` as applied at ``A``. BASE
+   records, for each antenna, the free indices of each history's sample 0. Because the post
    stream is the pre stream delayed by ``cfr_delay``, history index ``k`` then holds the same transmit sample in
    both histories, whatever the reset's phase. A start also clears every read index's loaded flag.
 
@@ -166,22 +170,24 @@ The margin is ``M = 16`` samples, which covers the 8-sample burst allowance and 
 are legal from 0 to 480, and the offset registers saturate to that range. The pre histories start ``cfr_delay``
 cycles earlier than the post histories, so their counts run about ``cfr_delay / 4.07`` samples ahead, and the pre
 read sits that much further behind its writes. A pre offset is therefore legal only while
-``pre_offset + ceil(cfr_delay / 4) <= 480``. Beyond that the pre reads run out of window and set OVERRUN, as the
-definition below says. With equal offsets, which pair the same transmit sample, the usual setting keeps both well
-inside.
+``pre_offset + ceil(cfr_delay / 4) <= 480``. Beyond that limit the pre reads are no longer sure to stay in window,
+and the definition below decides when they set OVERRUN. With equal offsets, which pair the same transmit sample,
+the usual setting keeps both well inside.
 
 Read index load
-   Antenna ``a`` has a read index ``R[a]`` and a loaded flag. In a set processed while the flag is clear, if
-   ``configured`` is set, ``C_post[a] >= M``, and (after an out-of-window read) the post history of ``a`` has been
-   written since, the index is loaded: ``R[a] = C_post[a] - M`` with ``C_post[a]`` as seen in that set's cycle for
-   antenna ``a``, and LOAD[a] records that count and the set number ``j``. The set is then read at ``R[a]``. In each
-   later set ``R[a]`` is one more than in the previous set, so for set ``j``,
-   ``R = LOAD_COUNT - 16 + (j - LOAD_SET)``.
+   Antenna ``a`` has a read index ``R[a]`` and a loaded flag. Antenna ``a`` of a set that arrives at edge ``E``
+   (interface, Residual latency) uses the offsets applied at or before edge ``E + a + 4`` and takes ``C_post[a]``
+   as the count of post samples taken before that edge. In a set processed while the flag is clear, if
+   ``configured`` is set, ``C_post[a] >= M``, and (after an out-of-window read) the post history of ``a`` holds a
+   sample that the read's window count did not include, the index is loaded: ``R[a] = C_post[a] - M``, and LOAD[a]
+   records that count and the set number ``j``. The set is then read at ``R[a]``. In each later set ``R[a]`` is one
+   more than in the previous set, so for set ``j``, ``R = LOAD_COUNT - 16 + (j - LOAD_SET)``.
 
 History reads
    In each set, for each loaded antenna, both histories are read, pre at ``s_pre = R - pre_offset[a]`` and post at
-   ``s_post = R - post_offset[a]``. For each read, ``d = C - s`` (16-bit) with the history's count ``C`` in the
-   read's cycle. The read is *in window* when ``1 <= d <= 510`` and *filled* when, in addition, ``d <= C_sat``.
+   ``s_post = R - post_offset[a]``. For each read, ``d = C - s`` (16-bit), where ``C`` counts the history's
+   samples taken before edge ``E + a + 5``, and ``C_sat`` likewise. The read is *in window* when ``1 <= d <= 510``
+   and *filled* when, in addition, ``d <= C_sat``.
 
 Noise
    When both reads are in window and filled, the noise is ``post - pre`` per component, 17 bits each. Otherwise the
@@ -198,7 +204,8 @@ depend on the phase between clocks.
 Reads in flight at a start
    A start clears the loaded flags, so sets after it give zero noise until each index is loaded again. The
    antenna reads checked in the cycle in which the start is registered and in the two cycles before it also give
-   zero noise and no OVERRUN, because their data may come from the history being restarted.
+   zero noise and no OVERRUN, because their data may come from the history being restarted. Such a read still
+   loads an index that is not loaded, and LOAD records it; the start then clears the flag.
 
 Bank conflicts
    A read that meets a write to the same bank in the same cycle waits one cycle. The next write to that history,
@@ -331,11 +338,14 @@ transfer register stays unchanged until the core acknowledges, so back-to-back w
 the last values written. The core applies a transfer in one cycle, and sets ``configured`` on the first one after
 a core reset or a bus reset. After a reset of either side the pending flag is set, so the whole configuration is
 sent again. A core reset clears the applied configuration (STEP to 10, the rest to 0); a bus reset leaves it as it
-is until the transfer sent again lands. STATUS.BUSY reads 1 while a write is pending or a transfer is in flight.
+is until the transfer sent again lands. STATUS.BUSY reads 1 while a write is pending or a transfer is in flight,
+as it stands at the hclk edge that ends the read's address phase, a configuration write that completes at that edge
+included.
 
 A second handshake carries, whenever it is idle, the core's status events since the previous transfer, the live
-ALIGNED and CONFIGURED bits, and LOAD, BASE and POWER, into bus-side copies. A round trip takes about five hclk
-cycles, so a bus read sees core state that is a few tens of nanoseconds old.
+ALIGNED and CONFIGURED bits, and LOAD, BASE and POWER, into bus-side copies. A bus read of these copies shows core
+state at most 40 ns older than the hclk edge that ends the read's address phase. The bound covers a wait of one
+round trip for the next snapshot and the crossing to the bus copy, with every synchronizer one edge late.
 
 Floorplan
 ---------

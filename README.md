@@ -69,7 +69,6 @@ signoff/pending is empty. These items fail no check, and the release history giv
 | From 1.5 CI runs the bus-error and derivative benches and leaves out the bypass ECO's bench and the grade's bench and early sign-off, which `make signoff` runs. It passed in 15.2 minutes (767f415). | Release 1.5 (in progress), Continuous integration |
 | The bus-error patch is mapped on the spare types by hand (the stage's table in eco/bus_error.tcl) and trusted through the equivalence of the final netlist with the patched RTL. No tool computes the patch. | Release 1.4, Open items |
 | The change's incremental netlist takes the cones of all 156 of the slave's registers by name (scripts/graft_cones.py --take), since the change adds no register for its rule to find. | Release 1.4, Open items |
-| A refused transfer in the first cycle after hresetn is answered at once, like a wrong size, where a mapped one waits two cycles. (The four other bench gaps of 1.4 are tested from commit ace5428.) | Release 1.4, Open items |
 | The spare cover is built over the cells at placement. Empty row sites lie up to 31.7 um from a spare type (review finding S7), so a cell that a later change puts there could miss it. The floorplan check judges every layout. | Release 1.4, Open items |
 | The number of spares that the ECOs use (11) is a literal in the Makefile, as is the bypass ECO's chain count. | Release 1.4, Open items |
 | The grade signs off with its own patched testbench. The released tb/ fails four runs at 0.909 ns (offsets, core_reset, all_resets seed 7, convergence, r51), and no target runs it there. | Release 1.3: 1.10 GHz speed grade, Open items |
