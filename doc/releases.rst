@@ -7,8 +7,11 @@ it decided something, a record in runs/.
 
 Each release is named by its commit, because a clone carries no tags. The tag is given beside it.
 
-Release 1.5 (in progress)
--------------------------
+Release 1.5
+-----------
+
+Release 1.5 is the commit named "Release 1.5" (tag v1.5), signed off in r73, r74 and r75 at commit e6af6d5, whose
+configurations, sources and flow it keeps.
 
 Release 1.5 adds the derivative ``cnc_ram128x64``, the 1.00 GHz part as release 1.4 ships it with its sixteen
 history SRAMs taken from the kit's 128x64 macro, two samples a word, and each macro's clock gated in its SRAM
@@ -18,11 +21,66 @@ cycle of the bench. It also closes two items that release 1.4 left open: the bus
 configuration's design list, so they count for mutants at the release bars, and the bench tests the four
 gaps that 1.4 listed. CI runs the bus-error bench and the derivative.
 
-Not yet released. The plans were reviewed (design review, Derivative with 128x64 SRAMs, commit 10c9db9) before
-the first derivative RTL commit (dc352aa), and the derivative's layout r71 passes every sign-off check but
-record, and every own check (run record Derivative with 128x64 SRAMs). r72, the sign-off with ``--record`` on
-r71's layout at commit ace5428, gave SIGNOFF PASS with 29 checks and wrote the derivative's rows of
-runs/signoff.csv.
+The plans were reviewed (design review, Derivative with 128x64 SRAMs, commit 10c9db9) before the first derivative
+RTL commit (dc352aa). r72, the sign-off with ``--record`` on r71's layout at commit ace5428, gave SIGNOFF PASS with
+29 checks and wrote the derivative's rows of runs/signoff.csv.
+
+The release run r73, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of e6af6d5, built all five layouts
+from nothing. The 1.00 GHz DEFs match r67's (by the eight hex digits noted of them) and the grade's equals r58's by
+SHA-256. cnc, cnc_bus_error and cnc_1100mhz gave SIGNOFF PASS with the release bars. The five sign-offs side by side
+needed more than the machine's 47 GB, and the out-of-memory killer ended a router process of cnc_bypass's routing
+check and the derivative's whole sign-off. Each was run again alone on r73's build, r74 for cnc_bypass and r75 for
+cnc_ram128x64, and both gave SIGNOFF PASS with the release bars. Every own check passed on every layout: the
+floorplan, scan and spare checks, SLVT, core_clk skew and insertion, lanes, equivalence, scan shift, four-state, the
+ECOs' incremental netlists, the changed masks, the grade's unchanged DEF, and the derivative's straps, SRAM-input
+hold cells (0.86 an input), SRAM activity (0.99 accesses and edges a written sample), port traces (equal to
+cnc_bus_error's on 20 runs) and abstract pins (297 equal).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run
+     - checks
+     - setup SS / hold FF (ps)
+     - power (mW)
+     - placed
+     - lines / branches, mutants
+   * - cnc
+     - r73
+     - 29
+     - +19.8 / +7.3
+     - 91.87
+     - 63,029
+     - 98.1% / 97.1%, 90% / 85%
+   * - cnc_bypass
+     - r74
+     - 30
+     - +19.8 / +7.3
+     - 91.89
+     - 63,169
+     - 97.8% / 96.8%, 90% / 85%
+   * - cnc_bus_error
+     - r73
+     - 30
+     - +19.8 / +7.3
+     - 91.89
+     - 63,169
+     - 98.1% / 97.1%, 90% / 85%
+   * - cnc_1100mhz
+     - r73
+     - 30
+     - +17.0 / +8.1
+     - 98.51
+     - 62,629
+     - 97.8% / 96.8%, 90% / 85%
+   * - cnc_ram128x64
+     - r75
+     - 30
+     - +27.2 / +6.9
+     - 55.42
+     - 67,327
+     - 98.2% / 97.2%, 90% / 85%
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -41,10 +99,10 @@ all 17 parts in 15.2 minutes.
 Open
 ~~~~
 
-- No ``make signoff SIGNOFF_FLAGS=--release`` of the five configurations has run yet. It has to show the final
-  DEFs of cnc, cnc_bypass and cnc_bus_error equal to r67's and the grade's to r58's. A scratch rebuild of all
-  four from the flow with the SRAM macro as a setting (before the review's commit, so not a run of this job)
-  gave DEFs equal to r67's and r58's by SHA-256.
+- ``make signoff`` runs the five sign-offs side by side, and on this machine (47 GB) they run out of memory. The
+  release run needed two configurations run again alone (r74, r75).
+- r67's final DEFs were noted by the first eight hex digits of their SHA-256 only, so r73 matches them to that
+  length. r73_signoff.txt holds the full values of all five.
 - r68, a scratch layout of the draft RTL, ran before the review's commit, which the job asked every run to
   follow.
 - One mutant of the derivative's history survives (the held word's overwrite term with ``word_write``

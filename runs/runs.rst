@@ -553,6 +553,38 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      -
      - 0 (sign-off drc)
      - 11,608 (sign-off)
+   * - r73
+     - e6af6d5
+     - release run of 1.5, the five configurations side by side: SIGNOFF PASS with the release bars for cnc (29
+       checks), cnc_bus_error and cnc_1100mhz (30 each); cnc_bypass's routing-rules tile and cnc_ram128x64's
+       sign-off were ended by the out-of-memory killer; every own check passes on all five; DEFs as r67's and
+       r58's; make exit 2
+     - +19.8 (sign-off)
+     - 0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,883 / 10,899 (sign-off)
+   * - r74
+     - e6af6d5
+     - cnc_bypass's sign-off again on r73's build, alone: SIGNOFF PASS with the release bars (30 checks), every own
+       check passes
+     - +19.8 (sign-off)
+     - 0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 10,899 (sign-off)
+   * - r75
+     - e6af6d5
+     - cnc_ram128x64's sign-off again on r73's build, alone, then lef-pins: SIGNOFF PASS with the release bars
+       (30 checks), every own check passes
+     - +27.2 (sign-off)
+     - 0
+     - +6.9 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     - 11,608 (sign-off)
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -698,3 +730,15 @@ of its figures only its first placement's 952 spares entered a goal (placed inst
  r69 to r72 ran from commits that have the review's commit as
 an ancestor.
 
+r73 (commit e6af6d5) is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build folder, from
+20:01 to 21:44 UTC, make exit 2. It built the five layouts from nothing, the base first and the other four side by
+side. The SHA-256 of the three 1.00 GHz final DEFs begin with the same eight hex digits as r67's, which is all that
+was noted of r67's (cnc 5e3822fc..., cnc_bypass d81621c1..., cnc_bus_error 0e52022b...), and the grade's equals r58's
+in full (a5d79e05...). The full values are in the excerpt. The derivative's (48ae162b...) is recorded here for the
+first time, so it is not compared with r71's, and its sign-off figures equal r71's and r72's. The five sign-offs then
+ran side by side at three cores each, with their peak memory over the machine's 47 GB: the kernel's out-of-memory
+killer ended a router process of cnc_bypass's routing-rules check (exit -9, so the check failed) and cnc_ram128x64's
+sign-off itself. cnc (29 checks), cnc_bus_error (30) and cnc_1100mhz (30) gave SIGNOFF PASS with the release bars,
+and every own check passed on all five layouts. r74 ran cnc_bypass's ``signoff-config`` again alone on r73's build,
+and r75 the derivative's and then lef-pins once r74 had ended. Both gave SIGNOFF PASS with the release bars (30
+checks) and every own check passed. The excerpt of all three is r73_signoff.txt.

@@ -17,10 +17,12 @@ and [the derivative](runs/layout_ram128x64.png) (r71) its 50 spare clusters.
 
 ## Targets and results
 
-The 1.00 GHz figures are from r67, `make signoff SIGNOFF_FLAGS=--record` at commit 3d918ae. The grade's final DEF
-equals r58's, so its figures hold (r49 and r50 at e8a7b1d, r53 at 5913010, r58 at 6214c8d). cnc_ram128x64 is the
-derivative with 128x64 SRAMs (the specification, section Derivative with 128x64 SRAMs): its layout figures are
-r71's (commit 7219516), its bench figures r72's (commit ace5428, r71's layout with the new bench lists).
+Release 1.5 was signed off with the release bars in r73 (cnc, cnc_bus_error, cnc_1100mhz), r74 (cnc_bypass) and
+r75 (cnc_ram128x64), all at commit e6af6d5, on layouts that equal r67's and r58's (the release history, Release
+1.5). The 1.00 GHz figures are r67's and r73's, which agree. The grade's skew and lane figures are r49's (commit
+e8a7b1d), its power and drop r53's (5913010), and the same again in r73. cnc_ram128x64 is the derivative with
+128x64 SRAMs (the specification, section Derivative with 128x64 SRAMs): its layout figures are r71's (commit
+7219516), and r75 gave the same on the same DEF.
 
 | target | bound | cnc, 1.000 ns | cnc_bypass | cnc_bus_error | cnc_1100mhz, 0.909 ns | cnc_ram128x64 |
 |---|---|---|---|---|---|---|
@@ -38,7 +40,7 @@ r71's (commit 7219516), its bench figures r72's (commit ace5428, r71's layout wi
 | residual rate | at least 245.0 Msps | 245.82 Msps (r67) | 245.82 Msps (r67) | 245.82 Msps (r67) | 245.82 Msps (r50) | 245.82 Msps (r71) |
 | synthesized cells / placed instances, spares included | at most 100,000 / 63,600 (cnc), 63,800 (ECOs), 68,400 (grade) | 56,682 / 63,029 (r67) | 57,044, incremental / 63,169 (r67) | 57,019, incremental / 63,169 (r67) | 56,078 (r50) / 62,629 (r58) | 59,730 / 67,327, goal 67,800 (r69, r71) |
 | coverage of lines / branches, mutants of the draw / control | 90%, 85% / 70% | 98.1% / 97.1%, 90% / 85% (r67) | 98.1% / 97.1%, 90% / 85% (r67) | 98.1% / 97.1%, 90% / 85% (r67) | 97.8% / 96.8% (r53), 90.0% / 85.0% (r58) | 98.2% / 97.2%, 90% / 85% (r72) |
-| sign-off | SIGNOFF PASS | 28 checks (r67) | 29 checks (r67) | 29 checks (r67) | 29 checks (r67); 30 with the release bars (r58) | 29 checks (r72, with --record on r71's layout) |
+| sign-off | SIGNOFF PASS | 29 checks with the release bars (r73) | 30 with the release bars (r74) | 30 with the release bars (r73) | 30 with the release bars (r73) | 30 with the release bars (r75) |
 | own scripts (floorplan, scan and spares, SLVT, skew and insertion, lanes, port registers, equivalence, scan shift, four-state) and hand-off views, written and read back | pass | pass (r67) | pass, with the incremental netlist's proof (r67) | pass, with the incremental netlist's proof and the changed masks (r67) | pass, and its DEF equal to r58's (r67) | pass, with the traces equal to cnc_bus_error's on 20 runs, 0.99 SRAM accesses and edges a sample (1.98 and 8.30 in 1.4), 0.86 SRAM-input hold cells an input (r71, 89eb255) |
 
 ## Releases
@@ -53,7 +55,7 @@ Each release is named by its commit, because a clone carries no tags. The tag is
 | 1.3, 1.10 GHz speed grade beside 1.2 | 41b07ff | v1.3 | r54 (cnc and cnc_bypass at 5361b57) and r56 (the grade at 55ece39) |
 | 1.3.1, the grade's seed-2 lanes run in its design file, CI in three chains | b473046 | v1.3.1 | r58 (all three at 6214c8d) |
 | 1.4, spare cells in the 1.00 GHz base and the bus-error change in metal only | 4c1683e | v1.4 | r67 (all four at 3d918ae, with --record, not the release bars) |
-| 1.5, the derivative with 128x64 SRAMs (in progress) | not released | | r71 and r72 for the derivative; no release run yet |
+| 1.5, the derivative with 128x64 SRAMs | the commit "Release 1.5" | v1.5 | r73, r74 and r75 (all at e6af6d5, with the release bars) |
 
 ## Open items
 
@@ -61,12 +63,12 @@ signoff/pending is empty. These items fail no check, and the release history giv
 
 | open item | release history |
 |---|---|
-| No run has met the release bars since 1.3.1: r67 signed off with --record, and the five-configuration `make signoff SIGNOFF_FLAGS=--release` of 1.5 has not run. The bus-error runs now stand in that configuration's design list (bus_error_all), so they count for mutants there. | Release 1.5 (in progress), Open |
-| r68, a scratch layout of the derivative's draft RTL, ran before the review's commit, which every run of the job was to follow. | Release 1.5 (in progress), Open |
-| One mutant of the derivative's history survives (word_write inverted in the held word's overwrite term); no run can see it, since a held word is overwritten only beyond the read window. | Release 1.5 (in progress), Open |
-| The derivative's frozen check covers ports, pins, pin order and outline; its M9 straps are compared wire by wire by an own check (strap-check), since the check's layer comparison takes in the vias under them. | Release 1.5 (in progress), Open |
-| The trace comparison is seen to fail on residuals delayed by one cycle in a wrapper, not on a change inside the history. | Release 1.5 (in progress), Open |
-| From 1.5 CI runs the bus-error and derivative benches and leaves out the bypass ECO's bench and the grade's bench and early sign-off, which `make signoff` runs. It passed in 15.2 minutes (767f415). | Release 1.5 (in progress), Continuous integration |
+| `make signoff` runs the five sign-offs side by side, which needs more than this machine's 47 GB: in the release run the out-of-memory killer ended two of them, which ran again alone (r74, r75). | Release 1.5, Open |
+| r68, a scratch layout of the derivative's draft RTL, ran before the review's commit, which every run of the job was to follow. | Release 1.5, Open |
+| One mutant of the derivative's history survives (word_write inverted in the held word's overwrite term); no run can see it, since a held word is overwritten only beyond the read window. | Release 1.5, Open |
+| The derivative's frozen check covers ports, pins, pin order and outline; its M9 straps are compared wire by wire by an own check (strap-check), since the check's layer comparison takes in the vias under them. | Release 1.5, Open |
+| The trace comparison is seen to fail on residuals delayed by one cycle in a wrapper, not on a change inside the history. | Release 1.5, Open |
+| From 1.5 CI runs the bus-error and derivative benches and leaves out the bypass ECO's bench and the grade's bench and early sign-off, which `make signoff` runs. It passed in 15.2 minutes (767f415). | Release 1.5, Continuous integration |
 | The bus-error patch is mapped on the spare types by hand (the stage's table in eco/bus_error.tcl) and trusted through the equivalence of the final netlist with the patched RTL. No tool computes the patch. | Release 1.4, Open items |
 | The change's incremental netlist takes the cones of all 156 of the slave's registers by name (scripts/graft_cones.py --take), since the change adds no register for its rule to find. | Release 1.4, Open items |
 | The spare cover is built over the cells at placement. Empty row sites lie up to 31.7 um from a spare type (review finding S7), so a cell that a later change puts there could miss it. The floorplan check judges every layout. | Release 1.4, Open items |
@@ -118,11 +120,10 @@ the placed parts of the 1.00 GHz part, the grade (placement, floorplan check, eq
 minutes against a 20-minute budget. It leaves out every layout after
 placement, the whole sign-offs, the bypass ECO's bench, the grade's bench and early sign-off, the derivative's
 comparison and activity targets and the unit tests, all of which `make signoff`, their own targets or tests/unit run.
-Earlier times are in the release history, section Release 1.5 (in progress),
-Continuous integration.
+Earlier times are in the release history, section Release 1.5, Continuous integration.
 
-`make signoff SIGNOFF_FLAGS=--release` is the release run (r58 took 2 hours 50 minutes for three configurations
-one after another; the five of release 1.5 run side by side and have not run yet). Every part runs even when
+`make signoff SIGNOFF_FLAGS=--release` is the release run (r73 took 1 hour 43 minutes for the five configurations of
+release 1.5 side by side, two of which the machine's memory cut short). Every part runs even when
 an earlier one fails, and the target fails if any did. `make handoff` builds the hand-off views (GDS, abstracts,
 Liberty at SS, TT and FF, SPEF, flat SDC for both modes, netlists with and without supply pins, the lane report),
 which are not committed (the integration notes, section Views, and the run record Hand-off views: read-back).
