@@ -28,6 +28,14 @@ GRADE ?=
 # synthesis on with the 1.00 GHz constraints, its own design file, sign-off configuration and build folder.
 # Its frozen outline, pins and pin order are those of the 1.00 GHz base's final DEF.
 DERIVATIVE ?=
+# Repair
+# REPAIR=1 added to any of the builds above lays out that configuration's function afresh from synthesis with
+# the repair of the bus reset's first cycle and of pairs in flight at a new alignment: the configuration's
+# sources with eco/repair.patch, and eco/repair_bus_error.patch where the bus-error change is in, in its own
+# folder (build/repair_NAME) with its own design file (eco/design_repair_NAME.json) and sign-off configuration
+# (signoff/cnc_NAME_repair.toml, cnc_repair.toml for the base). NAME is base, bypass, bus_error, the grade's or
+# the derivative's name. An ECO's repair is no ECO: its layout starts from synthesis, like the grade's.
+REPAIR ?=
 ifneq ($(DERIVATIVE),)
 ifneq ($(ECO)$(GRADE),)
 $(error DERIVATIVE is a build of its own: give it without ECO or GRADE)
@@ -85,7 +93,26 @@ export SRAM_MODEL
 # a grade's in its own folder
 PATCHED := $(or $(ECO),$(GRADE),$(DERIVATIVE))
 ECO_SOURCES := $(if $(GRADE),$(GRADE_DIR)/src,$(if $(DERIVATIVE),$(DERIVATIVE_DIR)/src,$(ECO_DIR)/src))
-ECO_PATCHES := $(if $(DERIVATIVE),bypass bus_error,$(or $(ECO_BASE),bypass) $(if $(ECO_BASE),$(ECO)))
+ECO_PATCHES := $(if $(DERIVATIVE),bypass bus_error,$(if $(GRADE),bypass,$(if $(ECO),$(or $(ECO_BASE),bypass) $(if $(ECO_BASE),$(ECO)))))
+# Repaired builds: the configuration's own folders and files, and no ECO stage
+ifneq ($(REPAIR),)
+REPAIR_NAME    := $(or $(DERIVATIVE),$(GRADE),$(ECO),base)
+REPAIR_DIR     := $(BUILD)/repair_$(REPAIR_NAME)
+DERIVATIVE_DIR := $(REPAIR_DIR)
+SYNTH_DIR      := $(REPAIR_DIR)/synth
+LAYOUT_DIR     := $(REPAIR_DIR)/layout
+CHECK_DIR      := $(REPAIR_DIR)
+DESIGN_FILE    := eco/design_repair_$(REPAIR_NAME).json
+SIGNOFF_CONFIG := signoff/cnc_$(if $(filter base,$(REPAIR_NAME)),,$(REPAIR_NAME)_)repair.toml
+ECO_SOURCES    := $(REPAIR_DIR)/src
+REPAIR_PATCHES := repair $(if $(filter bus_error,$(ECO_PATCHES)),repair_bus_error)
+PATCHED        := repair
+ECO_BASE       :=
+endif
+# The ECO stage's flow runs for an ECO that is not repaired.
+ECO_FLOW := $(if $(REPAIR),,$(ECO))
+# The bus-error configuration's sources, against which the derivative's traces and activity are compared
+BUS_ERROR_SOURCES := $(BUILD)/$(if $(REPAIR),repair_bus_error,eco_bus_error)/src
 
 # Sources
 # The RTL list comes from the design file and can be given on the command line instead.
@@ -145,11 +172,12 @@ eco-sources-locked:
 	$(if $(DERIVATIVE),cp $(DERIVATIVE)/models/*.sv $(ECO_SOURCES).new/tb/models/)
 	$(if $(DERIVATIVE),sed -i 's/fakeram7_256x32/$(SRAM_MACRO)/' $(ECO_SOURCES).new/tb/cnc_tb.f)
 	$(if $(wildcard $(DERIVATIVE)/bench.patch),patch -d $(ECO_SOURCES).new -p1 --quiet --no-backup-if-mismatch < $(DERIVATIVE)/bench.patch)
+	for name in $(REPAIR_PATCHES); do patch -d $(ECO_SOURCES).new -p1 --fuzz=0 --quiet --no-backup-if-mismatch < eco/$$name.patch || exit 1; done
 	if diff -r -q $(ECO_SOURCES).new $(ECO_SOURCES) > /dev/null 2>&1; then rm -rf $(ECO_SOURCES).new; \
 	else rm -rf $(ECO_SOURCES) && mv $(ECO_SOURCES).new $(ECO_SOURCES); fi
 
 # An ECO's synthesis builds its operators as the release's synthesis did, from that run's choices.
-SYNTH_LIKE := $(if $(ECO),$(BUILD)/synth/choices.txt)
+SYNTH_LIKE := $(if $(ECO_FLOW),$(BUILD)/synth/choices.txt)
 # Netlist that an ECO's changed cones are grafted into. The bus-error change rewrites the slave's logic
 # and adds no register, so the slave's registers take the new cones by name.
 GRAFT_BASE := $(if $(ECO_BASE),$(BUILD)/eco/synth/cnc_incremental.v,$(BUILD)/synth/cnc.v)
@@ -159,17 +187,17 @@ release-synth:
 	$(MAKE) ECO=$(ECO_BASE) synth
 
 release-finish:
-	$(MAKE) ECO= GRADE= DERIVATIVE= finish
+	$(MAKE) ECO= GRADE= DERIVATIVE= REPAIR= finish
 
 # Liberty at SS of the cells that synthesis uses, for the incremental netlist
 SS_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
 
-synth: $(if $(ECO),eco-sources release-synth,$(if $(GRADE)$(DERIVATIVE),eco-sources))
+synth: $(if $(ECO_FLOW),eco-sources release-synth,$(if $(PATCHED),eco-sources))
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_FILE) lists no files"; exit 1; }
 	$(call run_stage,$(SYNTH_DIR)/synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIKE),$(if $(SYNTH_LIKE),SYNTH_LIKE=$(SYNTH_LIKE) )$(if $(SYNTH_EFFORT),SYNTH_EFFORT=$(SYNTH_EFFORT) )SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH_CMD))
-ifneq ($(ECO),)
+ifneq ($(ECO_FLOW),)
 # Incremental synthesis of the ECO: the netlist that it starts from (the release's, or that of the ECO it
 # builds on) with the changed cones of the patched RTL's netlist grafted in. It is the netlist that the
 # ECO layout is proved against, and is itself proved equal to the patched RTL (equivalence-incremental).
@@ -178,7 +206,7 @@ ifneq ($(ECO),)
 endif
 
 floorplan: synth
-	$(call run_stage,$(LAYOUT_DIR)/1_floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl,$(if $(GRADE)$(DERIVATIVE),FLOORPLAN_OUTLINE="$(HANDOFF_OUTLINE)" )$(LAYOUT_CMD) flow/floorplan.tcl)
+	$(call run_stage,$(LAYOUT_DIR)/1_floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl,$(if $(GRADE)$(DERIVATIVE)$(REPAIR),FLOORPLAN_OUTLINE="$(HANDOFF_OUTLINE)" )$(LAYOUT_CMD) flow/floorplan.tcl)
 
 pins: floorplan
 	$(call run_stage,$(LAYOUT_DIR)/2_pins,$(LAYOUT_DIR)/1_floorplan.odb $(SDC_FILES) flow/setup.tcl flow/pins.tcl,$(LAYOUT_CMD) flow/pins.tcl)
@@ -209,7 +237,7 @@ cts: place
 	$(call run_stage,$(LAYOUT_DIR)/6_cts_clock_slew,$(LAYOUT_DIR)/6_cts.odb $(SDC_FILES) flow/setup.tcl flow/clock_slew.tcl,CLOCK_SLEW_STAGE=6_cts LAYOUT_CORNERS=tt $(LAYOUT_CMD) flow/clock_slew.tcl)
 	@head -n 4 $(LAYOUT_DIR)/6_cts_clock_slew.txt
 
-ifeq ($(ECO),)
+ifeq ($(ECO_FLOW),)
 route: cts
 	$(call run_stage,$(LAYOUT_DIR)/7_route,$(LAYOUT_DIR)/6_cts.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl,$(LAYOUT_CMD) flow/route.tcl)
 	$(call run_stage,$(LAYOUT_DIR)/7_route_report,$(LAYOUT_DIR)/7_route.odb $(SDC_FILES) flow/setup.tcl flow/report.tcl,REPORT_STAGE=7_route $(LAYOUT_CMD) flow/report.tcl)
@@ -241,7 +269,7 @@ eco: route
 
 # A speed grade's frozen outline, pins and pin order are judged against the 1.00 GHz grade's final DEF, which
 # its finish builds first.
-finish: eco $(if $(GRADE)$(DERIVATIVE),release-finish)
+finish: eco $(if $(GRADE)$(DERIVATIVE)$(REPAIR),release-finish)
 	$(call run_stage,$(LAYOUT_DIR)/8_final,$(LAYOUT_DIR)/7_eco.odb flow/setup.tcl flow/finish.tcl,$(LAYOUT_CMD) flow/finish.tcl)
 	$(call run_stage,$(LAYOUT_DIR)/cnc_gds,$(LAYOUT_DIR)/8_final.def flow/stream.py,$(STREAM_CMD) flow/stream.py -rd def=$(LAYOUT_DIR)/8_final.def -rd gds=$(LAYOUT_DIR)/cnc.gds -rd platform=$(PLATFORM_DIR))
 	@tail -n 1 $(LAYOUT_DIR)/cnc_gds.log
@@ -262,10 +290,10 @@ check-floor: place
 
 # The bypass ECO joins six flops to core_clk chains, four to chain 1 and two to chain 5 (Scan in the
 # specification), which the scan check allows for in the chains' balance.
-CHAIN_ECO_FLOPS := $(if $(filter bypass,$(ECO) $(ECO_BASE)),6,0)
+CHAIN_ECO_FLOPS := $(if $(filter bypass,$(ECO_FLOW) $(ECO_BASE)),6,0)
 
 # Spares that the layout's ECOs use: the bus-error change maps its 11 gates on spares (eco/bus_error.tcl).
-SPARES_USED := $(if $(filter bus_error,$(ECO)),11,0)
+SPARES_USED := $(if $(filter bus_error,$(ECO_FLOW)),11,0)
 
 check-final: finish
 	CHECK_DB=$${CHECK_DB:-$(LAYOUT_DIR)/8_final.odb} CHAIN_ECO_FLOPS=$(CHAIN_ECO_FLOPS) SPARES_USED=$(SPARES_USED) $(LAYOUT_CMD) flow/check_floorplan.tcl
@@ -307,11 +335,11 @@ grade-unchanged: $(if $(GRADE),finish)
 strap-check: finish
 	python3 scripts/strap_check.py $(BUILD)/layout/8_final.def $(LAYOUT_DIR)/8_final.def --layer M9
 
-# The derivative's abstract against the 1.00 GHz base's: every pin the same. Both hand-offs must have run
-# (the signoff target runs this once all its configurations are done).
+# The derivative's abstract against the 1.00 GHz base's (the repaired base's for a repaired one): every pin the
+# same. Both hand-offs must have run (the signoff target runs this once all its configurations are done).
 lef-pins:
 	@test -n "$(DERIVATIVE)" || { echo "lef-pins: only with DERIVATIVE=<name>"; exit 1; }
-	python3 scripts/lef_pins.py $(BUILD)/handoff/cnc.lef $(HANDOFF_DIR)/cnc.lef
+	python3 scripts/lef_pins.py $(BUILD)/$(if $(REPAIR),repair_base/)handoff/cnc.lef $(HANDOFF_DIR)/cnc.lef
 
 # SRAM-input hold cells of the final netlist per SRAM input. The derivative's bound is its goal (release
 # 1.2's 882 on 672 inputs); the 256x32 builds are measured against the same bound.
@@ -327,8 +355,8 @@ SRAM_ACTIVITY_BOUNDS := $(if $(DERIVATIVE),--max-accesses 1.05 --max-edges 1.05)
 
 sram-activity: $(if $(PATCHED),eco-sources)
 	$(MAKE) ECO=bus_error DERIVATIVE= eco-sources
-	python3 tests/sram_activity/activity.py $(BUILD)/eco_bus_error/src --build $(BUILD)/sram_activity/bus_error
-	$(if $(DERIVATIVE),python3 tests/sram_activity/activity.py $(ECO_SOURCES) --build $(BUILD)/sram_activity/$(DERIVATIVE) \
+	python3 tests/sram_activity/activity.py $(BUS_ERROR_SOURCES) --build $(BUILD)/sram_activity/$(if $(REPAIR),repair_)bus_error
+	$(if $(DERIVATIVE),python3 tests/sram_activity/activity.py $(ECO_SOURCES) --build $(BUILD)/sram_activity/$(if $(REPAIR),repair_)$(DERIVATIVE) \
 		$(SRAM_ACTIVITY_BOUNDS))
 
 # The derivative's output ports against the bus-error configuration's, cycle by cycle, over the design runs and
@@ -338,7 +366,7 @@ TRACE_B ?= $(ECO_SOURCES)
 
 compare: $(if $(PATCHED),eco-sources)
 	$(MAKE) ECO=bus_error DERIVATIVE= eco-sources
-	python3 tests/trace/compare.py $(BUILD)/eco_bus_error/src $(TRACE_B) --names bus_error,$(or $(DERIVATIVE),$(ECO),other)
+	python3 tests/trace/compare.py $(BUS_ERROR_SOURCES) $(TRACE_B) --names bus_error,$(or $(DERIVATIVE),$(ECO),other)
 
 # Equivalence of a layout netlist with the RTL
 equivalence: place
@@ -349,7 +377,7 @@ equivalence-final: finish
 
 # The ECO's incremental netlist against the patched RTL
 equivalence-incremental: synth
-	@test -n "$(ECO)" || { echo "equivalence-incremental: only with ECO=<name>"; exit 1; }
+	@test -n "$(ECO_FLOW)" || { echo "equivalence-incremental: only with ECO=<name>, not repaired"; exit 1; }
 	DESIGN_JSON=$(DESIGN_FILE) $(EQUIV_CMD) $(SYNTH_DIR)/cnc_incremental.v $(CHECK_DIR)/equivalence_incremental $(SYNTH_DIR)/stages
 
 # Shift through every scan chain
@@ -494,16 +522,16 @@ endif
 
 # Sign-off
 # Cores that each whole sign-off run may use, pinned so that runs repeat. The signoff target runs its five
-# configurations side by side, three cores each.
+# configurations one after another with the machine's cores, since five side by side need more than its 47 GB.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_PARALLEL_JOBS := 3
+SIGNOFF_SERIAL_JOBS := 14
 # More options of each whole sign-off run of the signoff target: --release for a release's run
 SIGNOFF_FLAGS ?=
 OWN_CHECKS   := check-final check-slvt check-core-clock check-lanes equivalence-final scan-sim-final xcheck
 # Checks of one build's kind beyond those: an ECO's incremental netlist, a grade's unchanged base, and the
 # derivative's own figures and its comparison with the bus-error configuration
 DERIVATIVE_CHECKS := strap-check sram-hold sram-activity compare
-KIND_CHECKS  := $(if $(ECO),equivalence-incremental)$(if $(GRADE),grade-unchanged)$(if $(DERIVATIVE),$(DERIVATIVE_CHECKS))
+KIND_CHECKS  := $(if $(ECO_FLOW),equivalence-incremental)$(if $(GRADE),$(if $(REPAIR),,grade-unchanged))$(if $(DERIVATIVE),$(DERIVATIVE_CHECKS))
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 # One configuration: its layout and views, the sign-off run and the own checks. Every part runs even when
@@ -517,25 +545,23 @@ signoff-config:
 
 # Everything is rebuilt from nothing. The 1.00 GHz base comes first, since every other layout starts from
 # it or takes its frozen outline. The layouts that build on it follow side by side (the bus-error ECO builds
-# the bypass ECO first), and then the five configurations are signed off side by side, each with its own
-# log in the build folder. The target fails if any part did. Runs side by side cannot record their figures,
-# so --record is refused here.
+# the bypass ECO first), and then the five configurations are signed off one after another, each with its
+# own log in the build folder. The target fails if any part did. REPAIR=1 does the same for the five repaired
+# configurations. --record is refused here, since one record run a configuration is the rule.
 SIGNOFF_BUILDS := ECO= ECO=bypass ECO=bus_error $(addprefix GRADE=,$(GRADES)) $(addprefix DERIVATIVE=,$(DERIVATIVES))
 
 signoff: clean
-	@case " $(SIGNOFF_FLAGS) " in *" --record "*) echo "signoff: runs side by side would write runs/signoff.csv at once;" \
-		"record one configuration at a time (make BUILD_VARIABLE=value signoff-config SIGNOFF_FLAGS=--record)"; exit 1;; esac
+	@case " $(SIGNOFF_FLAGS) " in *" --record "*) echo "signoff: record one configuration at a time" \
+		"(make BUILD_VARIABLE=value signoff-config SIGNOFF_FLAGS=--record)"; exit 1;; esac
 	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) ECO= finish > $(SIGNOFF_LOGS)/base_finish.log 2>&1 || status=1; \
-	( $(MAKE) ECO=bus_error finish > $(SIGNOFF_LOGS)/eco_finish.log 2>&1 || touch $(SIGNOFF_LOGS)/failed ) & \
-	$(foreach build,$(addprefix GRADE=,$(GRADES)) $(addprefix DERIVATIVE=,$(DERIVATIVES)),\
+	$(foreach build,$(if $(REPAIR),ECO=bypass) ECO=bus_error $(addprefix GRADE=,$(GRADES)) $(addprefix DERIVATIVE=,$(DERIVATIVES)),\
 		( $(MAKE) $(build) finish > $(SIGNOFF_LOGS)/$(subst =,_,$(build))_finish.log 2>&1 || touch $(SIGNOFF_LOGS)/failed ) & ) \
 	wait; \
 	$(foreach build,$(SIGNOFF_BUILDS),\
-		( $(MAKE) $(build) SIGNOFF_JOBS=$(SIGNOFF_PARALLEL_JOBS) signoff-config > $(SIGNOFF_LOGS)/$(subst =,_,$(build)).log 2>&1 \
-		  || touch $(SIGNOFF_LOGS)/failed ) & ) \
-	wait; \
+		$(MAKE) $(build) SIGNOFF_JOBS=$(SIGNOFF_SERIAL_JOBS) signoff-config > $(SIGNOFF_LOGS)/$(subst =,_,$(build)).log 2>&1 \
+		  || touch $(SIGNOFF_LOGS)/failed; ) \
 	$(foreach derivative,$(DERIVATIVES),$(MAKE) DERIVATIVE=$(derivative) lef-pins >> $(SIGNOFF_LOGS)/lef_pins.log 2>&1 \
 		|| touch $(SIGNOFF_LOGS)/failed; ) \
 	for log in $(SIGNOFF_LOGS)/*.log; do echo "== $$log"; grep -E '^SIGNOFF|failed|Error' $$log | tail -n 5; done; \
@@ -548,7 +574,7 @@ breakdown: finish
 
 # Layout picture of the routed design, small enough to keep beside the run records. A base with spares marks
 # one cell of each cluster, the bypass ECO the cells it added, and the bus-error ECO the spares it used.
-PICTURE_MARK := $(if $(ECO),$(if $(ECO_BASE),$$(cat $(LAYOUT_DIR)/7_patch_spares.txt),*$(ECO)*),$(if $(filter 1,$(SPARE_CELLS)),spare_*_tie_low))
+PICTURE_MARK := $(if $(ECO_FLOW),$(if $(ECO_BASE),$$(cat $(LAYOUT_DIR)/7_patch_spares.txt),*$(ECO)*),$(if $(filter 1,$(SPARE_CELLS)),spare_*_tie_low))
 
 picture: finish
 	PICTURE_DEF=$(LAYOUT_DIR)/8_final.def PICTURE_PNG=$(LAYOUT_DIR)/cnc_layout.png PICTURE_WIDTH=420 \
@@ -557,4 +583,4 @@ picture: finish
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/handoff $(BUILD)/eco $(BUILD)/eco_* $(BUILD)/grade_* \
-		$(addprefix $(BUILD)/,$(DERIVATIVES))
+		$(addprefix $(BUILD)/,$(DERIVATIVES)) $(BUILD)/repair_*

@@ -28,7 +28,9 @@ set_output_delay {*}$core_outside -max 450 $residual_outputs
 set_output_delay {*}$core_outside -min 0 $residual_outputs
 
 # AHB-Lite slave
-# The fabric releases hresetn on an hclk edge, so it is timed as an ordinary bus input.
+# hresetn may fall at any time, and the fabric releases it on an hclk edge. Its budget times the release,
+# which the slave's response flops and address phase take at that edge, like any bus input. The fall is
+# asynchronous and is not timed.
 set ahb_inputs [required_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set ahb_outputs [required_ports {hrdata* hreadyout hresp}]
 set ahb_outside [at_mean_arrival hclk]

@@ -362,9 +362,12 @@ the pin. A parent that balances its tree to the block's mean arrival does not se
 Resets
 ------
 
-The three reset ports are active low. ``core_rst_n`` and ``rx_rst_n`` may switch at any time, and the fabric
-releases ``hresetn`` on an hclk edge. Each is synchronized into every domain that it clears by two flops of that
-domain, so entry into reset and release are both synchronous there. The minimum length of each reset, with every
+The three reset ports are active low. ``core_rst_n`` and ``rx_rst_n`` may switch at any time, and ``hresetn`` may
+fall at any time and is released by the fabric on an hclk edge. Each is synchronized into every domain that it
+clears by two flops of that domain, so entry into reset and release are both synchronous there. The exception is
+the slave's data-phase and response flops, which take ``hresetn`` itself so that a transfer in the first cycle
+after the release is captured. From release 1.6 the slave's outputs follow ``hresetn`` through gates from the
+moment it falls, and a flop that the fall leaves unsettled is reset again at the next edge. The minimum length of each reset, with every
 clock running, is given under Resets and first transfers in the interface description. Each may be asserted alone,
 with the other domains running:
 
@@ -392,7 +395,8 @@ with the other domains running:
 
 The behaviour in and after reset is given in full under Resets in the specification. In the constraints,
 ``core_rst_n`` and ``rx_rst_n`` are bounded to 1 ns from the pin to the first synchronizer stage, with no hold
-check, and ``hresetn`` is timed as an ordinary bus input, since the fabric releases it on an hclk edge.
+check. The release of ``hresetn`` is timed as an ordinary bus input, since the fabric makes it on an hclk edge,
+and its fall is not timed.
 
 Scan
 ----

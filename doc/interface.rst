@@ -99,7 +99,7 @@ Ports
      - 1
      - hclk
      - south
-     - bus reset, active low, released synchronously to hclk
+     - bus reset, active low, asserted at any time, released synchronously to hclk
    * - hsel, haddr[11:0], htrans[1:0], hwrite, hsize[2:0], hwdata[31:0], hready
      - in
      -
@@ -111,7 +111,7 @@ Ports
      -
      - hclk
      - south
-     - AHB-Lite slave outputs, all from flops
+     - AHB-Lite slave outputs, from flops, each gated by hresetn from release 1.6 (Resets in the specification)
    * - scan_en
      - in
      - 1

@@ -83,11 +83,12 @@ transmit samples are not counted or written, ``res_valid`` stays low, and the bu
 ``hreadyout`` high and no register effect.
 
 Bus reset and the first transfer
-   ``hresetn`` is released synchronously to ``hclk`` by the fabric, so the slave's address-phase capture uses it
-   directly. A transfer that the slave accepts and whose address phase falls in the first cycles after ``hresetn``
+   ``hresetn`` may fall at any time, and the fabric releases it synchronously to ``hclk``, so the slave's
+   address-phase capture uses it directly. A transfer that the slave accepts and whose address phase falls in the first cycles after ``hresetn``
    rises is captured, and its data phase holds ``hreadyout`` low until the slave's synchronized reset has ended. It
    then completes normally: the write takes effect, or the read returns the register. A refused transfer gets its
-   ERROR at once, also in these cycles. While ``hresetn`` is low, ``hreadyout`` is high.
+   ERROR at once, also in these cycles. From the moment ``hresetn`` falls, just after an ``hclk`` edge or between
+   edges, and while it is low, ``hreadyout`` is high, ``hresp`` is OKAY and ``hrdata`` is zero.
 
 Receive lanes
 -------------
