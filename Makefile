@@ -221,9 +221,12 @@ scan: pdn
 # (floorplan notes, Spare cells).
 SPARE_CELLS := $(if $(GRADE),0,1)
 export SPARE_CELLS
+# A repaired base covers every open site of the core with spares, not only the cells at placement: the ECO stage
+# of the repaired bus-error layout put 13 hold buffers on empty sites beyond 30 um of a spare type.
+SPARE_COVER := $(if $(REPAIR),core)
 
 place: scan
-	$(call run_stage,$(LAYOUT_DIR)/5_place,$(LAYOUT_DIR)/4_scan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl $(if $(filter 1,$(SPARE_CELLS)),flow/spares.tcl),$(if $(filter 1,$(SPARE_CELLS)),SPARE_CELLS=1 )$(LAYOUT_CMD) flow/place.tcl)
+	$(call run_stage,$(LAYOUT_DIR)/5_place,$(LAYOUT_DIR)/4_scan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl $(if $(filter 1,$(SPARE_CELLS)),flow/spares.tcl),$(if $(filter 1,$(SPARE_CELLS)),SPARE_CELLS=1 $(if $(SPARE_COVER),SPARE_COVER=$(SPARE_COVER) ))$(LAYOUT_CMD) flow/place.tcl)
 	$(call run_stage,$(LAYOUT_DIR)/5_place_report,$(LAYOUT_DIR)/5_place.odb $(SDC_FILES) flow/setup.tcl flow/report.tcl,$(LAYOUT_CMD) flow/report.tcl)
 	@cat $(LAYOUT_DIR)/5_place_report.txt
 

@@ -64,6 +64,23 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Empty sites
+# With SPARE_COVER=core every open bin counts as holding a cell, so that a cell that a later stage puts on an
+# empty site (a hold buffer of the ECO stage, say) still has every spare type within reach.
+set cover_core [expr {[info exists ::env(SPARE_COVER)] && $::env(SPARE_COVER) eq "core"}]
+set open_bins {}
+if {$cover_core} {
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            set x [expr {int([$core xMin] + ($column + 0.5) * $bin)}]
+            set y [expr {int([$core yMin] + ($row + 0.5) * $bin)}]
+            if {![spare_open $x $y]} continue
+            if {![dict exists $weight $column,$row]} { dict set weight $column,$row 1 }
+            lappend open_bins $x $y
+        }
+    }
+}
+
 # Candidate points
 # Every second bin centre that is open; each covers the bins within the radius.
 set candidates {}
@@ -141,6 +158,7 @@ foreach bterm [$block getBTerms] {
             [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
     }
 }
+lappend targets {*}$open_bins
 set limit [expr {($spare_radius + 1.0) * $dbu}]
 proc spare_far {targets points limit} {
     set far {}
