@@ -29,13 +29,14 @@ GRADE ?=
 # Its frozen outline, pins and pin order are those of the 1.00 GHz base's final DEF.
 DERIVATIVE ?=
 # Repair
-# REPAIR=1 added to any of the builds above lays out that configuration's function afresh from synthesis with
-# the repair of the bus reset's first cycle and of pairs in flight at a new alignment: the configuration's
-# sources with eco/repair.patch, and eco/repair_bus_error.patch where the bus-error change is in, in its own
-# folder (build/repair_NAME) with its own design file (eco/design_repair_NAME.json) and sign-off configuration
-# (signoff/cnc_NAME_repair.toml, cnc_repair.toml for the base). NAME is base, bypass, bus_error, the grade's or
-# the derivative's name. An ECO's repair is no ECO: its layout starts from synthesis, like the grade's.
-REPAIR ?=
+# Every build is repaired unless REPAIR is given empty: it lays out that configuration's function afresh from
+# synthesis with the repair of the bus reset's first cycle and of pairs in flight at a new alignment, that is the
+# configuration's sources with eco/repair.patch, and eco/repair_bus_error.patch where the bus-error change is in,
+# in its own folder (build/repair_NAME) with its own design file (eco/design_repair_NAME.json) and sign-off
+# configuration (signoff/cnc_NAME_repair.toml, cnc_repair.toml for the base). NAME is base, bypass, bus_error,
+# the grade's or the derivative's name. An ECO's repair is no ECO: its layout starts from synthesis, like the
+# grade's. REPAIR= builds the configurations as release 1.5 has them, the ECOs on the released layouts included.
+REPAIR ?= 1
 ifneq ($(DERIVATIVE),)
 ifneq ($(ECO)$(GRADE),)
 $(error DERIVATIVE is a build of its own: give it without ECO or GRADE)
@@ -328,7 +329,7 @@ checks: check-final check-slvt check-core-clock check-lanes
 GRADE_FINAL_DEF ?= $(LAYOUT_DIR)/8_final.def
 
 grade-unchanged: $(if $(GRADE),finish)
-	@test -n "$(GRADE)" || { echo "grade-unchanged: only with GRADE=<grade>"; exit 1; }
+	@test -n "$(GRADE)" -a -z "$(REPAIR)" || { echo "grade-unchanged: only with GRADE=<grade> REPAIR="; exit 1; }
 	@expected=$$(grep -v '^#' grades/$(GRADE)_final_def.sha256); \
 	actual=$$(sha256sum < $(GRADE_FINAL_DEF) | cut -d' ' -f1); \
 	echo "grade-unchanged: $(GRADE_FINAL_DEF) $$actual, release 1.3.1 (r58) $$expected"; \
