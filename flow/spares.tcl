@@ -66,10 +66,18 @@ foreach bterm [$block getBTerms] {
 
 # Empty sites
 # With SPARE_COVER=core every open bin counts as holding a cell, so that a cell that a later stage puts on an
-# empty site (a hold buffer of the ECO stage, say) still has every spare type within reach.
+# empty site (a hold buffer of the ECO stage, say) still has every spare type within reach. The lanes' regions
+# are fenced to their own cells and packed to 60%, so each gets one cluster at its centre, which reaches every
+# corner of it, and no other: the cover of the repaired base otherwise put two or three clusters into one lane
+# and took it over its density budget.
 set cover_core [expr {[info exists ::env(SPARE_COVER)] && $::env(SPARE_COVER) eq "core"}]
 set open_bins {}
+set lane_boxes {}
 if {$cover_core} {
+    foreach region [$block getRegions] {
+        if {![string match lane* [$region getName]]} continue
+        foreach box [$region getBoundaries] { lappend lane_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
     for {set column 0} {$column < $columns} {incr column} {
         for {set row 0} {$row < $rows} {incr row} {
             set x [expr {int([$core xMin] + ($column + 0.5) * $bin)}]
@@ -80,6 +88,13 @@ if {$cover_core} {
         }
     }
 }
+proc in_lane {x y} {
+    foreach box $::lane_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return 1 }
+    }
+    return 0
+}
 
 # Candidate points
 # Every second bin centre that is open; each covers the bins within the radius.
@@ -89,7 +104,7 @@ for {set column 0} {$column < $columns} {incr column 2} {
     for {set row 0} {$row < $rows} {incr row 2} {
         set x [expr {int([$core xMin] + ($column + 0.5) * $bin)}]
         set y [expr {int([$core yMin] + ($row + 0.5) * $bin)}]
-        if {![spare_open $x $y]} continue
+        if {![spare_open $x $y] || [in_lane $x $y]} continue
         set covers {}
         for {set dx -$reach} {$dx <= $reach} {incr dx} {
             for {set dy -$reach} {$dy <= $reach} {incr dy} {
@@ -106,6 +121,22 @@ for {set column 0} {$column < $columns} {incr column 2} {
 # The point that covers most uncovered cells is taken until every bin with cells is covered.
 set uncovered $weight
 set points {}
+foreach box $lane_boxes {
+    lassign $box x0 y0 x1 y1
+    set column [expr {int((($x0 + $x1) / 2 - [$core xMin]) / $bin)}]
+    set row [expr {int((($y0 + $y1) / 2 - [$core yMin]) / $bin)}]
+    set x [expr {int([$core xMin] + ($column + 0.5) * $bin)}]
+    set y [expr {int([$core yMin] + ($row + 0.5) * $bin)}]
+    set covers {}
+    for {set dx -$reach} {$dx <= $reach} {incr dx} {
+        for {set dy -$reach} {$dy <= $reach} {incr dy} {
+            if {(abs($dx) + abs($dy)) * 2.16 > $spare_radius} continue
+            set key [expr {$column + $dx}],[expr {$row + $dy}]
+            if {[dict exists $weight $key]} { lappend covers $key; dict unset uncovered $key }
+        }
+    }
+    lappend points [list $x $y cover $covers]
+}
 while {[dict size $uncovered]} {
     set best -1
     set best_gain 0
