@@ -585,6 +585,62 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      -
      - 0 (sign-off drc)
      - 11,608 (sign-off)
+   * - r76
+     - f028677's contents
+     - trial layouts of the five repaired configurations (RTL part of the repair only): all routed, no router
+       violation
+     - +6.7 to +19.0
+     - 0
+     - +7.1 to +8.1 (FF)
+     -
+     - 0
+     -
+   * - r77
+     - f028677
+     - cnc_bus_error_repair with ``--record``: SIGNOFF PASS (29 checks); the own floorplan check fails on 13 hold
+       buffers beyond 30 um of a spare type
+     - +17.8 (sign-off)
+     - 0
+     - +6.9 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     -
+   * - r78
+     - 44f21a3
+     - cnc_1100mhz_repair with ``--record``: SIGNOFF PASS (29 checks), every own check passes
+     - +14.0 (sign-off)
+     - 0
+     - +8.0 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     -
+   * - r79
+     - ae773af
+     - CI, clean clone, empty HOME: 16 of 17 parts pass; the repaired base's lane 0 region at 60.4% at placement
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r80
+     - 3956e40
+     - CI, clean clone, empty HOME, beside r81 and r82: 17 of 17 parts pass in 26.9 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r81
+     - 3956e40
+     - cnc_bus_error_repair with ``--record``: SIGNOFF PASS (29 checks), every own check passes
+     - +19.3 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     -
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -742,3 +798,7 @@ sign-off itself. cnc (29 checks), cnc_bus_error (30) and cnc_1100mhz (30) gave S
 and every own check passed on all five layouts. r74 ran cnc_bypass's ``signoff-config`` again alone on r73's build,
 and r75 the derivative's and then lef-pins once r74 had ended. Both gave SIGNOFF PASS with the release bars (30
 checks) and every own check passed. The excerpt of all three is r73_signoff.txt.
+
+r76 to r84 lay out and sign off release 1.6's repaired configurations (run record Repair of the bus reset's first
+cycle and of pairs in flight at a new alignment). Each sign-off ran alone apart from the CI runs beside it, at 12
+or 14 cores.
