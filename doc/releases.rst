@@ -7,10 +7,47 @@ it decided something, a record in runs/.
 
 Each release is named by its commit, because a clone carries no tags. The tag is given beside it.
 
+Release 1.6 (in progress)
+-------------------------
+
+Release 1.6 repairs two faults that every configuration of release 1.5 and earlier has, and lays each
+configuration out again with the repair (``REPAIR=1``; the sign-off configurations cnc_repair, cnc_bypass_repair,
+cnc_bus_error_repair, cnc_1100mhz_repair and cnc_ram128x64_repair, with the same limits and the same frozen ports,
+pins, pin order and outline as release 1.4's base).
+
+- A bus reset that falls during a refused transfer's ERROR, or between hclk edges, left ``hreadyout`` low and
+  ``hresp`` high until the next edge, because the outputs came straight from flops that take ``hresetn`` as a
+  synchronous reset. From release 1.6 the outputs are gated by ``hresetn`` (specification, Resets), and the
+  crossing list names the four flops that it reaches directly.
+- A frame error followed by a new alignment one or two sets later released the old alignment's last group of
+  pairs as the new one's first residuals, and their coefficient updates spoilt later residuals. From release 1.6
+  a two-bit alignment generation travels with every set, and the release buffer drops a pair of an earlier one.
+
+The repair is eco/repair.patch (and eco/repair_bus_error.patch for the bus-error bench), applied by make to a copy
+of rtl/ and tb/ after each configuration's own patches. It is no ECO: a change of the sequential logic needs new
+flops and a new layout. The ECO scripts of releases 1.1 and 1.4 (eco/bypass.tcl, eco/bus_error.tcl) stay in the
+tree for the configurations that they build and are not used by a repaired one. A repaired base covers every
+open site with spares (49 to 52 clusters of 17 cells) after the first repaired bus-error layout put 13 hold buffers
+beyond 30 um of a spare type, and each lane's region gets one cluster at its centre, since the cover otherwise
+took lane 0's region over its density budget.
+
+Not yet released. The repaired configurations' sign-offs ran with ``--record`` (run record Repair of the bus
+reset's first cycle and of pairs in flight at a new alignment), and no release run of 1.6 has run. CI runs the
+repaired configurations from commit ae773af and passed all 17 parts at commit 3956e40 (r80, 26.9 minutes beside
+two sign-offs).
+
+Open
+~~~~
+
+- No ``make signoff SIGNOFF_FLAGS=--release`` of the five repaired configurations has run.
+- The unit benches of tests/unit test release 1.5's units. The repair changes the ports of the histories, the
+  decimator, the leakage filter and the release buffer, and their unit benches ran on the repaired units only in
+  scratch copies.
+
 Release 1.5
 -----------
 
-Release 1.5 is the commit named "Release 1.5" (tag v1.5), signed off in r73, r74 and r75 at commit e6af6d5, whose
+Release 1.5 is commit 92d310b (tag v1.5), signed off in r73, r74 and r75 at commit e6af6d5, whose
 configurations, sources and flow it keeps.
 
 Release 1.5 adds the derivative ``cnc_ram128x64``, the 1.00 GHz part as release 1.4 ships it with its sixteen

@@ -129,12 +129,13 @@ stand.
 
 Each set is processed one antenna per cycle, antenna 0 first, so lane ``a`` is antenna ``a``.
 
-Gaining alignment clears the decimators' partial sums and phase, the filter's noise history and valid counts,
-the power windows, and every read index's loaded flag, and drops decimated pairs that were not yet released before
-the loss. Coefficients are kept. A set that has started leaving the aligner when alignment is lost still finishes
-its four cycles. While ``configured`` is low the DISCARD rules keep running, but rule 1 pops the four flagged
-heads without starting a set. When ``configured`` rises at the apply edge ``A`` (interface, Timing of a change), a
-frame set that arrives at edge ``A - 2`` or later is taken as set 0.
+Gaining alignment clears the decimators' partial sums and phase, the filter's noise history and valid counts, the
+power windows, and every read index's loaded flag, and drops every decimated pair of the earlier alignment that was
+not yet released, also one still in the histories or the decimators. Coefficients are kept. A set that has started
+leaving the aligner when alignment is lost still finishes its four cycles. While ``configured`` is low the DISCARD
+rules keep running, but rule 1 pops the four flagged heads without starting a set. When ``configured`` rises at the
+apply edge ``A`` (interface, Timing of a change), a frame set that arrives at edge ``A - 2`` or later is taken as
+set 0.
 
 Transmit histories
 ------------------

@@ -248,9 +248,21 @@ that no input within the specification reaches, so no test can catch it.
      - bit 3 of the release buffer's read pointer increment inverted
      - Bit 3 then flips at every release, which changes the empty and full decisions only when the buffer
        empties after an odd number of releases since its last flush. Pairs are written in groups of four, and
-       the flush at each gain of alignment sets the read pointer to the write pointer. Gaining alignment again
-       takes far longer than the 14 cycles in which the decimators write the last group of the old one, so no
-       pair is written in the cycle of a flush, and the buffer empties only after a multiple of four releases.
+       the flush at each gain of alignment sets the read pointer to the write pointer. In release 1.5 and
+       earlier that held only because no run gained alignment within 14 cycles of a loss; a frame one or two
+       sets after a frame error does, and the old group's pairs were then written after the flush (the fault
+       that release 1.6 repairs). From release 1.6 the buffer takes no pair of an earlier alignment, so after a
+       flush it holds whole groups of the new one only
+
+Both release-buffer mutants were judged again on the repaired configurations, whose design lists hold
+``realign`` or ``lanes_realign`` (Release 1.6 below). The sign-off's mutant check left the entry 5 clock mutant
+alive in each draw that holds it (r78 as 8, r81 as 9, r82 as 10) and the read-pointer mutant alive in the grade's
+(r78, as 109); the other draws of r81 and r82 do not hold it. So both still survive. The pointer bit survives for
+the reason above, since the buffer holds whole groups only after a flush. For the entry clock the reason above
+rests on at most six pairs being held, which the probe below measured on release 1.0's twelve runs and not on
+``realign``. A hand-made variant of the first, with entry 5's flop taking its data at the falling edge of its gated
+clock, stops every run of the bus-error list at the filter's assertion that one antenna starts twice within 16
+cycles.
 
 A probe outside the bench, run once over all twelve runs, saw read-side fill levels of at most 12, write-side
 levels of at most 14, no full FIFO, at most six pairs in the release buffer, and no set start after which all
@@ -381,6 +393,48 @@ unpatched RTL and catch eleven hand-made mutants of the decode (the ECO record, 
 catch five hand-made faults of the slave that the earlier runs passed: a refused address phase taken while
 ``hready`` is low, ``hresp`` not cleared by hresetn, the second ERROR cycle given priority over hresetn, the rule
 applied to NONSEQ alone, and a refused transfer that sets the pending flag while a transfer is in flight.
+
+Release 1.6: the bus reset's first cycle and pairs in flight at a new alignment
+-------------------------------------------------------------------------------
+
+The repair's tests are part of eco/repair.patch, so every repaired configuration runs them, and they were written
+from the specification apart from the RTL. Each fails on release 1.5's sources of all five configurations and
+passes on the repaired ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it adds
+   * - ``+test=bus_reset``
+     - from every fall of hresetn to its release, hreadyout high, hresp low and hrdata zero, sampled 0.05 ns after
+       the fall and every 0.5 ns. 36 more resets cut one transfer each, falling 0.1 ns after the edge that ends its
+       address phase, or 1.3 and 2.7 ns after it (and 4.1 and 5.5 ns into a two-cycle ERROR): a halfword read, a
+       byte write, misaligned reads and writes, an unmapped read and a write to LOAD, and accepted reads and
+       writes. After each release every writable register must read its reset value, while what the cut transfer
+       did is left free
+   * - ``+test=bus_error_resets``, ``bus_error_all``
+     - the same output check through the bus-error reset steps, with hresetn falling 2.3 ns into the first or
+       second ERROR cycle of an unmapped read, an unmapped write and a write to a read-only register
+   * - ``+test=realign``
+     - 24 losses of alignment in a row, each by a sample of set ``L`` torn on the rising or the falling edge or
+       flagged on one lane alone, with every lane flagging set ``L + 1`` or ``L + 2``, ``L`` at every phase of
+       the set number and the lane going round all four. No residual may leave between the old alignment's last
+       one and the new one's first (set 6's release of antenna 0), STATUS must show FRAME_MISMATCH, and every
+       residual must match the model
+   * - ``+test=lanes_realign``
+     - the lanes run and then the realign steps in one run
+
+On release 1.5's sources the first failure of ``bus_reset`` is ``hresetn low for 0.05 ns, in hclk cycle 0 of the
+reset, fell 0.1 ns after the edge that ends the address phase of a halfword read of 000: hreadyout 0 hresp 1``,
+and ``realign`` first reports the residual of antenna 0 that leaves 12 ns after the old alignment's last one, then
+stops at the filter's assertion that one antenna starts twice within 16 cycles. With the frame three to twelve
+sets after the loss, ``realign`` passes on release 1.5's sources, which shows that its own bookkeeping is right.
+
+The design lists stay at twelve runs. realign takes the place of the bursts run of seed 2 in the base's, the
+bypass configuration's and the grade's, and lanes_realign that of lanes in the bus-error configuration's and the
+derivative's, where bus_error_all already took the bursts run's place. The runs that moved stand among the extra
+runs.
 
 Derivative with 128x64 SRAMs
 ----------------------------

@@ -68,7 +68,9 @@ Runs
    * - r82
      - 3956e40
      - the same for the derivative, then lef-pins after r84
-     - see Results
+     - SIGNOFF FAIL on one goal: 68,038 placed instances against 67,800. The 28 other checks pass, and every own
+       check passes: traces equal cnc_bus_error_repair's on 20 runs, 0.99 SRAM accesses and clock edges a written
+       sample, 1.00 SRAM-input hold cell an input, M9 straps as release 1.4's
    * - r83
      - 3956e40
      - the same for the base
@@ -117,6 +119,18 @@ Release 1.5's figures are r73's to r75's (release history, Release 1.5).
      - 91.74
      - 55,074 / 61,684
      - 884 in 52 clusters, 0.93%, 28.9 um
+   * - cnc_ram128x64, release 1.5
+     - r75
+     - +27.2 / +6.9
+     - 55.42
+     - 59,730 / 67,327
+     - 850 in 50 clusters, 27.7 um
+   * - cnc_ram128x64_repair
+     - r82
+     - +20.5 / +7.0
+     - 55.48
+     - 59,852 / 68,038
+     - 850 in 50 clusters, 0.83%, 27.6 um
    * - cnc_1100mhz, release 1.5
      - r73
      - +17.0 / +8.1
@@ -129,6 +143,15 @@ Release 1.5's figures are r73's to r75's (release history, Release 1.5).
      - 98.33
      - 56,888 / 62,886
      - none
+
+The derivative's placed-instance goal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+r82 placed 68,038 instances against the goal of 67,800 that release 1.5's derivative met with 67,327 (r71). The
+repair adds about 120 synthesized cells (59,852 against 59,730). The rest of the 711 is layout growth: 1,172
+SRAM-input hold cells against 1,004, with core_clk skew at SS of 68.2 ps against 55.9 ps, and 121 cells that
+the ECO stage added. The tree and the hold repair around the SRAMs are the limit. One attempt has missed the goal, and
+the goal stands.
 
 What was not run or is open
 ---------------------------

@@ -641,6 +641,16 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      -
      - 0 (sign-off drc)
      -
+   * - r82
+     - 3956e40
+     - cnc_ram128x64_repair with ``--record``: SIGNOFF FAIL on the placed-instance goal (68,038, goal 67,800), the
+       28 other checks pass; every own check passes, traces equal cnc_bus_error_repair's on 20 runs
+     - +20.5 (sign-off)
+     - 0
+     - +7.0 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     -
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own

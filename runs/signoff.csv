@@ -27,6 +27,20 @@ cnc_1100mhz,setup_slack_ns,0.016969
 cnc_1100mhz,synth_cells,56078
 cnc_1100mhz,timed_endpoints,66970
 cnc_1100mhz,wire_length_um,436256
+cnc_1100mhz_repair,bench_residual_msps,245.82
+cnc_1100mhz_repair,cell_area_um2,10844.1
+cnc_1100mhz_repair,core_area_um2,32702.1
+cnc_1100mhz_repair,die_area_um2,33510.2
+cnc_1100mhz_repair,excepted_endpoints,2798
+cnc_1100mhz_repair,exceptions,7
+cnc_1100mhz_repair,hold_slack_ns,0.007995
+cnc_1100mhz_repair,max_delays_ns,3.618
+cnc_1100mhz_repair,period_ns,0.909
+cnc_1100mhz_repair,power_mw,98.3288
+cnc_1100mhz_repair,setup_slack_ns,0.014039
+cnc_1100mhz_repair,synth_cells,56888
+cnc_1100mhz_repair,timed_endpoints,67066
+cnc_1100mhz_repair,wire_length_um,440985
 cnc_bus_error,bench_residual_msps,245.82
 cnc_bus_error,cell_area_um2,10899.4
 cnc_bus_error,core_area_um2,32702.1
@@ -41,6 +55,20 @@ cnc_bus_error,setup_slack_ns,0.019807
 cnc_bus_error,synth_cells,57019
 cnc_bus_error,timed_endpoints,67060
 cnc_bus_error,wire_length_um,432923
+cnc_bus_error_repair,bench_residual_msps,245.82
+cnc_bus_error_repair,cell_area_um2,10877.6
+cnc_bus_error_repair,core_area_um2,32702.1
+cnc_bus_error_repair,die_area_um2,33510.2
+cnc_bus_error_repair,excepted_endpoints,2798
+cnc_bus_error_repair,exceptions,7
+cnc_bus_error_repair,hold_slack_ns,0.008054
+cnc_bus_error_repair,max_delays_ns,3.8
+cnc_bus_error_repair,period_ns,1
+cnc_bus_error_repair,power_mw,91.7419
+cnc_bus_error_repair,setup_slack_ns,0.019332
+cnc_bus_error_repair,synth_cells,55074
+cnc_bus_error_repair,timed_endpoints,67170
+cnc_bus_error_repair,wire_length_um,445861
 cnc_bypass,bench_residual_msps,245.82
 cnc_bypass,cell_area_um2,10899.4
 cnc_bypass,core_area_um2,32702.1
@@ -69,3 +97,17 @@ cnc_ram128x64,setup_slack_ns,0.027249
 cnc_ram128x64,synth_cells,59714
 cnc_ram128x64,timed_endpoints,72670
 cnc_ram128x64,wire_length_um,484147
+cnc_ram128x64_repair,bench_residual_msps,245.82
+cnc_ram128x64_repair,cell_area_um2,11680.3
+cnc_ram128x64_repair,core_area_um2,32702.1
+cnc_ram128x64_repair,die_area_um2,33510.2
+cnc_ram128x64_repair,excepted_endpoints,2798
+cnc_ram128x64_repair,exceptions,7
+cnc_ram128x64_repair,hold_slack_ns,0.007032
+cnc_ram128x64_repair,max_delays_ns,3.8
+cnc_ram128x64_repair,period_ns,1
+cnc_ram128x64_repair,power_mw,55.4761
+cnc_ram128x64_repair,setup_slack_ns,0.020485
+cnc_ram128x64_repair,synth_cells,59852
+cnc_ram128x64_repair,timed_endpoints,72766
+cnc_ram128x64_repair,wire_length_um,488546
