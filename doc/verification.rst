@@ -257,12 +257,13 @@ that no input within the specification reaches, so no test can catch it.
 Both release-buffer mutants were judged again on the repaired configurations, whose design lists hold
 ``realign`` or ``lanes_realign`` (Release 1.6 below). The sign-off's mutant check left the entry 5 clock mutant
 alive in each draw that holds it (r78 as 8, r81 as 9, r82 as 10) and the read-pointer mutant alive in the grade's
-(r78, as 109); the other draws of r81 and r82 do not hold it. So both still survive. The pointer bit survives for
-the reason above, since the buffer holds whole groups only after a flush. For the entry clock the reason above
-rests on at most six pairs being held, which the probe below measured on release 1.0's twelve runs and not on
-``realign``. A hand-made variant of the first, with entry 5's flop taking its data at the falling edge of its gated
-clock, stops every run of the bus-error list at the filter's assertion that one antenna starts twice within 16
-cycles.
+(r78, as 109); the other draws of r81 and r82 do not hold it. So both still survive, for the reasons above. A
+probe of the release buffer, run once on the repaired bus-error sources over their 22 runs with ``realign`` and
+``lanes_realign``, saw at most six pairs held, and the buffer empty only after an even number of releases since a
+flush; it never went full or took a write while empty after an odd number. Hand-made, the read-pointer mutant
+passes all 22 runs there and the base's 14. A hand-made variant of the entry clock mutant, with entry 5's flop
+taking its data at the falling edge of its gated clock, fails every run: at the filter's assertion that one
+antenna starts twice within 16 cycles, and, with assertions off, at the bench's residual checks.
 
 A probe outside the bench, run once over all twelve runs, saw read-side fill levels of at most 12, write-side
 levels of at most 14, no full FIFO, at most six pairs in the release buffer, and no set start after which all

@@ -74,7 +74,7 @@ Runs
    * - r83
      - 3956e40
      - the same for the base
-     - see Results
+     - SIGNOFF PASS (29 checks), every own check passes
    * - r84
      - 3956e40
      - the same for the bypass configuration
@@ -107,6 +107,18 @@ Release 1.5's figures are r73's to r75's (release history, Release 1.5).
      - power (mW)
      - synthesized / placed
      - spares
+   * - cnc, release 1.5
+     - r73
+     - +19.8 / +7.3
+     - 91.87
+     - 56,682 / 63,029
+     - 765 in 45 clusters, 28.0 um
+   * - cnc_repair
+     - r83
+     - +20.6 / +6.8
+     - 91.87
+     - 56,434 / 63,053
+     - 833 in 49 clusters, 0.87%, 27.3 um
    * - cnc_bus_error, release 1.5
      - r73
      - +19.8 / +7.3
@@ -150,7 +162,10 @@ The derivative's placed-instance goal
 r82 placed 68,038 instances against the goal of 67,800 that release 1.5's derivative met with 67,327 (r71). The
 repair adds about 120 synthesized cells (59,852 against 59,730). The rest of the 711 is layout growth: 1,172
 SRAM-input hold cells against 1,004, with core_clk skew at SS of 68.2 ps against 55.9 ps, and 121 cells that
-the ECO stage added. The tree and the hold repair around the SRAMs are the limit. One attempt has missed the goal, and
+the ECO stage added. The tree and routing stages inserted 1,980 hold buffers and 1,065 other repair buffers,
+against 1,591 and 626 in release 1.5's derivative as rebuilt in r73, and the routing stage's hold repair started
+from a worst slack of -30.5 ps on an SRAM write-data input, against -11.6 ps. The tree's
+timing at the SRAM clock pins and the hold repair around the SRAMs are the limit. One attempt has missed the goal, and
 the goal stands.
 
 What was not run or is open

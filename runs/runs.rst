@@ -651,6 +651,15 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      -
      - 0 (sign-off drc)
      -
+   * - r83
+     - 3956e40
+     - cnc_repair with ``--record``: SIGNOFF PASS (29 checks), every own check passes
+     - +20.6 (sign-off)
+     - 0
+     - +6.8 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     -
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own

@@ -111,3 +111,17 @@ cnc_ram128x64_repair,setup_slack_ns,0.020485
 cnc_ram128x64_repair,synth_cells,59852
 cnc_ram128x64_repair,timed_endpoints,72766
 cnc_ram128x64_repair,wire_length_um,488546
+cnc_repair,bench_residual_msps,245.82
+cnc_repair,cell_area_um2,10901.1
+cnc_repair,core_area_um2,32702.1
+cnc_repair,die_area_um2,33510.2
+cnc_repair,excepted_endpoints,2782
+cnc_repair,exceptions,7
+cnc_repair,hold_slack_ns,0.006831
+cnc_repair,max_delays_ns,3.8
+cnc_repair,period_ns,1
+cnc_repair,power_mw,91.8685
+cnc_repair,setup_slack_ns,0.020573
+cnc_repair,synth_cells,56434
+cnc_repair,timed_endpoints,67108
+cnc_repair,wire_length_um,435682
