@@ -59,8 +59,8 @@ Runs
        against 60%, with three spare clusters in it
    * - r80
      - 3956e40
-     - CI from a clean clone with an empty HOME, beside the sign-offs below
-     - see Results
+     - CI from a clean clone with an empty HOME, beside r81 and r82
+     - 17 of 17 parts passed in 26.9 minutes, over the 20-minute budget with the sign-offs beside it
    * - r81
      - 3956e40
      - ``make REPAIR=1 ECO=bus_error signoff-config SIGNOFF_FLAGS=--record``
@@ -77,8 +77,8 @@ Runs
      - SIGNOFF PASS (29 checks), every own check passes
    * - r84
      - 3956e40
-     - the same for the bypass configuration
-     - see Results
+     - the same for the bypass configuration, then lef-pins of r82's derivative against r83's base
+     - SIGNOFF PASS (29 checks), every own check passes; the abstract's 297 pins equal the base's
 
 Spare cover
 ~~~~~~~~~~~
@@ -96,7 +96,8 @@ reaches every corner of it, and no other cover point lies in a lane (commit 3956
 Results
 -------
 
-Release 1.5's figures are r73's to r75's (release history, Release 1.5).
+Release 1.5's figures are r73's to r75's (release history, Release 1.5). The excerpt of the repaired
+configurations' runs is r84_signoff.txt.
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +120,18 @@ Release 1.5's figures are r73's to r75's (release history, Release 1.5).
      - 91.87
      - 56,434 / 63,053
      - 833 in 49 clusters, 0.87%, 27.3 um
+   * - cnc_bypass, release 1.5
+     - r74
+     - +19.8 / +7.3
+     - 91.89
+     - 57,044 (incremental) / 63,169
+     - 765 in 45 clusters
+   * - cnc_bypass_repair
+     - r84
+     - +23.8 / +7.2
+     - 91.95
+     - 55,738 / 62,736
+     - 850 in 50 clusters, 0.89%, 27.9 um
    * - cnc_bus_error, release 1.5
      - r73
      - +19.8 / +7.3

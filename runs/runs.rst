@@ -660,6 +660,16 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      -
      - 0 (sign-off drc)
      -
+   * - r84
+     - 3956e40
+     - cnc_bypass_repair with ``--record``: SIGNOFF PASS (29 checks), every own check passes; then lef-pins of
+       r82's derivative against r83's base passes (297 pins)
+     - +23.8 (sign-off)
+     - 0
+     - +7.2 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     -
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -819,5 +829,6 @@ and r75 the derivative's and then lef-pins once r74 had ended. Both gave SIGNOFF
 checks) and every own check passed. The excerpt of all three is r73_signoff.txt.
 
 r76 to r84 lay out and sign off release 1.6's repaired configurations (run record Repair of the bus reset's first
-cycle and of pairs in flight at a new alignment). Each sign-off ran alone apart from the CI runs beside it, at 12
-or 14 cores.
+cycle and of pairs in flight at a new alignment). Each sign-off ran alone apart from the CI runs beside it, at 8
+to 14 cores. Four give SIGNOFF PASS with ``--record`` and cnc_ram128x64_repair misses its placed-instance goal; the
+excerpt is r84_signoff.txt, with the SHA-256 of the five final DEFs.

@@ -83,6 +83,20 @@ cnc_bypass,setup_slack_ns,0.019807
 cnc_bypass,synth_cells,57044
 cnc_bypass,timed_endpoints,67060
 cnc_bypass,wire_length_um,432718
+cnc_bypass_repair,bench_residual_msps,245.82
+cnc_bypass_repair,cell_area_um2,10867.5
+cnc_bypass_repair,core_area_um2,32702.1
+cnc_bypass_repair,die_area_um2,33510.2
+cnc_bypass_repair,excepted_endpoints,2798
+cnc_bypass_repair,exceptions,7
+cnc_bypass_repair,hold_slack_ns,0.007185
+cnc_bypass_repair,max_delays_ns,3.8
+cnc_bypass_repair,period_ns,1
+cnc_bypass_repair,power_mw,91.9478
+cnc_bypass_repair,setup_slack_ns,0.023843
+cnc_bypass_repair,synth_cells,55738
+cnc_bypass_repair,timed_endpoints,67166
+cnc_bypass_repair,wire_length_um,431351
 cnc_ram128x64,bench_residual_msps,245.82
 cnc_ram128x64,cell_area_um2,11608.4
 cnc_ram128x64,core_area_um2,32702.1

@@ -23,23 +23,23 @@ bars in r73, r74 and r75 at commit e6af6d5, and their figures are in the release
 
 | target | bound | cnc_repair | cnc_bypass_repair | cnc_bus_error_repair | cnc_1100mhz_repair, 0.909 ns | cnc_ram128x64_repair |
 |---|---|---|---|---|---|---|
-| setup at SS, func, 5% OCV / hold at FF | slack >= 0 / at least +6.2 ps (goal) | +20.6 / +6.8 ps (r83) | not yet run | +19.3 / +8.1 ps (r81) | +14.0 / +8.0 ps (r78) | +20.5 / +7.0 ps (r82) |
-| core_clk skew, then insertion, at SS / FF | at most 80 ps, 350 ps | 63.6 / 41.7 ps, 282.3 / 162.9 ps (r83) | not yet run | 54.5 / 41.0 ps, 269.4 / 159.2 ps (r81) | 48.2 / 31.7 ps, 281.6 / 162.3 ps (r78) | 68.2 / 46.0 ps, 290.9 / 169.9 ps (r82) |
-| transmit and residual port registers from the mean, SS and FF | within 40 ps | -12.3 to +18.2 ps (r83) | not yet run | -18.8 to +15.0 ps (r81) | -17.8 to +12.8 ps (r78) | -15.1 to +31.7 ps (r82) |
-| lane clock minus data, every bit, SS and FF | within +/-120 ps | -44.1 to -0.2 ps (r83) | not yet run | -43.7 to +1.5 ps (r81) | -51.6 to +0.5 ps (r78) | -46.1 to -3.1 ps (r82) |
-| lane insertion, worst lane at SS | under 350 ps | 149.1 ps (r83) | not yet run | 148.1 ps (r81) | 142.5 ps (r78) | 146.6 ps (r82) |
-| SLVT share | under 25%, at most 8.2% at 1.00 GHz | 5.42% (r83) | not yet run | 4.98% (r81) | 7.84% (r78) | 5.02% (r82) |
-| spare cells, share of the cell area, farthest cell | at most 1%, every cell within 30 um | 833 in 49 clusters, 0.87%, 27.3 um (r83) | not yet run | 884 in 52 clusters, 0.93%, 28.9 um (r81) | none (r78) | 850 in 50 clusters, 0.83%, 27.6 um (r82) |
-| power at TT with the workload | at most 92.2 mW (1.00 GHz), 100.9 mW (grade), goal 57.0 mW (derivative) | 91.87 mW (r83) | not yet run | 91.74 mW (r81) | 98.33 mW (r78) | 55.48 mW (r82) |
-| static drop, worst rail | under 3% | 1.26% (r83) | not yet run | 1.07% (r81) | 1.08% (r78) | 1.23% (r82) |
-| die area, with ports, pins, pin order and outline frozen as release 1.4 | at most 33,510.3 um2, frozen items unchanged | 33,510.2 um2, unchanged (r83) | not yet run | 33,510.2 um2, unchanged (r81) | 33,510.2 um2, unchanged (r78) | 33,510.2 um2, unchanged (r82) |
-| residual rate | at least 245.0 Msps | 245.82 Msps (r83) | not yet run | 245.82 Msps (r81) | 245.82 Msps (r78) | 245.82 Msps (r82) |
-| synthesized cells / placed instances, spares included | at most 100,000 / 63,600 (base), 63,800 (bypass, bus error), 68,400 (grade), 67,800 (derivative) | 56,434 / 63,053 (r83) | not yet run | 55,074 / 61,684 (r81) | 56,888 / 62,886 (r78) | 59,852 / 68,038 (r82) |
-| coverage of lines / branches, mutants of the draw / control | 90%, 85% / 70% | 98.1% / 97.1%, 90% / 85% (r83) | not yet run | 98.2% / 97.1%, 90% / 90% (r81) | 98.2% / 97.1%, 90% / 85% (r78) | 98.2% / 97.2%, 90% / 85% (r82) |
-| sign-off | SIGNOFF PASS | 29 checks (r83, with --record) | not yet run | 29 checks (r81, with --record) | 29 checks (r78, with --record) | FAIL, placed-instance goal missed, 28 checks passed (r82, with --record) |
-| own scripts (floorplan, scan and spares, SLVT, skew and insertion, lanes, port registers, equivalence, scan shift, four-state), hand-off views written and read back | pass | pass (r83) | not yet run | pass (r81) | pass (r78) | pass (r82) |
+| setup at SS, func, 5% OCV / hold at FF | slack >= 0 / at least +6.2 ps (goal) | +20.6 / +6.8 ps (r83) | +23.8 / +7.2 ps (r84) | +19.3 / +8.1 ps (r81) | +14.0 / +8.0 ps (r78) | +20.5 / +7.0 ps (r82) |
+| core_clk skew, then insertion, at SS / FF | at most 80 ps, 350 ps | 63.6 / 41.7 ps, 282.3 / 162.9 ps (r83) | 43.4 / 30.6 ps, 284.4 / 168.5 ps (r84) | 54.5 / 41.0 ps, 269.4 / 159.2 ps (r81) | 48.2 / 31.7 ps, 281.6 / 162.3 ps (r78) | 68.2 / 46.0 ps, 290.9 / 169.9 ps (r82) |
+| transmit and residual port registers from the mean, SS and FF | within 40 ps | -12.3 to +18.2 ps (r83) | -13.4 to +14.7 ps (r84) | -18.8 to +15.0 ps (r81) | -17.8 to +12.8 ps (r78) | -15.1 to +31.7 ps (r82) |
+| lane clock minus data, every bit, SS and FF | within +/-120 ps | -44.1 to -0.2 ps (r83) | -45.8 to +0.5 ps (r84) | -43.7 to +1.5 ps (r81) | -51.6 to +0.5 ps (r78) | -46.1 to -3.1 ps (r82) |
+| lane insertion, worst lane at SS | under 350 ps | 149.1 ps (r83) | 141.9 ps (r84) | 148.1 ps (r81) | 142.5 ps (r78) | 146.6 ps (r82) |
+| SLVT share | under 25%, at most 8.2% at 1.00 GHz | 5.42% (r83) | 6.02% (r84) | 4.98% (r81) | 7.84% (r78) | 5.02% (r82) |
+| spare cells, share of the cell area, farthest cell | at most 1%, every cell within 30 um | 833 in 49 clusters, 0.87%, 27.3 um (r83) | 850 in 50 clusters, 0.89%, 27.9 um (r84) | 884 in 52 clusters, 0.93%, 28.9 um (r81) | none (r78) | 850 in 50 clusters, 0.83%, 27.6 um (r82) |
+| power at TT with the workload | at most 92.2 mW (1.00 GHz), 100.9 mW (grade), goal 57.0 mW (derivative) | 91.87 mW (r83) | 91.95 mW (r84) | 91.74 mW (r81) | 98.33 mW (r78) | 55.48 mW (r82) |
+| static drop, worst rail | under 3% | 1.26% (r83) | 0.83% (r84) | 1.07% (r81) | 1.08% (r78) | 1.23% (r82) |
+| die area, with ports, pins, pin order and outline frozen as release 1.4 | at most 33,510.3 um2, frozen items unchanged | 33,510.2 um2, unchanged (r83) | 33,510.2 um2, unchanged (r84) | 33,510.2 um2, unchanged (r81) | 33,510.2 um2, unchanged (r78) | 33,510.2 um2, unchanged (r82) |
+| residual rate | at least 245.0 Msps | 245.82 Msps (r83) | 245.82 Msps (r84) | 245.82 Msps (r81) | 245.82 Msps (r78) | 245.82 Msps (r82) |
+| synthesized cells / placed instances, spares included | at most 100,000 / 63,600 (base), 63,800 (bypass, bus error), 68,400 (grade), 67,800 (derivative) | 56,434 / 63,053 (r83) | 55,738 / 62,736 (r84) | 55,074 / 61,684 (r81) | 56,888 / 62,886 (r78) | 59,852 / 68,038 (r82) |
+| coverage of lines / branches, mutants of the draw / control | 90%, 85% / 70% | 98.1% / 97.1%, 90% / 85% (r83) | 98.2% / 97.1%, 90% / 85% (r84) | 98.2% / 97.1%, 90% / 90% (r81) | 98.2% / 97.1%, 90% / 85% (r78) | 98.2% / 97.2%, 90% / 85% (r82) |
+| sign-off | SIGNOFF PASS | 29 checks (r83, with --record) | 29 checks (r84, with --record) | 29 checks (r81, with --record) | 29 checks (r78, with --record) | FAIL, placed-instance goal missed, 28 checks passed (r82, with --record) |
+| own scripts (floorplan, scan and spares, SLVT, skew and insertion, lanes, port registers, equivalence, scan shift, four-state), hand-off views written and read back | pass | pass (r83) | pass (r84) | pass (r81) | pass (r78) | pass (r82) |
 
-The derivative's own figures in r82: its traces equal the repaired bus-error configuration's on 20 runs, 0.99 SRAM accesses and clock edges a written sample, 1.00 SRAM-input hold cell an input, M9 straps as release 1.4's.
+The derivative's own figures in r82: its traces equal the repaired bus-error configuration's on 20 runs, 0.99 SRAM accesses and clock edges a written sample, 1.00 SRAM-input hold cell an input, M9 straps as release 1.4's, and its abstract's 297 pins as the repaired base's (after r84). The excerpt is runs/r84_signoff.txt.
 
 ## Releases
 
