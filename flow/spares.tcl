@@ -100,20 +100,23 @@ proc in_lane {x y} {
 # Every second bin centre that is open; each covers the bins within the radius.
 set candidates {}
 set reach [expr {int(ceil($spare_radius * $dbu / $bin))}]
+proc bins_in_reach {column row} {
+    set covers {}
+    for {set dx -$::reach} {$dx <= $::reach} {incr dx} {
+        for {set dy -$::reach} {$dy <= $::reach} {incr dy} {
+            if {(abs($dx) + abs($dy)) * 2.16 > $::spare_radius} continue
+            set key [expr {$column + $dx}],[expr {$row + $dy}]
+            if {[dict exists $::weight $key]} { lappend covers $key }
+        }
+    }
+    return $covers
+}
 for {set column 0} {$column < $columns} {incr column 2} {
     for {set row 0} {$row < $rows} {incr row 2} {
         set x [expr {int([$core xMin] + ($column + 0.5) * $bin)}]
         set y [expr {int([$core yMin] + ($row + 0.5) * $bin)}]
         if {![spare_open $x $y] || [in_lane $x $y]} continue
-        set covers {}
-        for {set dx -$reach} {$dx <= $reach} {incr dx} {
-            for {set dy -$reach} {$dy <= $reach} {incr dy} {
-                if {(abs($dx) + abs($dy)) * 2.16 > $spare_radius} continue
-                set key [expr {$column + $dx}],[expr {$row + $dy}]
-                if {[dict exists $weight $key]} { lappend covers $key }
-            }
-        }
-        lappend candidates [list $x $y $covers]
+        lappend candidates [list $x $y [bins_in_reach $column $row]]
     }
 }
 
@@ -127,14 +130,8 @@ foreach box $lane_boxes {
     set row [expr {int((($y0 + $y1) / 2 - [$core yMin]) / $bin)}]
     set x [expr {int([$core xMin] + ($column + 0.5) * $bin)}]
     set y [expr {int([$core yMin] + ($row + 0.5) * $bin)}]
-    set covers {}
-    for {set dx -$reach} {$dx <= $reach} {incr dx} {
-        for {set dy -$reach} {$dy <= $reach} {incr dy} {
-            if {(abs($dx) + abs($dy)) * 2.16 > $spare_radius} continue
-            set key [expr {$column + $dx}],[expr {$row + $dy}]
-            if {[dict exists $weight $key]} { lappend covers $key; dict unset uncovered $key }
-        }
-    }
+    set covers [bins_in_reach $column $row]
+    foreach key $covers { dict unset uncovered $key }
     lappend points [list $x $y cover $covers]
 }
 while {[dict size $uncovered]} {
