@@ -45,7 +45,7 @@ Open
 - No ``make signoff SIGNOFF_FLAGS=--release`` of the five repaired configurations has run.
 - cnc_ram128x64_repair misses its placed-instance goal by 238 (r82): the tree and routing stages added 389 more
   hold buffers and 439 more other repair buffers than in release 1.5's derivative, around the SRAMs, with core_clk
-  skew at SS of 68.2 ps against 55.9 ps. One attempt has run; the goal stands.
+  skew at SS of 68.2 ps against 55.9 ps. One attempt has run; the goal stands, and signoff/pending lists it.
 - CI took 26.9 minutes at commit 3956e40 beside two sign-offs (r80), over its 20-minute budget, and has not been
   timed alone on the repaired configurations.
 - The README is 111 lines, against about 100 asked.

@@ -62,8 +62,9 @@ the incremental netlists) stay in the tree outside the default build and CI. The
 
 ## Open items
 
-signoff/pending is empty. The items below fail no check, and the release history gives each in full. The open
-items of releases 1.0 to 1.4 are listed in their sections of the release history and still hold.
+signoff/pending holds one row, cnc_ram128x64_repair's placed-instance goal (68,038 against 67,800, r82), the first
+item below. The others fail no check, and the release history gives each in full. The open items of releases 1.0
+to 1.4 are listed in their sections of the release history.
 
 | open item | release history |
 |---|---|
