@@ -37,7 +37,7 @@ reset's first cycle and of pairs in flight at a new alignment), and no release r
 every own check passing. cnc_ram128x64_repair (r82) passed every check but its placed-instance goal (68,038
 against 67,800), and every own check. CI runs the
 repaired configurations from commit ae773af and passed all 17 parts at commit 3956e40 (r80, 26.9 minutes beside
-two sign-offs).
+two sign-offs) and at commit 0e73bce alone on the machine (r85, 10.7 minutes).
 
 Open
 ~~~~
@@ -46,8 +46,6 @@ Open
 - cnc_ram128x64_repair misses its placed-instance goal by 238 (r82): the tree and routing stages added 389 more
   hold buffers and 439 more other repair buffers than in release 1.5's derivative, around the SRAMs, with core_clk
   skew at SS of 68.2 ps against 55.9 ps. One attempt has run; the goal stands, and signoff/pending lists it.
-- CI took 26.9 minutes at commit 3956e40 beside two sign-offs (r80), over its 20-minute budget, and has not been
-  timed alone on the repaired configurations.
 - The README is 111 lines, against about 100 asked.
 - The unit benches of tests/unit test release 1.5's units. The repair changes the ports of the histories, the
   decimator, the leakage filter and the release buffer, and their unit benches ran on the repaired units only in

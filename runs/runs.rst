@@ -670,6 +670,15 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      -
      - 0 (sign-off drc)
      -
+   * - r85
+     - 0e73bce
+     - CI, clean clone, empty HOME, alone on the machine: 17 of 17 parts pass in 10.7 minutes
+     -
+     -
+     -
+     -
+     -
+     -
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own

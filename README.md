@@ -72,7 +72,6 @@ to 1.4 are listed in their sections of the release history.
 | No release run of the five repaired configurations has run; their sign-offs used --record. | Release 1.6, Open |
 | The unit benches of tests/unit test release 1.5's units; the repaired units' changed ports are not in them. | Release 1.6, Open |
 | Mutants 8 and 107 of the draw (the release buffer's entry 5 clock, bit 3 of its read pointer's increment) are judged again on the repaired design in the verification notes, section Known limits. | Release 1.6, Open |
-| CI takes 26.9 minutes beside two sign-offs (r80), over its 20-minute budget; alone it took 15.2 minutes at 767f415. | Release 1.6, Open |
 | Every configuration of release 1.5 and earlier keeps both faults that release 1.6 repairs. | Release 1.6 |
 | r67's final DEFs were noted by the first eight hex digits of their SHA-256 only, so r73 matches them to that length. | Release 1.5, Open |
 | r68, a scratch layout of the derivative's draft RTL, ran before the review's commit, which every run of the job was to follow. | Release 1.5, Open |
@@ -101,7 +100,7 @@ gives their versions and the step each one runs, as well as OpenROAD, KLayout, V
 `make ci` is the test command, and .ci/run calls it. It runs 17 parts in six chains side by side: the base's
 bench, the bus-error configuration's and the derivative's, each with its coverage and mutants, and the placed parts
 of the base, the grade (placement, floorplan check, equivalence) and the derivative (placement, floorplan check,
-equivalence, early sign-off), all repaired. A clean clone of commit 3956e40 with an empty HOME passed all 17 in 26.9 minutes beside two sign-offs (r80), over its 20-minute budget. It leaves out every layout after placement, the whole
+equivalence, early sign-off), all repaired. A clean clone of commit 0e73bce with an empty HOME, alone on the machine, passed all 17 in 10.7 minutes against a 20-minute budget (r85). It leaves out every layout after placement, the whole
 sign-offs, the bypass configuration's bench, the grade's bench and early sign-off, the derivative's comparison and
 activity targets and the unit tests, which `make signoff`, their own targets or tests/unit run.
 
