@@ -32,6 +32,7 @@ PREFIX_CAUSES = [
     (r"^(input|output)\d+$", "port buffers"),
     (r"^unread_", "port buffers"),
     (r"^TIE|^tie", "ties"),
+    (r"^spare_", "spare cells"),
 ]
 NOT_PLACED = re.compile(r"^(FILLER_|PHY_EDGE_ROW_|TAP_)")
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
@@ -78,10 +79,13 @@ def input_loads(instances):
     return loads
 
 
-def cause_of(name):
+def cause_of(name, cell):
     for pattern, cause in PREFIX_CAUSES:
         if re.search(pattern, name):
             return cause
+    # A tie cell that repair adds for a pin held constant is named after that pin's cell.
+    if cell.startswith("TIE"):
+        return "ties"
     return None
 
 
@@ -143,7 +147,7 @@ def main():
     for name in placed:
         if name in synth_logic:
             continue
-        cause = cause_of(name)
+        cause = cause_of(name, placed[name])
         if cause is None:
             unknown.append(name)
             continue
@@ -156,7 +160,7 @@ def main():
 
     order = ["hold: SRAM inputs", "hold: shift paths", "hold: other paths", "clock-tree buffers",
              "setup repair: buffers", "setup repair: gates rebuilt", "setup repair: cloned registers",
-             "slew, load and fan-out repair", "port buffers", "ties"]
+             "slew, load and fan-out repair", "port buffers", "ties", "spare cells"]
     figures = {"synthesized_logic_cells": len(synth_logic), "kept": kept, "removed": removed,
                "placed": len(placed), "added": {cause: counts[cause] for cause in order}}
     print(".. list-table:: Layout cells by cause")
@@ -198,7 +202,7 @@ def main():
                 if vt is None:
                     sys.exit(f"layout_breakdown: no threshold flavour for cell {cell}")
                 leakage[vt] += leak
-                cause = cause_of(name) if name not in synth_logic else None
+                cause = cause_of(name, placed[name]) if name not in synth_logic else None
                 if cause == "clock-tree buffers" or cell.startswith("ICG"):
                     group = "clock trees (buffers and gates)"
                 elif re.match(r"(SDF|DFF|DHL|DLL|ASYNC)", cell):
