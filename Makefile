@@ -225,6 +225,10 @@ export SPARE_CELLS
 # A repaired base covers every open site of the core with spares, not only the cells at placement: the ECO stage
 # of the repaired bus-error layout put 13 hold buffers on empty sites beyond 30 um of a spare type.
 SPARE_COVER := $(if $(REPAIR),core)
+# A repaired layout's routing stage repairs hold on placement estimates, which the ECO stage finishes on
+# extracted parasitics (flow/route.tcl, Hold estimate). Layouts of the earlier releases keep global-route
+# estimates, so that they rebuild as released.
+HOLD_ESTIMATE := $(if $(REPAIR),placement)
 
 place: scan
 	$(call run_stage,$(LAYOUT_DIR)/5_place,$(LAYOUT_DIR)/4_scan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl $(if $(filter 1,$(SPARE_CELLS)),flow/spares.tcl),$(if $(filter 1,$(SPARE_CELLS)),SPARE_CELLS=1 $(if $(SPARE_COVER),SPARE_COVER=$(SPARE_COVER) ))$(LAYOUT_CMD) flow/place.tcl)
@@ -243,7 +247,7 @@ cts: place
 
 ifeq ($(ECO_FLOW),)
 route: cts
-	$(call run_stage,$(LAYOUT_DIR)/7_route,$(LAYOUT_DIR)/6_cts.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl,$(LAYOUT_CMD) flow/route.tcl)
+	$(call run_stage,$(LAYOUT_DIR)/7_route,$(LAYOUT_DIR)/6_cts.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl,$(if $(HOLD_ESTIMATE),HOLD_ESTIMATE=$(HOLD_ESTIMATE) )$(LAYOUT_CMD) flow/route.tcl)
 	$(call run_stage,$(LAYOUT_DIR)/7_route_report,$(LAYOUT_DIR)/7_route.odb $(SDC_FILES) flow/setup.tcl flow/report.tcl,REPORT_STAGE=7_route $(LAYOUT_CMD) flow/report.tcl)
 	@cat $(LAYOUT_DIR)/7_route_report.txt
 	$(call run_stage,$(LAYOUT_DIR)/7_route_clock_slew,$(LAYOUT_DIR)/7_route.odb $(SDC_FILES) flow/setup.tcl flow/clock_slew.tcl,CLOCK_SLEW_STAGE=7_route LAYOUT_CORNERS=tt $(LAYOUT_CMD) flow/clock_slew.tcl)

@@ -17,7 +17,19 @@ repair_timing -setup
 # SLVT cells with 60 ps of setup slack to spare become LVT, and none is left under 30 ps. Without
 # this the SLVT share rises as hold buffers go, since they are not SLVT.
 recover_threshold 60 30
-repair_hold 5
+
+# Hold estimate
+# The global routes' estimate clocked the repaired derivative's SRAMs on the longest tap wires 35 to 40 ps
+# later than extraction after routing did (the placement estimate 15 ps later), and hold repair on it left
+# those SRAM inputs with 41 to 58 ps of hold slack in the final layout. With HOLD_ESTIMATE=placement, hold
+# is repaired on placement estimates here, and the ECO stage finishes it on extracted parasitics.
+if {[info exists ::env(HOLD_ESTIMATE)] && $::env(HOLD_ESTIMATE) eq "placement"} {
+    estimate_parasitics -placement
+    repair_hold 5
+    estimate_parasitics -global_routing
+} else {
+    repair_hold 5
+}
 repair_design -slew_margin 30 -cap_margin 20
 
 # The repair's new cells are legalized and routed globally with the rest.
