@@ -153,7 +153,7 @@ endef
 .PHONY: synth floorplan pins pdn scan place cts route eco finish check-floor check-final check-slvt grade-unchanged \
         check-core-clock check-lanes checks spef clock-tables ir-estimate handoff signoff picture clean \
         equivalence equivalence-final scan-sim scan-sim-final xcheck early bench coefficients ci eco-sources eco-sources-locked \
-        bench-bypass release-synth release-finish equivalence-incremental breakdown signoff-config sram-hold sram-activity compare strap-check lef-pins
+        bench-bypass release-synth release-finish equivalence-incremental breakdown unit signoff-config sram-hold sram-activity compare strap-check lef-pins
 
 # Patched sources of an ECO, made from rtl/, tb/ and the patch on every call; a copy that is already the
 # same is left in place, so that a run reading it is not disturbed. A grade's testbench also takes the
@@ -415,6 +415,11 @@ bench: $(if $(PATCHED),eco-sources)
 bench-bypass:
 	$(MAKE) ECO=bypass bench
 
+# Unit benches of tests/unit, on the repaired units (eco/repair.patch with the benches' own part,
+# eco/repair_unit.patch) unless REPAIR is empty
+unit:
+	tests/unit/run.sh $(if $(REPAIR),--repaired) --build $(BUILD)/unit
+
 # Decimator response against the specification
 coefficients:
 	python3 scripts/decimator_coefficients.py --check
@@ -435,7 +440,8 @@ CI_GRADE       := $(foreach grade,$(GRADES),$(addprefix GRADE=$(grade):,place ch
 CI_BUS_ERROR   := ECO=bus_error:bench
 CI_DERIVATIVE  := $(foreach derivative,$(DERIVATIVES),$(addprefix DERIVATIVE=$(derivative):,$(CI_PLACED_JOBS)))
 CI_DERIVATIVE_BENCH := $(foreach derivative,$(DERIVATIVES),DERIVATIVE=$(derivative):bench)
-CI_CHAINS      := CI_BENCH CI_BUS_ERROR CI_DERIVATIVE_BENCH CI_LAYOUT CI_GRADE CI_DERIVATIVE
+CI_UNIT        := unit
+CI_CHAINS      := CI_BENCH CI_BUS_ERROR CI_DERIVATIVE_BENCH CI_LAYOUT CI_GRADE CI_DERIVATIVE CI_UNIT
 CI_LOGS        := $(BUILD)/ci
 
 ci:

@@ -3,11 +3,11 @@
 set -u
 cd "$(dirname "$0")/../../.."
 
-build=build/hist128
+build=${1:-build/hist128}
 mkdir -p "$build"
 
 # Both histories keep the release's module names, so each comes from its own library.
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module hist128_config -Mdir "$build/obj" -o hist128_tb \
     -work shared tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_256x32.sv \
         ram128x64/models/fakeram7_128x64.sv rtl/cnc_clock_gate.sv \
