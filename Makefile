@@ -268,11 +268,16 @@ endif
 # there the margin is the goal itself, and the stage fails under it.
 ECO_HOLD_MARGIN ?= $(if $(ECO_BASE),6.2,7)
 
+# Extra hold uncertainty of the lane clocks in a repaired layout's ECO stage (ps): sign-off read the lanes'
+# FIFO paths up to 4.9 ps below the stage's own extraction (run record Repair of the bus reset's first cycle
+# and of pairs in flight at a new alignment), where the routing stage no longer pads them on global routes.
+ECO_LANE_HOLD_EXTRA := $(if $(REPAIR),5)
+
 # A metal-only ECO may add no cell, so there the stage only reports, and fails on anything to repair.
 ECO_METAL_ONLY := $(if $(ECO_BASE),1)
 
 eco: route
-	$(call run_stage,$(LAYOUT_DIR)/7_eco,$(LAYOUT_DIR)/7_route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl,$(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) )$(if $(ECO_METAL_ONLY),ECO_METAL_ONLY=1 )$(LAYOUT_CMD) flow/eco.tcl)
+	$(call run_stage,$(LAYOUT_DIR)/7_eco,$(LAYOUT_DIR)/7_route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl,$(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) )$(if $(ECO_LANE_HOLD_EXTRA),ECO_LANE_HOLD_EXTRA=$(ECO_LANE_HOLD_EXTRA) )$(if $(ECO_METAL_ONLY),ECO_METAL_ONLY=1 )$(LAYOUT_CMD) flow/eco.tcl)
 	@cat $(LAYOUT_DIR)/7_eco_report.txt
 
 # A speed grade's frozen outline, pins and pin order are judged against the 1.00 GHz grade's final DEF, which

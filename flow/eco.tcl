@@ -11,6 +11,16 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2}]
 
+# Lane hold allowance
+# Sign-off reads hold on the lanes' FIFO paths up to 5 ps below this stage's extraction, because it gives the
+# wire from each lane clock pin to its FIFO branch more delay. With ECO_LANE_HOLD_EXTRA (ps), the lane clocks
+# are judged and repaired here with that much more hold uncertainty than the constraints' 8 ps.
+if {[info exists ::env(ECO_LANE_HOLD_EXTRA)]} {
+    foreach lane {0 1 2 3} {
+        set_clock_uncertainty -hold [expr {8 + $::env(ECO_LANE_HOLD_EXTRA)}] [get_clocks rx_fclk$lane]
+    }
+}
+
 # Figures
 # Parasitics are extracted once and read for each corner. Fan-out counts signal nets only, since
 # the tree's leaves drive up to 64 pins against the repairs' bound of 24. Each count from the

@@ -19,7 +19,7 @@ repair_timing -setup
 recover_threshold 60 30
 
 # Hold estimate
-# The global routes' estimate clocked the repaired derivative's SRAMs on the longest tap wires 35 to 40 ps
+# The global routes' estimate clocked two of the repaired derivative's SRAMs, on long tap wires, 35 to 40 ps
 # later than extraction after routing did (the placement estimate 15 ps later), and hold repair on it left
 # those SRAM inputs with 41 to 58 ps of hold slack in the final layout. With HOLD_ESTIMATE=placement, hold
 # is repaired on placement estimates here, and the ECO stage finishes it on extracted parasitics.
