@@ -209,6 +209,19 @@ that share the tapped net, through its longer wire, to a skew of 79 ps at SS. Tw
 from 284.6 to 297.7 ps), which the skew budget absorbs. The read access into the capture registers gains the
 offset as setup. The bank select runs in the next cycle from those registers and gains nothing.
 
+The SRAM tap wires are long, and the global routes' estimate makes them slower than they are. In the repaired
+derivative's first layout (r82) eight macro clock gates hung on one upper net of the tree, up to 97 um from its
+buffer, and after global routing the estimate clocked two of those SRAMs 35 to 40 ps later at FF than extraction
+of the routed layout did. Hold repair on that estimate gave their inputs up to six hold cells each and left them 41 to 58 ps of hold
+slack. The repaired layouts (``REPAIR=1``) therefore repair hold in the routing stage on placement estimates,
+which were 15 ps late there, and the ECO stage finishes hold on extracted parasitics with its 7 ps margin. That
+stage takes the lane clocks with 5 ps more hold uncertainty, since sign-off reads hold on the lanes' FIFO paths up
+to 4.9 ps below the stage's own extraction, a gap that the global-route padding had hidden. The derivative's
+SRAM-input hold cells fell from 1,172 to 869 and its placed instances from 68,038 to 67,280, and the other four
+repaired configurations lost 249 to 317 instances each (run record Repair of the bus reset's first cycle and of
+pairs in flight at a new alignment). The layouts of earlier releases keep the global-route estimate and the
+constraints' lane uncertainty, so that they rebuild as released.
+
 Each lane has two branches from its pin. After the tree is built, the 34 capture flops leave the lane tree and hang
 on one BUFx6f that the clock pin drives directly, so that the clock reaches them about as fast as the data reaches
 their D pins through the port buffer. The rest of the lane tree is the FIFO branch. The hclk tree is local to the bus slave, with

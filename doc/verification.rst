@@ -437,6 +437,43 @@ bypass configuration's and the grade's, and lanes_realign that of lanes in the b
 derivative's, where bus_error_all already took the bursts run's place. The runs that moved stand among the extra
 runs.
 
+Unit benches
+~~~~~~~~~~~~
+
+``tests/unit/run.sh`` builds and runs the nine unit benches of tests/unit in Verilator, one line a bench. A bench
+passes when it ends on its own PASS line with no error, fatal message or failed assertion in its log. With
+``--repaired`` (``make unit``, and a chain of ``make ci``) the benches run on a copy with eco/repair.patch and
+eco/repair_unit.patch applied. The second patch connects the repaired ports and adds one check to each changed
+unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - check added for the repair
+     - seen to fail on
+   * - aligner_rules
+     - the set generation against the rules model, which counts alignments gained
+     - a generation that never counts
+   * - hist
+     - the output generation across a second alignment that follows a set at once
+     - the output generation taken one stage early
+   * - decim
+     - the noise decimator's three-bit tag, with random tags
+     - one tag bit captured
+   * - leak
+     - eight new alignments right after a group's last set, with pairs waiting in the release buffer and pairs
+       still arriving, each of which must be dropped
+     - no generation compare on the buffer's write
+   * - bus
+     - hresetn falling between edges in the data phase of a refused byte write and of a read: hreadyout high,
+       hresp low and hrdata zero before the next edge
+     - the slave's outputs not gated by hresetn
+
+Each bad input was made in a scratch copy of the repaired sources, and each failed only its own bench and made the
+runner exit non-zero. All nine benches pass on the released sources and on the repaired ones, in about two
+minutes.
+
 Derivative with 128x64 SRAMs
 ----------------------------
 
