@@ -202,7 +202,7 @@ def main():
                 if vt is None:
                     sys.exit(f"layout_breakdown: no threshold flavour for cell {cell}")
                 leakage[vt] += leak
-                cause = cause_of(name, placed[name]) if name not in synth_logic else None
+                cause = cause_of(name, cell) if name not in synth_logic else None
                 if cause == "clock-tree buffers" or cell.startswith("ICG"):
                     group = "clock trees (buffers and gates)"
                 elif re.match(r"(SDF|DFF|DHL|DLL|ASYNC)", cell):
