@@ -31,25 +31,30 @@ open site with spares (49 to 52 clusters of 17 cells) after the first repaired b
 beyond 30 um of a spare type, and each lane's region gets one cluster at its centre, since the cover otherwise
 took lane 0's region over its density budget.
 
+The repaired layouts also repair hold differently. Their routing stage repairs hold on placement estimates, since
+the global routes' estimate clocked two of the derivative's SRAMs 35 to 40 ps late and padded their inputs far
+beyond need, and the ECO stage finishes hold on extracted parasitics. That stage takes the lane clocks with 5 ps
+more hold uncertainty, because sign-off reads the lanes' FIFO paths up to 4.9 ps below the flow's extraction
+(floorplan notes, SRAM clock schedule). The derivative then meets its placed-instance goal, which its first
+repaired layout (r82) missed by 238, and each configuration has 249 to 758 fewer instances than in r78 to r84.
+
 Not yet released. The repaired configurations' sign-offs ran with ``--record`` (run record Repair of the bus
-reset's first cycle and of pairs in flight at a new alignment), and no release run of 1.6 has run. cnc_repair
-(r83), cnc_bypass_repair (r84), cnc_bus_error_repair (r81) and cnc_1100mhz_repair (r78) gave SIGNOFF PASS with
-every own check passing. cnc_ram128x64_repair (r82) passed every check but its placed-instance goal (68,038
-against 67,800), and every own check. CI runs the
-repaired configurations from commit ae773af and passed all 17 parts at commit 3956e40 (r80, 26.9 minutes beside
-two sign-offs) and at commit 0e73bce alone on the machine (r85, 10.7 minutes).
+reset's first cycle and of pairs in flight at a new alignment), and no release run of 1.6 has run. At commit
+50904d3, cnc_ram128x64_repair (r88), cnc_repair (r89), cnc_bypass_repair (r90), cnc_bus_error_repair (r91) and
+cnc_1100mhz_repair (r92) gave SIGNOFF PASS, and every own check passed. The unit benches run on the repaired units
+(``make unit``, verification notes, Unit benches). CI runs the repaired configurations and the unit benches, and
+passed all 18 parts at commit e0188b6 alone on the machine (r93, 13.0 minutes).
 
 Open
 ~~~~
 
 - No ``make signoff SIGNOFF_FLAGS=--release`` of the five repaired configurations has run.
-- cnc_ram128x64_repair misses its placed-instance goal by 238 (r82): the tree and routing stages added 389 more
-  hold buffers and 439 more other repair buffers than in release 1.5's derivative, around the SRAMs, with core_clk
-  skew at SS of 68.2 ps against 55.9 ps. One attempt has run; the goal stands, and signoff/pending lists it.
-- The README is 111 lines, against about 100 asked.
-- The unit benches of tests/unit test release 1.5's units. The repair changes the ports of the histories, the
-  decimator, the leakage filter and the release buffer, and their unit benches ran on the repaired units only in
-  scratch copies.
+- Mutants 8 and 107 of the draw (the release buffer's entry 5 clock, bit 3 of its read pointer's increment)
+  survive in the repaired configurations too (verification notes, Known limits).
+- Hold at sign-off lies nearer its goal of +6.2 ps than in r78 to r84: +6.4 ps on the grade (r92, where r78 had
+  +8.0) and +7.0 to +7.5 ps on the others. The ECO stage's margins were not raised, since every configuration
+  meets the goal.
+- The README is 103 lines, against about 100 asked.
 
 Release 1.5
 -----------

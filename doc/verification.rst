@@ -257,7 +257,10 @@ that no input within the specification reaches, so no test can catch it.
 Both release-buffer mutants were judged again on the repaired configurations, whose design lists hold
 ``realign`` or ``lanes_realign`` (Release 1.6 below). The sign-off's mutant check left the entry 5 clock mutant
 alive in each draw that holds it (r78 as 8, r81 as 9, r82 as 10) and the read-pointer mutant alive in the grade's
-(r78, as 109); the other draws of r81 and r82 do not hold it. So both still survive, for the reasons above. A
+(r78, as 109); the other draws of r81 and r82 do not hold it. The sign-offs of the final repaired layouts, r88 to
+r92, left the entry 5 clock mutant alive in all five draws and the read-pointer mutant in the three that hold it
+(cnc_repair as 108, cnc_bypass_repair and cnc_1100mhz_repair as 109). So both still survive, for the reasons
+above. A
 probe of the release buffer, run once on the repaired bus-error sources over their 22 runs with ``realign`` and
 ``lanes_realign``, saw at most six pairs held, and the buffer empty only after an even number of releases since a
 flush; it never went full or took a write while empty after an odd number. Hand-made, the read-pointer mutant

@@ -679,6 +679,84 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      -
      -
      -
+   * - r86
+     - 43b455e
+     - cnc_ram128x64_repair with ``--record``, routing stage repairing hold on placement estimates: 67,276 placed,
+       every goal met, SIGNOFF FAIL only because signoff/pending still listed the placed-instance goal; every own
+       check passes
+     - +20.0 (sign-off)
+     - 0
+     - +7.1 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     -
+   * - r87
+     - e69692c
+     - cnc_repair with ``--record`` on the layout of 43b455e: SIGNOFF FAIL on the hold goal, +5.1 ps at FF on a
+       lane FIFO path that the flow read at +7.8 ps
+     - +21.5 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     -
+   * - r88
+     - 50904d3
+     - cnc_ram128x64_repair with ``--record``, ECO stage with the lanes' 5 ps hold allowance: SIGNOFF PASS (29
+       checks), 67,280 placed, every own check passes
+     - +20.0 (sign-off)
+     - 0
+     - +7.1 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     -
+   * - r89
+     - 50904d3
+     - cnc_repair with ``--record``: SIGNOFF PASS (29 checks), 62,737 placed, every own check passes; then lef-pins
+       of r88's derivative against r89's base passes (297 pins)
+     - +21.5 (sign-off)
+     - 0
+     - +7.5 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     -
+   * - r90
+     - 50904d3
+     - cnc_bypass_repair with ``--record``: SIGNOFF PASS (29 checks), 62,419 placed, every own check passes
+     - +25.5 (sign-off)
+     - 0
+     - +7.2 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     -
+   * - r91
+     - 50904d3
+     - cnc_bus_error_repair with ``--record``: SIGNOFF PASS (29 checks), 61,389 placed, every own check passes
+     - +19.0 (sign-off)
+     - 0
+     - +7.0 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     -
+   * - r92
+     - 50904d3
+     - cnc_1100mhz_repair with ``--record``: SIGNOFF PASS (29 checks), 62,637 placed, every own check passes
+     - +14.0 (sign-off)
+     - 0
+     - +6.4 (sign-off, FF)
+     -
+     - 0 (sign-off drc)
+     -
+   * - r93
+     - e0188b6
+     - CI, clean clone, empty HOME, alone on the machine: 18 of 18 parts pass in 13.0 minutes, the unit benches
+       on the repaired units among them
+     -
+     -
+     -
+     -
+     -
+     -
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
@@ -841,3 +919,10 @@ r76 to r84 lay out and sign off release 1.6's repaired configurations (run recor
 cycle and of pairs in flight at a new alignment). Each sign-off ran alone apart from the CI runs beside it, at 8
 to 14 cores. Four give SIGNOFF PASS with ``--record`` and cnc_ram128x64_repair misses its placed-instance goal; the
 excerpt is r84_signoff.txt, with the SHA-256 of the five final DEFs.
+
+r86 to r92 sign off the repaired configurations again after two changes to their layout flow (run record Repair
+of the bus reset's first cycle and of pairs in flight at a new alignment, The derivative's placed-instance goal).
+r86 and r87 ran on the first change alone; r87's hold miss on a lane path led to the second. A sign-off of
+cnc_bypass_repair that started after r87 was stopped three minutes in and has no row. r88 to r92 ran one after
+another on the layouts of 50904d3, each alone on the machine, at 14 cores. All five give SIGNOFF PASS with
+``--record``; the excerpt is r92_signoff.txt, with the SHA-256 of the five final DEFs.
