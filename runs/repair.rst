@@ -223,7 +223,9 @@ cnc_bypass_repair that had started after r87 was stopped three minutes in.
 
 The second part of the mend (commit 50904d3) has the ECO stage of a repaired layout judge and repair the lane
 clocks' hold with 5 ps more uncertainty (13 ps instead of the constraints' 8). The base's worst lane hold at FF in
-the flow is then +12.2 ps. Flow figures of the repaired layouts, before sign-off:
+the flow is then +12.2 ps. Builds without ``REPAIR`` take neither part: rebuilt at 8722f62, all five configurations
+of release 1.5 have r73's final DEFs (SHA-256), and ``make REPAIR= GRADE=1100mhz grade-unchanged`` passes. Flow
+figures of the repaired layouts, before sign-off:
 
 .. list-table::
    :header-rows: 1
