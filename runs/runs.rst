@@ -757,6 +757,15 @@ is the worst of SS and FF. The area is that of the standard cells, taps and SRAM
      -
      -
      -
+   * - r94
+     - 56c7f68
+     - CI, clean clone, empty HOME, alone on the machine, after the records: 18 of 18 parts pass in 14.2 minutes
+     -
+     -
+     -
+     -
+     -
+     -
 
 Overflow is the global router's against the real track capacity. From r10 on, 140 to 190 gcell edges exceed the
 capacity less the 25% reserve, and every one of them still has free tracks. The DRC count is the router's own
